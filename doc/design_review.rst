@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below is a case that failed on the
+plan as first written. The table gives its severity, the fix that the design
+carries, the test or run that covers it, and its state in this repository.
+Later findings are added at the end under the same rules.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 25 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - A walker that spends a cycle on every owned tile failing the corner
+       test runs at about 1.45 times the issue time on the triangle
+       (4095,0), (4095,2047), (0,2047) for engine 0, and its first result
+       leaves about 139 cycles after acceptance.
+     - serious
+     - Each row's span is found by testing eight owned tiles a cycle and
+       jumping to the first that passes; the walker leaves the row at the
+       span's end. The box's first owned tile is always issued. A tile
+       queue of at least four entries sits before issue.
+     - bench runs ``full`` (engine 0) and ``walk`` (engine 3) with that
+       triangle, its mirror image and (1024,0), (1024,1024), (0,1024);
+       run ``latency`` with each alone
+     - open until the bench runs
+   * - R2
+     - A triangle accepted into the prep queue during a long walk waits for
+       the whole walk, so its first result leaves hundreds of cycles after
+       acceptance.
+     - serious
+     - ``setup_ready`` accepts a triangle only when its first tile will
+       issue on time (see R15).
+     - every run reports ``latency_cycles``; run ``latency`` sends a small
+       triangle right behind a large one
+     - open until the bench runs
+   * - R3
+     - The latency table left out the triangle beat's slot and a rate
+       bubble on the first tile: 14 cycles, not 12.
+     - minor
+     - Budget restated as 14 of 16 cycles.
+     - run ``latency``, first tile with a rate change
+     - open until the bench runs
+   * - R4
+     - Rounding the maximum depth up by a shift overflows: every corner
+       from 0xFFFF01 up gave the range [0xFFFF, 0x0000], and the minimum of
+       0x800000 came out above the true depth.
+     - serious
+     - The clamped 24-bit value is rescaled as a unorm with exact floor and
+       ceiling (interface specification, section Depth range).
+     - run ``depth`` with planes at 0xFFFFFF, 0xFFFF01 and 0x800000 and one
+       clamped at both ends; model self-test
+     - open until the bench runs
+   * - R5
+     - Three one-tile triangles back to back in one block: the third
+       triangle beat lands in the first triangle's buffer while that
+       triangle's tile still reads its slopes.
+     - serious
+     - Each tile carries its later stages' triangle fields; the lane reads
+       a triangle buffer only for three cycles after a tile's beat; issue
+       sends no triangle beat into a buffer still in that window.
+     - run ``latency``, three one-tile triangles in one block
+     - open until the bench runs
+   * - R6
+     - With the rate-table address one tile ahead, a walker hold re-reads
+       the next address, and a stall at u = 15 gives that tile the rate of
+       u = 31. With the enable low the macro's model reads X.
+     - serious
+     - The wrapper registers the word in the cycle after every read, with
+       an enable that follows the read.
+     - run ``config`` (table words changing across word boundaries, with
+       credit stalls); gate simulation (not run yet)
+     - open until the bench runs
+   * - R7
+     - The kit's macro model ORs a write into the old word, so a 1x2 written
+       over 4x4 reads 1011 in simulation.
+     - serious
+     - The bench and gate simulation use the project's overwriting model of
+       ``fakeram_256x64``.
+     - run ``config`` rewrites table words
+     - open until the bench runs
+   * - R8
+     - Reset does not define the rate table, so a draw that reads it before
+       writing gives different beat counts in different simulations.
+     - minor
+     - The specification says reset keeps the table; every run writes the
+       table before it uses a combiner other than keep.
+     - case generator; gate simulation from random and all-ones starts
+       (not run yet)
+     - open
+   * - R9
+     - Moving ``SAMPLE_TESTS`` to 16 doubles the cycles a tile against the
+       locked throughput goal.
+     - serious
+     - ``SAMPLE_TESTS`` stays at 32; the first synthesis count is reported
+       before any change.
+     - first synthesis of ``rast_lane``; ``tile_rate_ratio`` from ``full``
+     - open until the first synthesis
+   * - R10
+     - ``rst_n`` low for one cycle lets the top leave reset before the
+       lanes, so a late credit overfills a lane's output buffer; the
+       attribute bus drops the first transfer after reset and passes one
+       made during it.
+     - serious
+     - Reset at least four cycles; credit counters held and credit returns
+       ignored until the lanes' reset ends; lanes send no beat or credit in
+       reset; attribute valids cleared by ``rst_n`` itself.
+     - run ``reset``
+     - open until the bench runs
+   * - R11
+     - In scan shift, gates with their test enable high pass no edge in
+       static timing, so no shift hold is repaired; a top-to-lane chain
+       join misses FF hold by about 36 ps.
+     - serious
+     - A lock-up latch on each top-to-lane join; the flow times
+       ``scan_shift`` with ``scan_en`` free.
+     - ``signoff`` timing in ``scan_shift`` at FF; flat timing; scan shift
+       simulation
+     - not built yet (chains are stitched in the next pass)
+   * - R12
+     - One broadcast register bank per lane column makes lanes outside the
+       box see their input pins switch.
+     - serious
+     - One broadcast register per lane at its west edge, loaded only for
+       that lane.
+     - run ``partial`` with the per-lane toggle report (power pass, not run
+       yet)
+     - open
+   * - R13
+     - A 5,000 um2 lane cannot hold the logic at 58% utilization.
+     - minor
+     - The lane outline is set from its first synthesis.
+     - first synthesis of ``rast_lane``
+     - open until the first synthesis
+   * - R14
+     - The M6 budget over the last lane of a row left out the top's straps:
+       78% of the free tracks.
+     - minor
+     - Lanes at least 100 um tall and sparse M6 straps over the lanes keep
+       the load at or below 75%.
+     - M6 congestion over column 3 in the top's global route (not run yet)
+     - open
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 25 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R15
+     - The plan's acceptance rule looks only at the walker. When the walker
+       has outrun issue, four tiles sit in the queue as it finishes; a
+       triangle accepted with three cycles of walk left waits 8 to 12 issue
+       cycles behind them, and its first result leaves 17 to 21 cycles
+       after acceptance.
+     - serious
+     - ``setup_ready`` counts every issue cycle still ahead of a new
+       triangle (walk not finished, walked tiles not issued, their rate
+       bubbles, pending table writes) and accepts only when the first tile
+       still meets the latency limit.
+     - run ``latency``: a large triangle with a full queue and a rate change
+       at every tile, then a small triangle right behind it
+     - open until the bench runs
+   * - R16
+     - Clock gates whose enables are low at power-up stay shut during
+       reset, so registers behind them with a synchronous reset never see
+       an edge. A lane whose output buffer pointers start at 3 and 7 sends
+       the wrong entry after reset. Two-state simulation starts them at 0
+       and hides it.
+     - serious
+     - Every gate of a register that is reset is open while the registered
+       reset is active, in the lanes and the top; the attribute data gates,
+       whose registers have no reset, are unchanged.
+     - four-state simulation from unknown register contents (Icarus);
+       gate simulation from random starts (``signoff`` gatesim, not run
+       yet)
+     - open

@@ -1,0 +1,278 @@
+Lemnos-RAST implementation plan
+===============================
+
+Lemnos-RAST is the coverage stage of one raster engine of a desktop GPU. It
+takes triangle and configuration packets from triangle setup on one 512-bit
+port, walks the 16x16-pixel screen tiles of each triangle's bounding box that
+its engine owns, and broadcasts every tile to sixteen coverage lanes. Each
+lane owns a 4x4-pixel block of the tile, tests the standard 4x sample
+positions against the three edges, folds the coverage into coarse-pixel masks
+at the tile's shading rate, gives each coarse pixel a 16-bit depth range, and
+sends its result on its own 320-bit port to the pixel packer. A 256-bit
+attribute bus from setup to the interpolator passes through the block in two
+register stages.
+
+The block is built for ASAP7 at 1.0 GHz. The coverage lane ``rast_lane`` is
+hardened once and placed sixteen times in the top ``rast_top``, which also
+holds the walker, the rate-table SRAM and the attribute stages. Formats and
+the behaviour at the ports are specified in the interface specification
+(doc/interface.rst). The edge functions and the tile traversal follow Lloyd,
+Govindaraju, Molnar and Manocha, "Practical logarithmic rasterization for
+low-error shadow maps" (Graphics Hardware 2007), section 4.1 and the first
+part of section 4.3, on a uniform grid without its depth compression.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Work
+   * - ``rast_input``
+     - top
+     - skid register, decode, configuration registers, table-write ordering,
+       acceptance rule
+   * - ``rast_prep``
+     - top
+     - first owned tile of the box, edge and depth values there, step
+       multiples for the walker (two stages)
+   * - ``rast_walker``
+     - top
+     - span search and tile stepping, one step a cycle
+   * - ``rast_rate_table``, ``rast_rate_ram``
+     - top
+     - rate-table read and write around ``fakeram_256x64``, nibble select,
+       combine, rate-change detect
+   * - ``rast_issue``
+     - top
+     - tile queue, credits, triangle and tile beats, lane masks, wake bits
+   * - ``rast_bcast_stage``
+     - top, one a lane
+     - broadcast register at the lane's west edge, loaded only for its lane
+   * - ``rast_attr_stage``
+     - top, two
+     - attribute bus register stage
+   * - ``rast_icg``
+     - both
+     - clock gate wrapper around the kit's integrated clock gate
+   * - ``rast_lane_input``
+     - lane
+     - input register, two triangle buffers
+   * - ``rast_lane_edge``
+     - lane
+     - ``SAMPLE_TESTS`` sample tests a cycle against three edges
+   * - ``rast_lane_depth``
+     - lane
+     - corner depths, clamp and exact rescale
+   * - ``rast_lane_fold``
+     - lane
+     - coverage in coarse-pixel order
+   * - ``rast_lane_out``
+     - lane
+     - beat format, output buffer with bypass, credits
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Work
+   * - 0
+     - ``rast_input``
+     - skid register takes the accepted packet
+   * - 1
+     - ``rast_input``
+     - decode; configuration attached to triangles; table writes ordered
+   * - 2, 3
+     - ``rast_prep``
+     - first owned tile; C + A X0 + B Y0 and depth there
+   * - 4
+     - ``rast_walker``
+     - step, corner tests, lane mask, table address
+   * - 5
+     - ``rast_rate_table``
+     - table word captured, nibble select, combine, rate change
+   * - 6
+     - ``rast_issue``
+     - credit check; triangle beat, then tile beats, into the issue register
+   * - 7
+     - ``rast_bcast_stage``
+     - one register a lane, at the lane's west edge
+   * - 8
+     - ``rast_lane_input``
+     - lane input register
+   * - 9 to 12
+     - lane
+     - edge tests over two cycles, depth and fold, beat format
+   * - 13
+     - ``rast_lane_out``
+     - ``pack_valid`` sampled by the packer
+
+The nominal path takes 12 cycles from the triangle beat's slot to the
+packer, plus one for the triangle beat and one for a rate bubble on the
+first tile, so the first result leaves 14 cycles after acceptance. The
+limit is 16. The top must deliver a triangle's first tile to the lane input
+by edge 11 in every case without backpressure, and the lane must present its
+first beat at most five edges after its input samples the tile.
+
+A triangle that arrives during a long walk would wait for the tiles ahead of
+it. ``setup_ready`` is therefore registered and high only when a triangle
+accepted in that cycle meets the limit: the walker is done with earlier
+triangles, no earlier packet is waiting before it, no table write is pending,
+and the issue cycles still ahead (two for each walked tile not yet issued,
+one for each rate change among them, one for the triangle beat) leave its
+first tile within edge 11. Configuration packets wait under the same rule.
+Large triangles back to back still lose almost nothing, because the next
+triangle is accepted while the last queued tiles of the one before drain,
+and its input and preparation overlap them.
+
+Throughput
+----------
+
+A tile takes 64 / ``SAMPLE_TESTS`` cycles of edge tests in a lane, two at
+``SAMPLE_TESTS`` = 32, so issue sends one tile every two cycles, plus one
+bubble cycle before a tile whose combined rate differs from the tile before
+it. The locked throughput goal is the ratio of sustained cycles to
+2 tiles + rate changes, at most 1.02 on large triangles at 1x1.
+
+A large triangle fills about half of its box. The walker therefore tests
+eight owned tiles of the current row a cycle, jumps to the first that passes
+the corner test, steps one tile a cycle along the span, and leaves the row at
+the first failing tile after the span or at the box's last owned column. It
+steps twice as fast as issue consumes, so a queue of at least four tiles
+between the walker and issue absorbs the row changes and span searches. On a
+row of 64 owned tiles whose span starts at the far end the search costs eight
+cycles, which the queue covers when the row before held four tiles or more.
+
+At 1x1 every tile gives two result beats in two cycles, so each lane's output
+port runs at one beat a cycle. With an always-ready packer the credits must
+not throttle issue. The credit round trip runs from the issue register
+(edge 6) through the lane to the first beat leaving (edge 13), the lane's
+credit register (edge 14) and the issue unit's credit register (edge 15),
+and the counter is usable for the issue decision at edge 16. That is ten
+cycles, eleven beats at one beat a cycle with the second beat of a tile, so
+the lane's output buffer holds ``LANE_BUFFER_BEATS`` = 12 beats and the
+credit counters start at 12.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, ``clk``, at 1.0 GHz in mode ``func`` and at 100 MHz in
+mode ``scan_shift`` with ``scan_en`` high. Every clock gate is ``rast_icg``
+with its test enable on ``scan_en``. Flops are scan flops without
+asynchronous reset.
+
+Each lane has one gate at its clock root, open while the lane holds a tile,
+a result or a credit to return, in the cycle after its registered wake bit,
+and while its registered reset is active. Stage gates below it are enabled
+by the valid of the data that the stage loads. The valids, the credit count,
+the wake and the reset register run on a small ungated branch. A lane
+outside every box gets no wake and no beat, and its clock stays stopped. The
+top gates each broadcast register by its lane's valid, and the walker, queue
+and issue registers by their loads. Every gate of a register that is reset
+is open during reset, so its reset takes effect whatever the gate's state at
+power-up. At least 90% of all flops are behind a gate.
+
+``rst_n`` is registered once in the top and once more in each lane. Reset is
+at least four cycles long. The attribute stages' valid registers are cleared
+by ``rst_n`` itself. The rate table is not cleared.
+
+The top's clock tree feeds the sixteen lane clock pins at matched delay and
+clocks its own registers at the lanes' insertion delay, so that skew over the
+registers of both levels stays within 100 ps. Each lane has two scan chains
+and the top 32; top chain 2k + j runs through a slice of the top's registers
+and then lane k's chain j, with a lock-up latch on the top's side of each
+join. The flow times ``scan_shift`` with ``scan_en`` free of case analysis,
+so that shift hold is repaired; sign-off holds it at 1 by case analysis.
+
+Floorplan
+---------
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane outline is set so that the cells of its first synthesis fill 58% of
+it. With lane width w, lane height h, channel width c, west region width s
+and margin m, the die is
+
+    W = s + 4w + 4c + m,    H = 4h + 3c + 2m,
+
+and the 1.5:1 outline (H = 1.5 W) fixes the lane's aspect ratio. With
+s = 30 um, c = 10 um and m = 5 um, h = 18.125 + 1.5 w. At the plan's 6,500
+um2 the lane is about 60 x 108 um and the die about 315 x 473 um. The values
+from the first synthesis are recorded in the flow's settings and in runs/.
+
+Lanes route M1 to M5. Their supply pins are M5 straps, and the top reaches
+them from M6. The clock pin sits at the middle of the west edge, with the
+broadcast, wake, reset and scan inputs and the credit outputs on the west
+edge, and the packer port and scan outputs on the east edge.
+
+Top
+~~~
+
+A west region 30 um wide spans the full height. The rate-table SRAM
+(16.7 x 42 um) sits against the west edge at mid-height, mirrored so that its
+pins face east, with the input stage beside the setup pins and prep, walker
+and issue just east of it. Attribute stage 1 sits in the south half of the
+region and stage 2 in the north half, with the ``attr_in`` pins on the south
+edge and the ``attr_out`` pins on the north edge above the region, so the
+bus needs no track in the lane channels.
+
+East of the region the lanes form a 4x4 array in orientation R0, lane k in
+column k mod 4 and row k div 4 (row 0 south), with 10 um channels. Each
+lane's broadcast register is placed in the channel at that lane's west edge.
+The broadcast runs from the issue register east along the middle horizontal
+channel and then north and south in the channel west of each column. Lane
+outputs leave each lane's east edge and run east on M6 over the lanes of
+their own row to the ``pack_`` pins of that row's band on the east edge.
+
+Track budget
+~~~~~~~~~~~~
+
+Over the last lane of a row run the outputs of the three lanes west of it
+(3 x 321 wires) and about ten others. M6 has a 64 nm pitch, so a 108 um lane
+offers about 1,690 tracks. The top's M6 straps over the lanes are kept
+sparse enough that at most 75% of the remaining tracks carry these wires.
+A 10 um channel offers about 156 tracks on each of M6 and M7 and more on the
+lower layers, for the 230-bit broadcast, the wake and valid bits and the
+credits.
+
+Power grid
+~~~~~~~~~~
+
+Lanes carry M1 rails and M4 and M5 straps, with their supply pins on M5. The
+top has an M8 and M9 mesh with M6 and M7 straps, sparse over the lanes, and
+reaches the lanes' M5 pins and its own rows from M6. The static drop is
+shared: at most 1% inside a lane and 2% in the top, with the top fed at points
+on M9 on a 50 um grid for each rail. The SRAM is taken at 3 mW.
+
+Port budgets
+------------
+
+Top ports are timed against the mean clock arrival at the registers: setup
+ports 400 ps in and out, lane ports 400 ps, attribute bus 450 ps both ways,
+and the other ports 400 ps, in ``func``; 4 ns in ``scan_shift``. Each port
+meets one register with a short wire.
+
+The lane's own budgets follow from the top's floorplan and stand in the
+lane's sign-off configuration. The broadcast comes from the lane's own
+register a few microns away, so it arrives early (at most 250 ps) and hold
+binds there. The wake and reset come from the west region across the die
+(at most 500 ps) and are registered at once. ``pack_ready`` arrives about
+600 ps after the clock. Lane outputs and credits leave within 350 ps of the
+clock.
+
+Sizes
+-----
+
+The plan's estimates are 22,000 cells for a lane at ``SAMPLE_TESTS`` = 32 and
+14,000 for the top plus the SRAM, about 366,000 in all. The lane's output
+buffer (12 x 320 flops) and the sixteen broadcast registers (16 x 230 flops)
+are part of these estimates. ``SAMPLE_TESTS`` stays at 32, because at 16 a
+tile takes four cycles and the throughput goal could not be met. Cell counts
+of the first synthesis are recorded in runs/.

@@ -1,0 +1,23 @@
+include = "signoff/rast_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rast_top/1_synth.v"
+odb = "build/rast_top/4_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_top.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/rast_top.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[inserted]]
+ports = ["scan_en", "scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+reason = "scan ports stand in the RTL with outputs tied low; the flow stitches the chains"
