@@ -441,8 +441,9 @@ be held low for at least four cycles. Work in flight is discarded.
   contents.
 - The attribute stages' valid registers are cleared by ``rst_n`` itself, so
   the bus is in reset exactly while ``rst_n`` is low. An attribute transfer
-  in a cycle with ``rst_n`` low is dropped. One in the first cycle with
-  ``rst_n`` high passes.
+  in a cycle with ``rst_n`` low is dropped, and so is one made in the last
+  cycle before ``rst_n`` falls, which is still in the first stage then. One
+  made in the first cycle with ``rst_n`` high passes.
 - A setup packet can be accepted once ``setup_ready`` rises after reset, and
   a result beat is taken in the first cycle in which ``pack_valid`` is high.
 

@@ -1,0 +1,187 @@
+Lemnos-RAST verification
+========================
+
+The top-level testbench ``rast_tb`` (tb/rast_tb.sv) places ``rast_top`` once,
+as ``dut``, and checks it at its ports against the reference model. The model's
+case generator (model/gen_cases.py) writes one case for each run in
+tests/cases/NAME/: the packets to send, and for every lane the expected beat
+count, the hash of the beat stream and the first 256 beats. The bench knows
+nothing of the RTL beyond the ports given in the interface specification, and
+it is built with Verilator (``--binary --timing``).
+
+Running
+-------
+
+The sign-off command builds the bench and runs it once for each run below, from
+the repository root::
+
+    signoff run signoff/rast_top.toml --only bench
+
+A run is selected with ``+test=NAME`` and reads its case from tests/cases/NAME/.
+The clock period comes from ``+period_ns`` (1.0 by default). A run passes when
+its last line is ``BENCH PASS``. Every failure prints its cause, the worst
+latency seen so far and ``BENCH FAIL``, and ends the run.
+
+Stimulus
+--------
+
+Every input is driven on the falling edge of ``clk`` and every output is sampled
+on the rising edge, because the clock gates in the design race with inputs
+that change on the rising edge. Each run starts with ``rst_n`` low for eight
+cycles, with ``engine_id`` taken from the case. ``scan_en`` and ``scan_in`` are
+held at zero.
+
+Packets are offered in case order. Once offered, a packet is held with its data
+unchanged until it is accepted, except that ``setup_valid`` may fall in a cycle
+in which ``setup_ready`` is low. Runs with gaps insert random gaps of one to
+three cycles and occasional gaps of 20 to 80 cycles.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Result beats
+     - Every beat taken on lane k (``pack_valid`` and ``pack_ready`` high at a
+       rising edge) is the next beat of that lane's expected stream. The first
+       256 beats of a segment are compared whole, and every beat enters the
+       lane's hash. At the end, every lane's count and hash equal the case's.
+       A lane that offers a beat beyond its expected count fails at once.
+   * - Lane port protocol
+     - While ``pack_valid`` is high and ``pack_ready`` low, the next cycle
+       keeps ``pack_valid`` high and ``pack_data`` unchanged.
+   * - First results
+     - The number of triangles that return a beat 0 with the first bit set
+       equals the model's count of triangles with an issued tile.
+   * - Latency
+     - For every triangle, the cycles from the edge at which it is accepted to
+       the first edge at which some lane offers its beat 0 with its tag and
+       the first bit. A latency is counted only when every ``pack_ready`` was
+       high for the 64 cycles before acceptance and stays high until the
+       result. A counted latency above 16 fails the run. Every run prints
+       ``FIGURE latency_cycles`` with the worst counted latency (0 if none).
+   * - Reset
+     - During every reset, ``setup_ready`` is low from the second rising edge
+       with ``rst_n`` low, and ``pack_valid`` from the third, through the second
+       edge after ``rst_n`` rises. The extra edge follows from the reset
+       register in the top and the second one in each lane. ``setup_ready``
+       must rise within 32 cycles after reset.
+   * - Attribute bus
+     - ``attr_out_valid`` equals ``attr_in_valid`` of two cycles earlier,
+       except that a transfer made while ``rst_n`` is low, or still in the
+       first stage when ``rst_n`` falls, is dropped.
+       ``attr_out_data`` is compared whenever ``attr_out_valid`` is high.
+   * - Watchdog
+     - A run fails after 200,000 cycles, after 20,000 cycles without an
+       accepted packet or a taken beat while work remains, or when no lane
+       offers a beat for 3,000 cycles while beats are still expected.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Run-specific checks
+     - Review findings
+   * - ``full``
+     - Large triangles at 1x1 with four samples on engine 0, offered back to
+       back, every lane ready.
+     - Prints ``FIGURE sustained_cycles`` (first acceptance to the last
+       expected beat), ``sustained_tiles``, ``sustained_rate_changes`` and the
+       tile rate ratio. Power workload for full load.
+     - R1, R2, R9
+   * - ``walk``
+     - The three large triangles of ``full`` on engine 3, back to back.
+     - Tile rate ratio cycles / (2 tiles + rate changes) at most 1.02.
+     - R1, R9
+   * - ``idle``
+     - No packets for 4,000 cycles after reset.
+     - No ``pack_valid`` at any time, ``setup_ready`` high once it has risen,
+       ``attr_out_valid`` low. Power workload for idle.
+     - none
+   * - ``partial``
+     - Small triangles at 4x4 that touch about a quarter of the lanes, back to
+       back, every lane ready.
+     - Common checks only. Power workload for partial load, whose activity
+       shows the lanes outside every box.
+     - R12
+   * - ``stall_one``
+     - Mixed triangles and rates with setup gaps. The busiest lane's
+       ``pack_ready`` alternates between long low periods (150 to 600 cycles),
+       random toggling and high. Attribute traffic throughout.
+     - Common checks.
+     - R10 (credits under a long stall)
+   * - ``stall_all``
+     - All ``pack_ready`` random, held, or all low for 100 to 400 cycles, with
+       setup gaps and attribute traffic.
+     - Common checks.
+     - R2
+   * - ``config``
+     - Configuration packets and rate-table writes between and right behind
+       triangles, every combiner with every rate pair, rewritten words, words
+       that change at u = 15 to 16. All ``pack_ready`` low for 20 to 80 cycles
+       at a time, so that tiles wait for credits.
+     - Common checks.
+     - R6, R7, R8
+   * - ``depth``
+     - Depth planes at the clamps (0xFFFFFF, 0xFFFF01, 0x800000, both clamps in
+       one coarse pixel), one and four samples, boxes at every screen edge and
+       corner, every rate.
+     - Common checks.
+     - R4
+   * - ``malformed``
+     - Unknown packet types, inverted boxes, boxes without an owned tile,
+       unsupported rate codes, table writes at addresses of 256 and above,
+       mixed with good packets, with setup gaps and attribute traffic.
+     - Common checks.
+     - none
+   * - ``attr``
+     - Random attribute data for at least 3,000 cycles, back to back, sparse and
+       idle in turn, with setup gaps and the case's packets.
+     - At least 100 attribute transfers checked.
+     - R10 (attribute bus)
+   * - ``reset``
+     - Segment A, then ``rst_n`` low for exactly four cycles while its results
+       are leaving. Once segment A's last packet is accepted, ``rst_n`` falls
+       in the cycle after the first one in which a lane offers a beat, or
+       earlier when a lane has taken 200 beats. The run fails when no beat is
+       offered within 64 cycles of the last packet. Attribute transfers are
+       made in every cycle from the offer of segment A's last packet to the
+       third cycle after the reset. Segment B is offered from the first cycle
+       after ``rst_n`` rises. Once half of it is accepted, the busiest lane of
+       segment B is stalled for 200 cycles.
+     - Beats taken before the reset are a prefix of segment A on every lane.
+       Segment B's beats, counts and hashes match exactly. The reset window
+       and attribute checks above.
+     - R10
+   * - ``latency``
+     - Directed cases on engine 0, every lane ready. A triangle whose box
+       spans more than 16 screen tiles is offered only after the lane ports
+       have been quiet for 64 cycles and ``setup_ready`` is high, so each
+       large triangle starts alone. Every other packet follows at once, which
+       puts the small triangle right behind a large one, the three one-tile
+       triangles in one block and the triangle behind a full queue.
+     - Every triangle with an issued tile has a counted latency, at most 16.
+     - R1, R2, R3, R5
+
+Finding R11 (scan shift hold at the chain joins) is covered by the timing
+sign-off in ``scan_shift`` and the scan shift simulation, not by this bench.
+R8 (an undefined rate table at power up) is covered where the gate-level runs
+start from random and all-ones states, since every case writes the table words
+that it reads before using a combiner other than keep.
+
+Limits
+------
+
+Beats after the first 256 of a lane's segment are checked by hash and count
+only, so such a mismatch is reported at the end of the run without its beat
+index. In the ``reset`` run, segment A's beats taken before the reset are
+checked beat by beat, which needs them to fall within the stored 256. The
+bench fails the run when they do not. ``attr_out_data`` is not checked while
+``attr_out_valid`` is low.
