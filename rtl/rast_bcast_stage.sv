@@ -1,0 +1,35 @@
+module rast_bcast_stage
+  import rast_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               scan_en,
+  input  logic               in_valid,
+  input  logic [BCAST_W-1:0] in_data,
+  output logic               out_valid,
+  output logic [BCAST_W-1:0] out_data
+);
+
+  logic data_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  // a lane outside the box sees no change at its pins
+  rast_icg u_data_icg (
+    .clk        (clk),
+    .enable     (in_valid),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
+  end
+
+endmodule
