@@ -150,12 +150,13 @@ of 1/256 pixel, with the top-left corner of pixel (x, y) at (256x, 256y).
 The screen is 4096 x 2048 pixels. Edge i has the value
 E_i(X, Y) = A_i X + B_i Y + C_i, with the top-left bias already applied, so a
 sample is inside edge i when E_i is at least zero. Setup keeps every edge
-value of the box's tiles within 48 bits; the block computes edge values
-modulo 2^48 as signed 48-bit numbers.
+value at the points of the tiles that the box touches within 48 bits; the
+block computes edge values modulo 2^48 as signed 48-bit numbers.
 
 The depth plane is Z(x, y) = Z0 + DZX x + DZY y at the pixel corner (x, y)
 in whole pixels, computed modulo 2^48 as a signed 48-bit number. Setup keeps
-the magnitude of Z below 2^47 over the box.
+the magnitude of Z below 2^47 at every pixel corner of the tiles that the
+box touches, so no corner value wraps.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -451,9 +452,11 @@ Attribute bus
 -------------
 
 ``attr_out_valid`` and ``attr_out_data`` repeat ``attr_in_valid`` and
-``attr_in_data`` two cycles later. The bus has no ready. While
-``attr_out_valid`` is low, ``attr_out_data`` holds the last data that
-passed.
+``attr_in_data`` two cycles later. The bus has no ready. Each stage's data
+registers load only when that stage's incoming valid is high, so while
+``attr_out_valid`` is low ``attr_out_data`` holds its value. The one
+exception is a transfer dropped at reset while in the first stage: its data
+still reaches ``attr_out_data``, with ``attr_out_valid`` low.
 
 Lane ports
 ----------

@@ -212,6 +212,105 @@ def large_triangle(case, index, clip=None):
     return case.triangle(pixels(LARGE_TRIANGLES[index]), LARGE_DEPTHS[index], clip=clip)
 
 
+def sample_offsets(samples4):
+    positions = rm.SAMPLES_FOUR if samples4 else (rm.SAMPLE_ONE,)
+    return [(16 * sx, 16 * sy) for sx, sy in positions]
+
+
+def near_sample(rng, x, y, samples4, reach=16):
+    """A point within reach/256 pixel of one of pixel (x, y)'s samples, on it a quarter of the time."""
+    sx, sy = rng.choice(sample_offsets(samples4))
+    if rng.random() < 0.25:
+        dx = dy = 0
+    else:
+        dx, dy = rng.randint(-reach, reach), rng.randint(-reach, reach)
+    return 256 * x + sx + dx, 256 * y + sy + dy
+
+
+def fine_triangles(case, rng, samples4, tx, ty, per_lane=2):
+    """Triangles of one to six pixels in every block of the tile, vertices at sample positions."""
+    tile = (16 * tx, 16 * tx + 15, 16 * ty, 16 * ty + 15)
+    for lane in range(rm.LANES):
+        left = 16 * tx + 4 * (lane % 4)
+        top = 16 * ty + 4 * (lane // 4)
+        for _ in range(per_lane):
+            size = rng.choice((1, 2, 3, 6))
+            while True:
+                points = []
+                for _ in range(3):
+                    x = left + rng.randint(-1, 3 + size // 2)
+                    y = top + rng.randint(-1, 3 + size // 2)
+                    points.append(near_sample(rng, x, y, samples4))
+                (xa, ya), (xb, yb), (xc, yc) = points
+                if (xb - xa) * (yc - ya) - (yb - ya) * (xc - xa) != 0:
+                    break
+            case.triangle(tuple(points), random_depths(rng), clip=tile)
+
+
+def sliver_triangles(case, rng, samples4, tx, ty, count):
+    """Triangles from a sample position to far vertices, so A and B take every magnitude and sign."""
+    tile = (16 * tx, 16 * tx + 15, 16 * ty, 16 * ty + 15)
+    limit = (1 << 23) - 1
+    for number in range(count):
+        x = 16 * tx + rng.randrange(16)
+        y = 16 * ty + rng.randrange(16)
+        start = near_sample(rng, x, y, samples4)
+        while True:
+            legs = []
+            for leg in range(2):
+                exponent = (number + 11 * leg) % 23
+                length = (1 << exponent) + rng.randrange(1 << exponent)
+                along = rng.choice((-1, 1)) * min(length, limit)
+                across = rng.choice((0, 1, -1, rng.randrange(-(1 << max(exponent - 3, 0)), 1 << max(exponent - 3, 0)) or 1))
+                legs.append((along, across) if rng.random() < 0.5 else (across, along))
+            (ux, uy), (wx, wy) = legs
+            if ux * wy - uy * wx == 0 or abs(ux - wx) > limit or abs(uy - wy) > limit:
+                continue
+            points = (start, (start[0] + ux, start[1] + uy), (start[0] + wx, start[1] + wy))
+            dzx = rng.randrange(-(1 << 16), 1 << 16)
+            dzy = rng.randrange(-(1 << 16), 1 << 16)
+            plane = (rng.randrange(1 << 32) - 16 * (dzx * tx + dzy * ty), dzx, dzy)
+            # the far edge can leave the 48-bit range at the tile, so draw again
+            try:
+                case.triangle(points, plane=plane, box=tile)
+            except AssertionError:
+                continue
+            break
+
+
+def clipped_boxes(case, rng, tx_range, ty_range, cycle_config=None):
+    """Boxes smaller than their triangles, starting and ending at every pixel offset of a tile."""
+    ordering = [(ox, oy) for oy in range(16) for ox in range(16)]
+    for number, (ox, oy) in enumerate(ordering):
+        if cycle_config is not None and number % 8 == 0:
+            cycle_config(number // 8)
+        tx, ty = owned_tile(rng, case.engine, tx_range, ty_range)
+        ex = (5 * ox + 3 * oy + 7) % 16
+        ey = (3 * ox + 5 * oy + 11) % 16
+        span_x = rng.choice((0, 1, 1, 2))
+        span_y = rng.choice((0, 1, 1, 2))
+        if span_x == 0 and ex < ox:
+            span_x = 1
+        if span_y == 0 and ey < oy:
+            span_y = 1
+        box = (16 * tx + ox, 16 * (tx + 4 * span_x) + ex, 16 * ty + oy, 16 * (ty + 2 * span_y) + ey)
+        x0, x1, y0, y1 = box
+        kind = number % 3
+        if kind == 0:
+            # scissor: the triangle covers the box and more on every side
+            margin = rng.randrange(1, 40)
+            vertices = pixels(((x0 - margin, y0 - margin), (x0 + 2 * (x1 - x0) + 3 * margin, y0 - margin),
+                               (x0 - margin, y0 + 2 * (y1 - y0) + 3 * margin)))
+        elif kind == 1:
+            # edges crossing the box, vertices outside it
+            center = (256 * (x0 + x1) // 2, 256 * (y0 + y1) // 2)
+            vertices = random_vertices(rng, center, 256 * max(x1 - x0, y1 - y0, 8))
+        else:
+            # triangle near the box's far corner, so the first tile may hold nothing
+            vertices = random_vertices(rng, (256 * x1, 256 * y1), 256 * 12)
+        case.triangle(vertices, random_depths(rng), box=box)
+
+
 def run_full():
     case = Case(engine=0)
     case.config(samples4=1, rate=rm.RATE_1X1, combiner=rm.COMB_KEEP)
@@ -364,6 +463,7 @@ def run_depth():
         (4030, 4095, 2000, 2047),
     )
     levels = (0xFFFFFF, 0xFFFF01, 0x800000, 0x000000, 0x0000FF, 0x000100, 0x7FFFFF, 0xFFFEFF, 0x00FF00)
+    fine = random.Random(8118)
     combo = 0
     for samples4 in (0, 1):
         for rate in ALL_RATES:
@@ -401,6 +501,12 @@ def run_depth():
             corner = strips[4 + combo % 4]
             center = (256 * (corner[0] + corner[1]) // 2, 256 * (corner[2] + corner[3]) // 2)
             case.triangle(random_vertices(rng, center, 256 * 40), random_depths(rng), clip=corner)
+
+            # edges through and beside the sample positions of every block
+            tx, ty = owned_tile(fine, case.engine)
+            fine_triangles(case, fine, samples4, tx, ty, per_lane=3)
+            tx, ty = owned_tile(fine, case.engine)
+            sliver_triangles(case, fine, samples4, tx, ty, 12)
     return case
 
 
@@ -440,6 +546,16 @@ def run_malformed():
         case.triangle(vertices, random_depths(rng), box=box)
     case.triangle(vertices, random_depths(rng), box=(16 * 43, 16 * 45 + 15, 16 * 21, 16 * 21 + 15))
     good()
+
+    # boxes clipping their triangles at every offset, rates and sample counts cycling
+    boxes = random.Random(9119)
+
+    def next_config(number):
+        case.config(samples4=number % 2, rate=ALL_RATES[number % len(ALL_RATES)], combiner=boxes.randrange(4))
+
+    clipped_boxes(case, boxes, (8, 100), (4, 50), next_config)
+    clipped_boxes(case, boxes, (8, 100), (4, 50), lambda number: next_config(number + 3))
+    case.config(samples4=1, rate=rm.RATE_2X2, combiner=rm.COMB_KEEP)
 
     # unsupported draw rates under every combiner
     for code in UNSUPPORTED_RATES:

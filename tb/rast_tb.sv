@@ -163,6 +163,7 @@ module rast_tb;
   logic attr_stage2_valid;
   logic [ATTR_W-1:0] attr_stage1_data;
   logic [ATTR_W-1:0] attr_stage2_data;
+  bit attr_seen;
   int attr_passed;
   int attr_dropped;
 
@@ -461,17 +462,29 @@ module rast_tb;
     if (cycle >= 3) begin
       if (attr_out_valid !== attr_stage2_valid)
         fail($sformatf("attr_out_valid %b, expected %b", attr_out_valid, attr_stage2_valid));
-      else if (attr_stage2_valid && attr_out_data !== attr_stage2_data)
-        fail($sformatf("attr_out_data mismatch\n  expected %h\n  got      %h", attr_stage2_data, attr_out_data));
+      else if (attr_seen && attr_out_data !== attr_stage2_data)
+        fail($sformatf("attr_out_data %s\n  expected %h\n  got      %h",
+                       attr_stage2_valid ? "mismatch" : "changed while attr_out_valid was low",
+                       attr_stage2_data, attr_out_data));
       if (attr_stage2_valid)
         attr_passed++;
     end
+
+    // chains are not stitched in the RTL
+    if (outputs_defined && scan_out !== '0)
+      fail($sformatf("scan_out %h, expected low", scan_out));
     if (attr_in_valid && !rst_n)
       attr_dropped++;
+    // each stage's data loads on its incoming valid alone, so a transfer
+    // dropped by reset still moves the data one stage on
     attr_stage2_valid = attr_stage1_valid && rst_n;
-    attr_stage2_data = attr_stage1_data;
+    if (attr_stage1_valid) begin
+      attr_stage2_data = attr_stage1_data;
+      attr_seen = 1;
+    end
     attr_stage1_valid = attr_in_valid && rst_n;
-    attr_stage1_data = attr_in_data;
+    if (attr_in_valid)
+      attr_stage1_data = attr_in_data;
 
     if (pack_ready != '1)
       last_unready_cycle = cycle;
@@ -772,6 +785,7 @@ module rast_tb;
     attr_stage2_valid = 0;
     attr_stage1_data = '0;
     attr_stage2_data = '0;
+    attr_seen = 0;
     attr_passed = 0;
     attr_dropped = 0;
     gap_cycles = 0;
