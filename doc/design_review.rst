@@ -76,8 +76,11 @@ Findings of the first review
        the next address, and a stall at u = 15 gives that tile the rate of
        u = 31. With the enable low the macro's model reads X.
      - serious
-     - The wrapper registers the word in the cycle after every read, with
-       an enable that follows the read.
+     - The table is read once for each walked tile, with the address and
+       enable taken from the walker's output register, and the word is used
+       in the next cycle by a stage that never stalls. A held walker issues
+       no read, so no tile can take the word of another address or of a
+       cycle with the enable low.
      - run ``config`` (table words changing across word boundaries, with
        credit stalls); gate simulation (not run yet)
      - open until the bench runs

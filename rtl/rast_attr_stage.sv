@@ -7,12 +7,14 @@ module rast_attr_stage
   input  logic              in_valid,
   input  logic [ATTR_W-1:0] in_data,
   output logic              out_valid,
-  output logic [ATTR_W-1:0] out_data
+  output logic [ATTR_W-1:0] out_data_n
 );
 
-  logic data_clk;
+  logic              data_clk;
+  logic [ATTR_W-1:0] data;
 
-  // cleared by the reset pin itself, so a transfer during reset is dropped
+  // the valid is cleared by the reset pin itself, so a transfer made during
+  // reset is dropped; the data gate follows the incoming valid alone
   always_ff @(posedge clk) begin
     out_valid <= rst_n && in_valid;
   end
@@ -24,8 +26,12 @@ module rast_attr_stage
     .gated_clk  (data_clk)
   );
 
+  // the data is held inverted, as the kit's flops give only QN; the two
+  // stages in a row restore it
   always_ff @(posedge data_clk) begin
-    out_data <= in_data;
+    data <= in_data;
   end
+
+  assign out_data_n = ~data;
 
 endmodule

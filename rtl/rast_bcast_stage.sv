@@ -5,12 +5,13 @@ module rast_bcast_stage
   input  logic               reset,
   input  logic               scan_en,
   input  logic               in_valid,
-  input  logic [BCAST_W-1:0] in_data,
+  input  logic [BCAST_W-1:0] in_data_n,
   output logic               out_valid,
   output logic [BCAST_W-1:0] out_data
 );
 
-  logic data_clk;
+  logic               data_clk;
+  logic [BCAST_W-1:0] data_n;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -28,8 +29,12 @@ module rast_bcast_stage
     .gated_clk  (data_clk)
   );
 
+  // The beat arrives and is held inverted, so the inverting output of the
+  // kit's flops drives the lane pins without an inverter.
   always_ff @(posedge data_clk) begin
-    out_data <= in_data;
+    data_n <= in_data_n;
   end
+
+  assign out_data = ~data_n;
 
 endmodule

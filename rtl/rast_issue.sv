@@ -21,7 +21,7 @@ module rast_issue
   output logic                  work_low,
 
   output logic [LANES-1:0]      issue_valid,
-  output logic [BCAST_W-1:0]    issue_data
+  output logic [BCAST_W-1:0]    issue_data_n
 );
 
   localparam int QUEUE_INDEX_W = $clog2(TILE_QUEUE_DEPTH);
@@ -49,6 +49,7 @@ module rast_issue
   // walked tiles not yet issued, and those that may still change the rate
   logic [QUEUE_COUNT_W-1:0]   outstanding;
   logic [QUEUE_COUNT_W-1:0]   changes;
+  logic                       unchanged;
   logic [5:0]                 work;
 
   // credits and lane triangle buffers
@@ -63,14 +64,16 @@ module rast_issue
 
   logic                       tile_fire;
   logic                       triangle_fire;
+  logic                       triangle_next;
   logic [BCAST_W-1:0]         tile_beat;
   logic                       issue_clk;
+  logic [BCAST_W-1:0]         issue_data;
 
   // tile queue entries
   for (genvar n = 0; n < TILE_QUEUE_DEPTH; n++) begin : g_queue
     logic       entry_load;
     logic       entry_clk;
-    rast_tile_t entry;
+    logic [$bits(rast_tile_t)-1:0] entry_n;
 
     assign entry_load = tile_valid && (queue_write == QUEUE_INDEX_W'(n));
 
@@ -81,11 +84,12 @@ module rast_issue
       .gated_clk  (entry_clk)
     );
 
+    // held inverted, for the same reason as the issue register
     always_ff @(posedge entry_clk) begin
-      entry <= tile;
+      entry_n <= ~tile;
     end
 
-    assign queue[n] = entry;
+    assign queue[n] = ~entry_n;
   end
 
   assign head = queue[queue_read];
@@ -112,7 +116,7 @@ module rast_issue
   for (genvar n = 0; n < TRIANGLE_QUEUE_DEPTH; n++) begin : g_triangle
     logic               entry_load;
     logic               entry_clk;
-    logic [BCAST_W-1:0] entry_beat;
+    logic [BCAST_W-1:0] entry_beat_n;
     logic [LANES-1:0]   entry_lanes;
 
     assign entry_load = load && (triangle_write == TRIANGLE_INDEX_W'(n));
@@ -125,11 +129,11 @@ module rast_issue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_beat <= new_triangle_beat;
+      entry_beat_n <= ~new_triangle_beat;
       entry_lanes <= new_triangle_lanes;
     end
 
-    assign triangle_beat[n] = entry_beat;
+    assign triangle_beat[n] = ~entry_beat_n;
     assign triangle_lanes[n] = entry_lanes;
   end
 
@@ -156,14 +160,19 @@ module rast_issue
   end
 
   // work ahead of a new triangle
+  // A queued tile without a rate change leaves the count a cycle after it
+  // is written, which keeps the table read off the counter's path. The count
+  // is only ever high for that cycle, never low.
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
       changes <= '0;
+      unchanged <= 1'b0;
     end else begin
       outstanding <= outstanding + QUEUE_COUNT_W'(emit) - QUEUE_COUNT_W'(tile_fire);
-      changes <= changes + QUEUE_COUNT_W'(emit) - QUEUE_COUNT_W'(tile_valid && !tile.change) -
+      changes <= changes + QUEUE_COUNT_W'(emit) - QUEUE_COUNT_W'(unchanged) -
                  QUEUE_COUNT_W'(tile_fire && head.change);
+      unchanged <= tile_valid && !tile.change;
     end
   end
 
@@ -192,6 +201,10 @@ module rast_issue
       buffer_ok[k] = !triangle_lanes[triangle_read][k] || (older_tiles[k] == 3'd0);
     end
   end
+
+  // The two fires exclude each other, so the beat select needs only the
+  // registered part of the triangle condition.
+  assign triangle_next = head.first && !triangle_sent;
 
   assign tile_fire = head_valid && (!head.first || triangle_sent) && spacing_ok && (&credit_ok);
   assign triangle_fire = head_valid && head.first && !triangle_sent && (triangle_count != '0) && (&buffer_ok);
@@ -254,8 +267,13 @@ module rast_issue
   );
 
   always_ff @(posedge issue_clk) begin
-    issue_data <= triangle_fire ? triangle_beat[triangle_read] : tile_beat;
+    issue_data <= triangle_next ? triangle_beat[triangle_read] : tile_beat;
   end
+
+  // The broadcast stages take the beat inverted, straight from the flops.
+  // The kit's flops have only an inverting output, so registers that data
+  // only passes through alternate in polarity to need no inverters.
+  assign issue_data_n = ~issue_data;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin

@@ -123,13 +123,18 @@ package rast_pkg;
     logic [31:0] dzx;
     logic [31:0] dzy;
     logic [15:0] tag;
-    logic [11:0] x0;
-    logic [11:0] x1;
-    logic [10:0] y0;
-    logic [10:0] y1;
     logic samples4;
     logic [3:0] rate;
     logic [1:0] combiner;
+    logic owned;
+    logic [7:0] tx_first;
+    logic [6:0] ty_first;
+    logic [5:0] u_span;
+    logic [5:0] v_span;
+    logic [3:0] x_first;
+    logic [3:0] x_last;
+    logic [3:0] y_first;
+    logic [3:0] y_last;
   } rast_triangle_t;
 
   // prepared triangle, input to the walker

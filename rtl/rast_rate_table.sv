@@ -3,7 +3,6 @@ module rast_rate_table
 (
   input  logic         clk,
   input  logic         reset,
-  input  logic         scan_en,
 
   input  logic         read_en,
   input  logic [7:0]   read_addr,
@@ -27,8 +26,6 @@ module rast_rate_table
 
   rast_rate_ram u_ram (
     .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
     .read_en   (read_en),
     .write_en  (write_en),
     .addr      (write_en ? write_addr : read_addr),

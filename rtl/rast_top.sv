@@ -58,11 +58,11 @@ module rast_top
   logic                  triangle_space;
   logic                  work_low;
   logic [LANES-1:0]      issue_valid;
-  logic [BCAST_W-1:0]    issue_data;
+  logic [BCAST_W-1:0]    issue_data_n;
   logic [LANES-1:0][1:0] credit;
 
   logic                  attr_mid_valid;
-  logic [ATTR_W-1:0]     attr_mid_data;
+  logic [ATTR_W-1:0]     attr_mid_data_n;
 
   // Reset is registered here and once more in every lane. The second flop
   // mirrors the lanes' own so the top knows when their reset has ended.
@@ -81,10 +81,12 @@ module rast_top
     .reset         (reset),
     .lanes_reset   (lanes_reset),
     .scan_en       (scan_en),
+    .engine_id     (engine_id),
     .setup_valid   (setup_valid),
     .setup_data    (setup_data),
     .setup_ready   (setup_ready),
     .core_idle     (!prep_busy && !walker_busy),
+    .table_read    (read_en),
     .work_low      (work_low),
     .triangle_valid(triangle_valid),
     .triangle      (triangle),
@@ -99,7 +101,6 @@ module rast_top
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .engine_id     (engine_id),
     .triangle_valid(triangle_valid),
     .triangle      (triangle),
     .triangle_take (triangle_take),
@@ -135,7 +136,6 @@ module rast_top
   rast_rate_table u_rate_table (
     .clk         (clk),
     .reset       (reset),
-    .scan_en     (scan_en),
     .read_en     (read_en),
     .read_addr   (read_addr),
     .write_en    (write_en),
@@ -178,7 +178,7 @@ module rast_top
     .triangle_space(triangle_space),
     .work_low      (work_low),
     .issue_valid   (issue_valid),
-    .issue_data    (issue_data)
+    .issue_data_n  (issue_data_n)
   );
 
   // lanes, each behind its own broadcast register
@@ -194,7 +194,7 @@ module rast_top
       .reset    (reset),
       .scan_en  (scan_en),
       .in_valid (issue_valid[k]),
-      .in_data  (issue_data),
+      .in_data_n(issue_data_n),
       .out_valid(bcast_valid),
       .out_data (bcast_data)
     );
@@ -216,25 +216,25 @@ module rast_top
     );
   end
 
-  // attribute bus
+  // attribute bus, inverted between the two stages
   rast_attr_stage u_attr_south (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .in_valid (attr_in_valid),
-    .in_data  (attr_in_data),
-    .out_valid(attr_mid_valid),
-    .out_data (attr_mid_data)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (attr_in_valid),
+    .in_data   (attr_in_data),
+    .out_valid (attr_mid_valid),
+    .out_data_n(attr_mid_data_n)
   );
 
   rast_attr_stage u_attr_north (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .in_valid (attr_mid_valid),
-    .in_data  (attr_mid_data),
-    .out_valid(attr_out_valid),
-    .out_data (attr_out_data)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (attr_mid_valid),
+    .in_data   (attr_mid_data_n),
+    .out_valid (attr_out_valid),
+    .out_data_n(attr_out_data)
   );
 
   // chains are stitched later

@@ -43,6 +43,14 @@ module rast_walker
   logic [3:0]       draw_rate;
   logic [1:0]       combiner;
   logic             triangle_clk;
+  logic             starting;
+  logic [2:0][26:0] edge_three;
+  logic [2:0][26:0] edge_five;
+  logic [2:0][26:0] edge_seven;
+  logic [35:0]      depth_single;
+  logic [35:0]      depth_three;
+  logic [35:0]      depth_five;
+  logic [35:0]      depth_seven;
 
   // walk state
   logic [2:0][47:0] value;
@@ -65,6 +73,10 @@ module rast_walker
   logic [7:0]       eligible;
   logic             found;
   logic [2:0]       pick;
+  logic [7:0]       first_eligible;
+  logic             earlier;
+  logic [7:0]       advance_select;
+  logic [2:0][47:0] advanced;
   logic             stop;
   logic             continue_row;
   logic [3:0]       advance;
@@ -75,9 +87,11 @@ module rast_walker
   logic             state_load;
   logic [2:0][47:0] row_base;
   logic [2:0][23:0] row_step;
+  logic [2:0][47:0] row_next;
 
   // walked tile, first register
   logic [2:0][47:0] out_value;
+  logic [2:0]       out_pick;
   logic [5:0]       out_u;
   logic [5:0]       out_v;
   logic [3:0]       out_x_first;
@@ -98,14 +112,23 @@ module rast_walker
   logic [47:0]      depth_row;
   logic [8:0][35:0] depth_multiple;
   logic [47:0]      depth_emit;
+  logic [47:0]      depth_step;
+  logic [47:0]      depth_row_base;
+  logic [31:0]      depth_row_step;
+  logic [47:0]      depth_row_next;
   logic             depth_load;
   logic             depth_clk;
 
   logic             walked_clk;
+  logic [2:0][47:0] walked_value;
   logic [3:0]       column_lanes;
   logic [3:0]       row_lanes;
 
   assign load = !busy && prepared_valid && !hold && triangle_space;
+
+  // The wide selects take the idle state, because load waits on the queue's
+  // hold. The clock gates let an idle register change only on a load.
+  assign starting = !busy;
   assign step = busy && !hold;
 
   // triangle registers, loaded with the triangle
@@ -116,19 +139,48 @@ module rast_walker
     .gated_clk  (triangle_clk)
   );
 
+  // three, five and seven times A and DZX
+  for (genvar i = 0; i < 3; i++) begin : g_edge_multiple
+    logic [26:0] single;
+
+    assign single = 27'(signed'(prepared.a[i]));
+
+    rast_adder #(.WIDTH(27)) u_three (
+      .a(single), .b({single[25:0], 1'b0}), .carry_in(1'b0), .sum(edge_three[i])
+    );
+    rast_adder #(.WIDTH(27)) u_five (
+      .a(single), .b({single[24:0], 2'b0}), .carry_in(1'b0), .sum(edge_five[i])
+    );
+    rast_adder #(.WIDTH(27)) u_seven (
+      .a({single[23:0], 3'b0}), .b(~single), .carry_in(1'b1), .sum(edge_seven[i])
+    );
+  end
+
+  assign depth_single = 36'(signed'(prepared.dzx));
+
+  rast_adder #(.WIDTH(36)) u_depth_three (
+    .a(depth_single), .b({depth_single[34:0], 1'b0}), .carry_in(1'b0), .sum(depth_three)
+  );
+  rast_adder #(.WIDTH(36)) u_depth_five (
+    .a(depth_single), .b({depth_single[33:0], 2'b0}), .carry_in(1'b0), .sum(depth_five)
+  );
+  rast_adder #(.WIDTH(36)) u_depth_seven (
+    .a({depth_single[32:0], 3'b0}), .b(~depth_single), .carry_in(1'b1), .sum(depth_seven)
+  );
+
   always_ff @(posedge triangle_clk) begin
     for (int i = 0; i < 3; i++) begin
       a1[i] <= {{3{prepared.a[i][23]}}, prepared.a[i]};
-      a3[i] <= {{3{prepared.a[i][23]}}, prepared.a[i]} + {{2{prepared.a[i][23]}}, prepared.a[i], 1'b0};
-      a5[i] <= {{3{prepared.a[i][23]}}, prepared.a[i]} + {prepared.a[i][23], prepared.a[i], 2'b0};
-      a7[i] <= {prepared.a[i], 3'b0} - {{3{prepared.a[i][23]}}, prepared.a[i]};
+      a3[i] <= edge_three[i];
+      a5[i] <= edge_five[i];
+      a7[i] <= edge_seven[i];
       b[i] <= prepared.b[i];
       reach[i] <= prepared.reach[i];
     end
-    z1 <= {{4{prepared.dzx[31]}}, prepared.dzx};
-    z3 <= {{4{prepared.dzx[31]}}, prepared.dzx} + {{3{prepared.dzx[31]}}, prepared.dzx, 1'b0};
-    z5 <= {{4{prepared.dzx[31]}}, prepared.dzx} + {{2{prepared.dzx[31]}}, prepared.dzx, 2'b0};
-    z7 <= {prepared.dzx[31], prepared.dzx, 3'b0} - {{4{prepared.dzx[31]}}, prepared.dzx};
+    z1 <= depth_single;
+    z3 <= depth_three;
+    z5 <= depth_five;
+    z7 <= depth_seven;
     dzy <= prepared.dzy;
     u_first <= prepared.u_first;
     u_span <= prepared.u_span;
@@ -152,13 +204,44 @@ module rast_walker
       multiple[i][6] = {a3[i][25:0], 1'b0};
       multiple[i][7] = a7[i];
       multiple[i][8] = {a1[i][23:0], 3'b0};
-      for (int j = 0; j < 9; j++) begin
-        sum[i][j] = {value[i][47:14] + {{7{multiple[i][j][26]}}, multiple[i][j]}, value[i][13:0]};
-      end
     end
     for (int j = 0; j < 9; j++) begin
       pass[j] = !sum[0][j][47] && !sum[1][j][47] && !sum[2][j][47];
       in_row[j] = remaining >= 6'(j);
+    end
+  end
+
+  // Above the multiple's width a candidate holds the value's top bits, one
+  // more or one less. These are formed once an edge and picked per column
+  // by the low carry and the multiple's sign.
+  for (genvar i = 0; i < 3; i++) begin : g_candidate
+    logic [6:0] top_more;
+    logic [6:0] top_less;
+
+    assign top_more = value[i][47:41] + 7'd1;
+    assign top_less = value[i][47:41] - 7'd1;
+    assign sum[i][0] = value[i];
+
+    for (genvar j = 1; j < 9; j++) begin : g_column
+      logic [27:0] low;
+      logic [6:0]  top;
+
+      rast_adder #(.WIDTH(28)) u_sum (
+        .a       ({1'b0, value[i][40:14]}),
+        .b       ({1'b0, multiple[i][j]}),
+        .carry_in(1'b0),
+        .sum     (low)
+      );
+
+      always_comb begin
+        case ({multiple[i][j][26], low[27]})
+          2'b01: top = top_more;
+          2'b10: top = top_less;
+          default: top = value[i][47:41];
+        endcase
+      end
+
+      assign sum[i][j] = {top, low[26:0], value[i][13:0]};
     end
   end
 
@@ -175,19 +258,32 @@ module rast_walker
     end
   end
 
+  // one-hot form of the advance for the wide select
+  always_comb begin
+    earlier = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      first_eligible[j] = eligible[j] && !earlier;
+      earlier = earlier || eligible[j];
+    end
+    advance_select = {first_eligible[7] || !found, first_eligible[6:0]};
+    for (int i = 0; i < 3; i++) begin
+      advanced[i] = '0;
+      for (int j = 0; j < 8; j++) begin
+        advanced[i] = advanced[i] | (sum[i][j + 1] & {48{advance_select[j]}});
+      end
+    end
+  end
+
   // After the forced first tile, a passing first tile with a failing
   // neighbour closes row 0 at once instead of searching the rest of it.
   assign stop = skip_first && good[0] && !good[1];
-  assign continue_row = good[4'(pick) + 4'd1];
+  assign continue_row = |(first_eligible & good[8:1]);
   assign advance = found ? 4'(pick) + 4'd1 : 4'd8;
   assign in_row_move = !stop && (found ? continue_row : in_row[8]);
   assign emit_step = step && !stop && found;
   assign emit = load || emit_step;
   assign u_emit = u + 6'(pick);
 
-  // rate-table read for the tile walked this cycle
-  assign read_en = emit;
-  assign read_addr = load ? {prepared.v_first, prepared.u_first[5:4]} : {v, u_emit[5:4]};
 
   // walk state
   assign state_load = load || step;
@@ -201,13 +297,24 @@ module rast_walker
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      row_base[i] = load ? prepared.corner[i] : next_row[i];
-      row_step[i] = load ? prepared.b[i] : b[i];
+      row_base[i] = starting ? prepared.corner[i] : next_row[i];
+      row_step[i] = starting ? prepared.b[i] : b[i];
     end
   end
 
+  for (genvar i = 0; i < 3; i++) begin : g_row
+    rast_adder #(.WIDTH(35)) u_next_row (
+      .a       (row_base[i][47:13]),
+      .b       (35'(signed'(row_step[i]))),
+      .carry_in(1'b0),
+      .sum     (row_next[i][47:13])
+    );
+
+    assign row_next[i][12:0] = row_base[i][12:0];
+  end
+
   always_ff @(posedge state_clk) begin
-    if (load) begin
+    if (starting) begin
       for (int i = 0; i < 3; i++) begin
         value[i] <= prepared.corner[i];
       end
@@ -219,9 +326,7 @@ module rast_walker
       column_start <= 1'b1;
       row_start <= 1'b1;
     end else if (in_row_move) begin
-      for (int i = 0; i < 3; i++) begin
-        value[i] <= sum[i][advance];
-      end
+      value <= advanced;
       remaining <= remaining - 6'(advance);
       u <= u + 6'(advance);
       skip_first <= 1'b0;
@@ -238,10 +343,8 @@ module rast_walker
       column_start <= 1'b1;
       row_start <= 1'b0;
     end
-    if (load || !in_row_move) begin
-      for (int i = 0; i < 3; i++) begin
-        next_row[i] <= {row_base[i][47:13] + {{11{row_step[i][23]}}, row_step[i]}, row_base[i][12:0]};
-      end
+    if (starting || !in_row_move) begin
+      next_row <= row_next;
     end
   end
 
@@ -256,15 +359,17 @@ module rast_walker
   end
 
   // walked tile
+  // The gate opens on every step, so that its enable stays off the search.
+  // Only out_valid marks an emitted tile.
   rast_icg u_out_icg (
     .clk        (clk),
-    .enable     (emit),
+    .enable     (state_load),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (load) begin
+    if (starting) begin
       for (int i = 0; i < 3; i++) begin
         out_value[i] <= prepared.corner[i];
       end
@@ -274,11 +379,11 @@ module rast_walker
       out_x_last <= (prepared.u_span == 6'd0) ? prepared.x_last : 4'd15;
       out_y_first <= prepared.y_first;
       out_y_last <= (prepared.v_span == 6'd0) ? prepared.y_last : 4'd15;
+      out_pick <= 3'd0;
       out_first <= 1'b1;
     end else begin
-      for (int i = 0; i < 3; i++) begin
-        out_value[i] <= sum[i][pick];
-      end
+      out_value <= value;
+      out_pick <= pick;
       out_u <= u_emit;
       out_v <= v;
       out_x_first <= (column_start && pick == 3'd0) ? x_first : 4'd0;
@@ -299,6 +404,10 @@ module rast_walker
     end
   end
 
+  // rate-table read for the tile in the first register
+  assign read_en = out_valid;
+  assign read_addr = {out_v, out_u[5:4]};
+
   // step record for the depth
   rast_icg u_record_icg (
     .clk        (clk),
@@ -308,7 +417,7 @@ module rast_walker
   );
 
   always_ff @(posedge record_clk) begin
-    record_pick <= load ? 3'd0 : pick;
+    record_pick <= starting ? 3'd0 : pick;
     record_advance <= advance;
     record_row <= !in_row_move;
   end
@@ -325,7 +434,35 @@ module rast_walker
     depth_multiple[8] = {z1[32:0], 3'b0};
   end
 
-  assign depth_emit = {depth[47:6] + {{6{depth_multiple[record_pick][35]}}, depth_multiple[record_pick]}, depth[5:0]};
+  rast_adder #(.WIDTH(42)) u_depth_emit (
+    .a       (depth[47:6]),
+    .b       (42'(signed'(depth_multiple[record_pick]))),
+    .carry_in(1'b0),
+    .sum     (depth_emit[47:6])
+  );
+
+  assign depth_emit[5:0] = depth[5:0];
+
+  rast_adder #(.WIDTH(42)) u_depth_step (
+    .a       (depth[47:6]),
+    .b       (42'(signed'(depth_multiple[record_advance]))),
+    .carry_in(1'b0),
+    .sum     (depth_step[47:6])
+  );
+
+  assign depth_step[5:0] = depth[5:0];
+
+  assign depth_row_base = starting ? prepared.depth : depth_row;
+  assign depth_row_step = starting ? prepared.dzy : dzy;
+
+  rast_adder #(.WIDTH(43)) u_depth_row (
+    .a       (depth_row_base[47:5]),
+    .b       (43'(signed'(depth_row_step))),
+    .carry_in(1'b0),
+    .sum     (depth_row_next[47:5])
+  );
+
+  assign depth_row_next[4:0] = depth_row_base[4:0];
   assign depth_load = load || record_valid;
 
   rast_icg u_depth_icg (
@@ -336,14 +473,14 @@ module rast_walker
   );
 
   always_ff @(posedge depth_clk) begin
-    if (load) begin
+    if (starting) begin
       depth <= prepared.depth;
-      depth_row <= {prepared.depth[47:5] + {{11{prepared.dzy[31]}}, prepared.dzy}, prepared.depth[4:0]};
+      depth_row <= depth_row_next;
     end else if (record_row) begin
       depth <= depth_row;
-      depth_row <= {depth_row[47:5] + {{11{dzy[31]}}, dzy}, depth_row[4:0]};
+      depth_row <= depth_row_next;
     end else begin
-      depth <= {depth[47:6] + {{6{depth_multiple[record_advance][35]}}, depth_multiple[record_advance]}, depth[5:0]};
+      depth <= depth_step;
     end
   end
 
@@ -362,10 +499,35 @@ module rast_walker
     end
   end
 
+  // The first register holds the value before the step and the pick, so the
+  // picked column is added here, off the walker's loop.
+  for (genvar i = 0; i < 3; i++) begin : g_walked
+    logic [2:0][35:0] terms;
+    logic [35:0]      partial_sum;
+    logic [35:0]      partial_carry;
+
+    assign terms[0] = out_value[i][47:12];
+    assign terms[1] = 36'(signed'(multiple[i][out_pick])) << 2;
+    assign terms[2] = ~{11'd0, reach[i]};
+
+    rast_carry_save #(.TERMS(3), .WIDTH(36)) u_terms (
+      .terms(terms),
+      .sum  (partial_sum),
+      .carry(partial_carry)
+    );
+
+    rast_adder #(.WIDTH(36)) u_value (
+      .a       (partial_sum),
+      .b       (partial_carry),
+      .carry_in(1'b1),
+      .sum     (walked_value[i][47:12])
+    );
+
+    assign walked_value[i][11:0] = out_value[i][11:0];
+  end
+
   always_ff @(posedge walked_clk) begin
-    for (int i = 0; i < 3; i++) begin
-      walked.value[i] <= out_value[i] - {11'd0, reach[i], 12'd0};
-    end
+    walked.value <= walked_value;
     walked.depth <= depth_emit;
     walked.tx <= {out_u, engine_id[1:0]};
     walked.ty <= {out_v, engine_id[2]};
