@@ -66,9 +66,11 @@ Findings of the first review
        triangle beat lands in the first triangle's buffer while that
        triangle's tile still reads its slopes.
      - serious
-     - Each tile carries its later stages' triangle fields; the lane reads
-       a triangle buffer only for three cycles after a tile's beat; issue
-       sends no triangle beat into a buffer still in that window.
+     - Each tile carries its later stages' triangle fields, and the lane
+       reads the triangle fields only in the cycle after a tile's beat, so
+       the next triangle beat can never overwrite fields that a tile still
+       needs. Issue keeps a stricter rule of its own (no triangle beat within
+       three cycles of a tile of the triangle two beats earlier).
      - run ``latency``, three one-tile triangles in one block
      - open until the bench runs
    * - R6

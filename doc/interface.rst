@@ -591,13 +591,13 @@ tile's whole beat count for a tile that gives no result. ``bcast_credit`` is
 the number returned in that cycle. A lane never stalls between its input and
 its output buffer.
 
-A lane holds two triangle buffers and writes them in turn. A lane reads a
-tile's triangle buffer only up to ``LANE_TRIANGLE_HOLD`` (3) cycles after the
-tile's beat is sampled at its input, and each tile carries the triangle
-fields that its later stages need. The issue unit therefore sends a triangle
-beat to a lane only when no tile of the triangle whose buffer it replaces
-(the lane's triangle two beats earlier) was sampled there in the last three
-cycles.
+A lane keeps the fields of its last triangle beat and reads them for a tile
+only in the cycle after the tile's beat is sampled at its input; each tile
+carries the triangle fields that its later stages need. The issue unit is
+stricter, as if the lane held two buffers that are read for
+``LANE_TRIANGLE_HOLD`` (3) cycles: it sends a triangle beat to a lane only
+when no tile of the lane's triangle two beats earlier was sampled there in
+the last three cycles.
 
 A lane receives at most one beat a cycle. Two tile beats reach a lane at
 least ``TILE_CYCLES`` (64 / ``SAMPLE_TESTS``, two at plan) cycles apart, and

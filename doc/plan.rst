@@ -59,7 +59,7 @@ Units
      - clock gate wrapper around the kit's integrated clock gate
    * - ``rast_lane_input``
      - lane
-     - input register, two triangle buffers
+     - input register, triangle fields of the last triangle beat
    * - ``rast_lane_edge``
      - lane
      - ``SAMPLE_TESTS`` sample tests a cycle against three edges

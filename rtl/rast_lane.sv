@@ -21,6 +21,7 @@ module rast_lane
 
   logic                    lane_rst_n;
   logic                    reset;
+  logic [3:0]              block;
   logic                    port_reset;
   logic                    wake;
   logic                    root_enable;
@@ -37,12 +38,9 @@ module rast_lane
   logic [3:0]              row_first;
   logic [3:0]              row_last;
   logic                    tile_first;
-  logic                    triangle_index;
   lane_triangle_t          triangle;
-  lane_triangle_t          late_triangle;
   logic                    first_valid;
   logic                    second_valid;
-  logic                    header_index;
   logic [7:0]              header_x;
   logic [6:0]              header_y;
   logic [3:0]              header_rate;
@@ -93,16 +91,21 @@ module rast_lane
     .gated_clk  (root_clk)
   );
 
+  // the lane number is registered once, so that no path starts at the strap;
+  // it loads while the root gate is open in reset
+  always_ff @(posedge root_clk) begin
+    block <= lane_id;
+  end
+
   rast_lane_input u_input (
     .clk           (clk),
     .root_clk      (root_clk),
     .scan_en       (scan_en),
     .reset         (reset),
-    .lane_id       (lane_id),
+    .lane_id       (block),
     .wake          (wake),
     .bcast_valid   (bcast_valid),
     .bcast_data    (bcast_data),
-    .late_index    (header_index),
     .input_valid   (input_valid),
     .tile_valid    (tile_valid),
     .tile_edge     (tile_edge),
@@ -115,9 +118,7 @@ module rast_lane
     .row_first     (row_first),
     .row_last      (row_last),
     .tile_first    (tile_first),
-    .triangle_index(triangle_index),
-    .triangle      (triangle),
-    .late_triangle (late_triangle)
+    .triangle      (triangle)
   );
 
   rast_lane_edge u_edge (
@@ -125,7 +126,7 @@ module rast_lane
     .root_clk       (root_clk),
     .scan_en        (scan_en),
     .reset          (reset),
-    .lane_id        (lane_id),
+    .lane_id        (block),
     .tile_valid     (tile_valid),
     .tile_edge      (tile_edge),
     .tile_x         (tile_x),
@@ -136,12 +137,9 @@ module rast_lane
     .row_first      (row_first),
     .row_last       (row_last),
     .tile_first     (tile_first),
-    .triangle_index (triangle_index),
     .triangle       (triangle),
-    .late_triangle  (late_triangle),
     .first_valid    (first_valid),
     .second_valid   (second_valid),
-    .header_index   (header_index),
     .header_x       (header_x),
     .header_y       (header_y),
     .header_rate    (header_rate),
@@ -159,11 +157,11 @@ module rast_lane
     .reset       (reset),
     .tile_valid  (tile_valid),
     .tile_depth  (tile_depth),
+    .tile_rate   (tile_rate),
     .triangle    (triangle),
     .first_valid (first_valid),
     .second_valid(second_valid),
     .header_rate (header_rate),
-    .late_triangle(late_triangle),
     .ranges_upper(ranges_upper),
     .ranges_lower(ranges_lower)
   );

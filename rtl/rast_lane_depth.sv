@@ -7,10 +7,10 @@ module rast_lane_depth
   input  logic                   reset,
   input  logic                   tile_valid,
   input  logic [DEPTH_W-1:0]     tile_depth,
-  // each stage reads its own fields of the triangle buffer
+  input  logic [3:0]             tile_rate,
+  // edge fields go to the edge stage
   /* verilator lint_off UNUSEDSIGNAL */
   input  lane_triangle_t         triangle,
-  input  lane_triangle_t         late_triangle,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   first_valid,
   input  logic                   second_valid,
@@ -28,10 +28,17 @@ module rast_lane_depth
   logic                         lower_clk;
   logic                         lower_valid;
   logic                         second_full;
-  logic [38:0]                  base_start;
-  logic [38:0]                  base;
-  logic [7:0][1:0][38:0]        total_start;
-  logic [7:0][1:0][38:0]        total_step;
+  logic [1:0][38:0]             base_start;
+  logic [1:0][38:0]             base;
+  logic [3:0][1:0]              column_start;
+  logic [7:0][1:0]              row_start;
+  logic [3:0][1:0]              column;
+  logic [7:0][1:0]              row;
+  logic [31:0]                  dzx;
+  logic [31:0]                  dzy;
+  logic [33:0]                  dzx3;
+  logic [33:0]                  dzy3;
+  logic [7:0][1:0][38:0]        total_next;
   logic [7:0][1:0][38:0]        total;
   logic [2:0]                   negative_start;
   logic [2:0]                   zero_start;
@@ -43,14 +50,13 @@ module rast_lane_depth
   logic [7:0][31:0]             ranges;
   logic [7:0]                   slot_enable;
 
-  function automatic logic [38:0] slope_multiple(input logic [2:0] count, input logic [31:0] slope, input logic [33:0] slope3);
+  function automatic logic [38:0] slope_multiple(input logic [1:0] count, input logic [31:0] slope, input logic [33:0] slope3);
     logic [38:0] single;
     single = {{7{slope[31]}}, slope};
     case (count)
-      3'd1: slope_multiple = single;
-      3'd2: slope_multiple = single << 1;
-      3'd3: slope_multiple = {{5{slope3[33]}}, slope3};
-      3'd4: slope_multiple = single << 2;
+      2'd1: slope_multiple = single;
+      2'd2: slope_multiple = single << 1;
+      2'd3: slope_multiple = {{5{slope3[33]}}, slope3};
       default: slope_multiple = '0;
     endcase
   endfunction
@@ -100,8 +106,47 @@ module rast_lane_depth
     zero_start[2] = (&high);
   end
 
-  // block corner
-  assign base_start = {2'b00, tile_depth[36:0]} + {{2{triangle.depth_base[36]}}, triangle.depth_base};
+  // least and greatest corner of the first coarse pixel from the slope
+  // signs, so that the slots add only their own column and row
+  always_comb begin
+    logic [1:0]  width_log;
+    logic [1:0]  height_log;
+    logic [38:0] corner;
+    logic [38:0] x_span;
+    logic [38:0] y_span;
+    logic [38:0] x_least;
+    logic [38:0] x_greatest;
+    logic [38:0] y_least;
+    logic [38:0] y_greatest;
+    width_log = tile_rate[3:2];
+    height_log = tile_rate[1:0];
+    corner = {{2{triangle.depth_base[36]}}, triangle.depth_base};
+    x_span = {{7{triangle.dzx[31]}}, triangle.dzx} << width_log;
+    y_span = {{7{triangle.dzy[31]}}, triangle.dzy} << height_log;
+    x_least = triangle.dzx[31] ? x_span : '0;
+    x_greatest = triangle.dzx[31] ? '0 : x_span;
+    y_least = triangle.dzy[31] ? y_span : '0;
+    y_greatest = triangle.dzy[31] ? '0 : y_span;
+    base_start[0] = {2'b00, tile_depth[36:0]} + corner + x_least + y_least;
+    base_start[1] = 39'd255 + {2'b00, tile_depth[36:0]} + corner + x_greatest + y_greatest;
+  end
+
+  // column and row of each slot's coarse pixel, in pixels; slots past the
+  // rate's coarse pixels are never sent, so their rows may wrap
+  always_comb begin
+    logic [1:0] width_log;
+    logic [1:0] height_log;
+    width_log = tile_rate[3:2];
+    height_log = tile_rate[1:0];
+    for (int slot = 0; slot < 4; slot++) begin
+      column_start[slot] = width_log[1] ? 2'd0 : width_log[0] ? {slot[0], 1'b0} : 2'(slot);
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [2:0] coarse_row;
+      coarse_row = width_log[1] ? 3'(slot) : width_log[0] ? 3'(slot >> 1) : 3'(slot >> 2);
+      row_start[slot] = 2'(coarse_row << height_log);
+    end
+  end
 
   rast_icg u_start_gate (
     .clk        (root_clk),
@@ -112,57 +157,28 @@ module rast_lane_depth
 
   always_ff @(posedge start_clk) begin
     base <= base_start;
+    column <= column_start;
+    row <= row_start;
+    dzx <= triangle.dzx;
+    dzy <= triangle.dzy;
+    dzx3 <= triangle.dzx3;
+    dzy3 <= triangle.dzy3;
     negative_first <= negative_start;
     zero_first <= zero_start;
   end
 
-  // least and greatest corner of each coarse pixel from the slope signs
-  always_comb begin
-    logic [1:0] width_log;
-    logic [1:0] height_log;
-    logic [2:0] width;
-    logic [2:0] height;
-    logic [2:0] columns;
-    logic       x_descending;
-    logic       y_descending;
-    width_log = header_rate[3:2];
-    height_log = header_rate[1:0];
-    width = 3'd1 << width_log;
-    height = 3'd1 << height_log;
-    columns = 3'd4 >> width_log;
-    x_descending = late_triangle.dzx[31];
-    y_descending = late_triangle.dzy[31];
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [2:0] column;
-      logic [2:0] row;
-      logic [2:0] x_least;
-      logic [2:0] x_greatest;
-      logic [2:0] y_least;
-      logic [2:0] y_greatest;
-      column = (3'(slot) & (columns - 3'd1)) << width_log;
-      row = (3'(slot) >> (2'd2 - width_log)) << height_log;
-      x_least = column + (x_descending ? width : 3'd0);
-      x_greatest = column + (x_descending ? 3'd0 : width);
-      y_least = row + (y_descending ? height : 3'd0);
-      y_greatest = row + (y_descending ? 3'd0 : height);
-      total_start[slot][0] = base
-                           + slope_multiple(x_least, late_triangle.dzx, late_triangle.dzx3)
-                           + slope_multiple(y_least, late_triangle.dzy, late_triangle.dzy3);
-      total_start[slot][1] = base + 39'd255
-                           + slope_multiple(x_greatest, late_triangle.dzx, late_triangle.dzx3)
-                           + slope_multiple(y_greatest, late_triangle.dzy, late_triangle.dzy3);
-    end
-  end
-
-  // the second pass covers rows 2 and 3 of a 1x1 tile, two rows down
+  // slot corners, then the second pass two rows down. As in the edge stage,
+  // first_valid alone picks the operands whenever the gate is open.
   assign second_full = (rate == RATE_1X1);
 
   always_comb begin
     logic [38:0] pass_offset;
-    pass_offset = {{6{late_triangle.dzy[31]}}, late_triangle.dzy, 1'b0};
+    pass_offset = {{6{dzy[31]}}, dzy, 1'b0};
     for (int slot = 0; slot < 8; slot++) begin
       for (int bound = 0; bound < 2; bound++) begin
-        total_step[slot][bound] = total[slot][bound] + pass_offset;
+        total_next[slot][bound] = (first_valid ? base[bound] : total[slot][bound])
+                                + (first_valid ? slope_multiple(column[slot % 4], dzx, dzx3) : pass_offset)
+                                + (first_valid ? slope_multiple(row[slot], dzy, dzy3) : '0);
       end
     end
   end
@@ -175,7 +191,7 @@ module rast_lane_depth
   );
 
   always_ff @(posedge total_clk) begin
-    total <= first_valid ? total_start : total_step;
+    total <= total_next;
   end
 
   rast_icg u_rate_gate (

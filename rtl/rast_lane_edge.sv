@@ -16,17 +16,12 @@ module rast_lane_edge
   input  logic [3:0]            row_first,
   input  logic [3:0]            row_last,
   input  logic                  tile_first,
-  input  logic                  triangle_index,
-  // each stage reads its own fields of the triangle buffer
+  // depth fields go to the depth stage
   /* verilator lint_off UNUSEDSIGNAL */
   input  lane_triangle_t        triangle,
   /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  lane_triangle_t        late_triangle,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                  first_valid,
   output logic                  second_valid,
-  output logic                  header_index,
   output logic [7:0]            header_x,
   output logic [6:0]            header_y,
   output logic [3:0]            header_rate,
@@ -47,11 +42,11 @@ module rast_lane_edge
   logic                               lower_clk;
   logic [1:0]                         block_x;
   logic [1:0]                         block_y;
-  logic [2:0][PASS_PIXELS-1:0][33:0]  pixel_start;
-  logic [2:0][PASS_PIXELS-1:0][33:0]  pixel_step;
+  logic [2:0][PASS_PIXELS-1:0][33:0]  pixel_next;
   logic [2:0][PASS_PIXELS-1:0][33:0]  pixel;
   logic [2:0][3:0][28:0]              sample_start;
   logic [2:0][3:0][28:0]              sample;
+  logic [2:0][23:0]                   pass_b;
   logic [2:0]                         sign_start;
   logic [2:0]                         sign_up_start;
   logic [2:0]                         sign_down_start;
@@ -80,23 +75,14 @@ module rast_lane_edge
     end
   end
 
-  // block base split into a high part, kept as signs, and a low part
+  // high part of the block base, kept as signs
   always_comb begin
     for (int edge_index = 0; edge_index < 3; edge_index++) begin
       logic [11:0] high;
-      logic [33:0] low;
-      logic [33:0] row_offset;
       high = tile_edge[edge_index][43:32];
-      low = {2'b00, tile_edge[edge_index][31:0]};
-      row_offset = {{6{triangle.b[edge_index][23]}}, triangle.b[edge_index], 4'b0000};
       sign_start[edge_index] = high[11];
       sign_up_start[edge_index] = high[11] ^ (&high[10:0]);
       sign_down_start[edge_index] = high[11] ^ !(|high[10:0]);
-      for (int pixel_index = 0; pixel_index < PASS_PIXELS; pixel_index++) begin
-        logic [33:0] column_offset;
-        column_offset = {triangle.offset[edge_index][pixel_index % 4][32], triangle.offset[edge_index][pixel_index % 4]};
-        pixel_start[edge_index][pixel_index] = low + column_offset + (pixel_index >= 4 ? row_offset : '0);
-      end
     end
   end
 
@@ -144,7 +130,7 @@ module rast_lane_edge
     sign_down <= sign_down_start;
     column_inside <= column_inside_start;
     row_inside <= row_inside_start;
-    header_index <= triangle_index;
+    pass_b <= triangle.b;
     header_x <= tile_x;
     header_y <= tile_y;
     header_rate <= tile_rate;
@@ -153,13 +139,23 @@ module rast_lane_edge
     header_samples4 <= triangle.samples4;
   end
 
-  // pixel rows, stepped down by one pass
+  // pixel rows from the low part of the block base, then stepped down by one
+  // pass. The tile beats are at least two cycles apart, so first_valid alone
+  // picks the step whenever the gate is open.
   always_comb begin
     for (int edge_index = 0; edge_index < 3; edge_index++) begin
+      logic [33:0] low;
+      logic [33:0] row_offset;
       logic [33:0] pass_offset;
-      pass_offset = {{5{late_triangle.b[edge_index][23]}}, late_triangle.b[edge_index], 5'b00000};
+      low = {2'b00, tile_edge[edge_index][31:0]};
+      row_offset = {{6{triangle.b[edge_index][23]}}, triangle.b[edge_index], 4'b0000};
+      pass_offset = {{5{pass_b[edge_index][23]}}, pass_b[edge_index], 5'b00000};
       for (int pixel_index = 0; pixel_index < PASS_PIXELS; pixel_index++) begin
-        pixel_step[edge_index][pixel_index] = pixel[edge_index][pixel_index] + pass_offset;
+        logic [33:0] column_offset;
+        column_offset = {triangle.offset[edge_index][pixel_index % 4][32], triangle.offset[edge_index][pixel_index % 4]};
+        pixel_next[edge_index][pixel_index] = (first_valid ? pixel[edge_index][pixel_index] : low)
+                                            + (first_valid ? pass_offset : column_offset)
+                                            + (first_valid || pixel_index < 4 ? '0 : row_offset);
       end
     end
   end
@@ -172,7 +168,7 @@ module rast_lane_edge
   );
 
   always_ff @(posedge pixel_clk) begin
-    pixel <= tile_valid ? pixel_start : pixel_step;
+    pixel <= pixel_next;
   end
 
   // sample tests

@@ -12,7 +12,6 @@ module rast_lane_input
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BCAST_W-1:0]     bcast_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                   late_index,
   output logic                   input_valid,
   output logic                   tile_valid,
   output logic [2:0][43:0]       tile_edge,
@@ -25,19 +24,14 @@ module rast_lane_input
   output logic [3:0]             row_first,
   output logic [3:0]             row_last,
   output logic                   tile_first,
-  output logic                   triangle_index,
-  output lane_triangle_t         triangle,
-  output lane_triangle_t         late_triangle
+  output lane_triangle_t         triangle
 );
 
   logic [BCAST_W-2:0] beat;
   logic               input_clk;
   logic               triangle_write;
-  logic               write_index;
-  logic [1:0]         buffer_enable;
-  logic [1:0]         buffer_clk;
+  logic               buffer_clk;
   lane_triangle_t     prepared;
-  lane_triangle_t     buffer [2];
   logic [1:0]         block_x;
   logic [1:0]         block_y;
 
@@ -91,21 +85,26 @@ module rast_lane_input
       logic [23:0] b;
       logic [32:0] a_wide;
       logic [32:0] b_wide;
-      logic [32:0] block_term;
+      logic [32:0] block_x1;
+      logic [32:0] block_x0;
+      logic [32:0] block_y1;
+      logic [32:0] block_y0;
       a = beat[BC_A0_LSB + 48*edge_index +: 24];
       b = beat[BC_B0_LSB + 48*edge_index +: 24];
       a_wide = {{9{a[23]}}, a};
       b_wide = {{9{b[23]}}, b};
-      block_term = (block_x[1] ? a_wide << 7 : '0)
-                 + (block_x[0] ? a_wide << 6 : '0)
-                 + (block_y[1] ? b_wide << 7 : '0)
-                 + (block_y[0] ? b_wide << 6 : '0);
+      block_x1 = block_x[1] ? a_wide << 7 : '0;
+      block_x0 = block_x[0] ? a_wide << 6 : '0;
+      block_y1 = block_y[1] ? b_wide << 7 : '0;
+      block_y0 = block_y[0] ? b_wide << 6 : '0;
       prepared.a[edge_index] = a;
       prepared.b[edge_index] = b;
-      prepared.offset[edge_index][0] = block_term;
-      prepared.offset[edge_index][1] = block_term + (a_wide << 4);
-      prepared.offset[edge_index][2] = block_term + (a_wide << 5);
-      prepared.offset[edge_index][3] = block_term + (a_wide << 5) + (a_wide << 4);
+      // the column terms lead, so that synthesis shares no partial sum and
+      // every offset stays one carry-save tree with a single carry chain
+      prepared.offset[edge_index][0] = block_x1 + block_x0 + block_y1 + block_y0;
+      prepared.offset[edge_index][1] = (a_wide << 4) + block_x1 + block_x0 + block_y1 + block_y0;
+      prepared.offset[edge_index][2] = (a_wide << 5) + block_x1 + block_x0 + block_y1 + block_y0;
+      prepared.offset[edge_index][3] = (a_wide << 5) + (a_wide << 4) + block_x1 + block_x0 + block_y1 + block_y0;
     end
   end
 
@@ -131,40 +130,17 @@ module rast_lane_input
     prepared.samples4 = beat[BC_SAMPLES4];
   end
 
-  // triangle buffers, written in turn
-  always_ff @(posedge root_clk) begin
-    if (reset) begin
-      write_index <= 1'b0;
-    end else if (triangle_write) begin
-      write_index <= !write_index;
-    end
+  // triangle buffer; tiles read it only in the cycle after their beat and
+  // carry the fields that later stages need
+  rast_icg u_buffer_gate (
+    .clk        (root_clk),
+    .enable     (triangle_write),
+    .test_enable(scan_en),
+    .gated_clk  (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    triangle <= prepared;
   end
-
-  assign buffer_enable[0] = triangle_write && !write_index;
-  assign buffer_enable[1] = triangle_write && write_index;
-
-  for (genvar index = 0; index < 2; index++) begin : g_buffer
-    rast_icg u_gate (
-      .clk        (root_clk),
-      .enable     (buffer_enable[index]),
-      .test_enable(scan_en),
-      .gated_clk  (buffer_clk[index])
-    );
-
-    lane_triangle_t stored;
-
-    always_ff @(posedge buffer_clk[index]) begin
-      stored <= prepared;
-    end
-
-    assign buffer[index] = stored;
-  end
-
-  // the newest buffer serves tiles at this stage
-  assign triangle_index = !write_index;
-  assign triangle = buffer[triangle_index];
-
-  // later reads by the tile's own buffer index
-  assign late_triangle = buffer[late_index];
 
 endmodule
