@@ -3,7 +3,7 @@ design = "designs/rast_lane.json"
 
 [files]
 synth = "build/rast_lane/1_synth.v"
-odb = "build/rast_lane/4_place.odb"
+odb = "build/rast_lane/5_place.odb"
 
 [[mode]]
 name = "func"

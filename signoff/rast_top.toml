@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/rast_top/1_synth.v"
-odb = "build/rast_top/4_place.odb"
+odb = "build/rast_top/5_place.odb"
 
 [[mode]]
 name = "func"

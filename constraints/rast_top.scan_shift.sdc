@@ -1,0 +1,31 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the rate table has only a typical view, so its cells take 10% each way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# scan_en is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# every port at 100 MHz
+set inputs [get_ports {rst_n engine_id[*] setup_valid setup_data[*] pack_ready[*] attr_in_valid attr_in_data[*] scan_en scan_in[*]}]
+set outputs [get_ports {setup_ready pack_valid[*] pack_data[*] attr_out_valid attr_out_data[*] scan_out[*]}]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,66 @@
+source flow/settings/platform.tcl
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+file mkdir $reports
+set_thread_count $threads
+source $platform_dir/liberty_suppressions.tcl
+
+proc corner_libs {corner} {
+  global lib_dir lib_names vts corner_tags
+  set tag [dict get $corner_tags $corner]
+  set libs {}
+  foreach vt $vts {
+    foreach name $lib_names {
+      lappend libs $lib_dir/[format $name $vt $tag]
+    }
+  }
+  return $libs
+}
+
+# one corner a session, with the macros' views for the top
+proc read_libraries {corner} {
+  global level level_dir sram_lib
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  if {$level eq "rast_top"} {
+    read_liberty $sram_lib
+    read_liberty $::env(LANE_DIR)/rast_lane_$corner.lib
+  }
+}
+
+proc read_physical {} {
+  global tech_lef cell_lefs sram_lef level
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  if {$level eq "rast_top"} {
+    read_lef $sram_lef
+    read_lef $::env(LANE_DIR)/rast_lane.lef
+  }
+}
+
+# the flow times func with scan_en free, so that shift paths are timed and repaired;
+# scan_en itself only changes in scan shift, so its own paths get the shift period
+proc read_flow_constraints {} {
+  global level
+  read_sdc constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}

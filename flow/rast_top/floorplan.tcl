@@ -1,0 +1,130 @@
+source flow/platform.tcl
+source flow/settings/floorplan.tcl
+read_db $level_dir/2_scan.odb
+source $::env(OUTLINE)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# outline, 1.5:1 with long sides east and west
+set core_x 0.54
+set core_y 0.54
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# rate table against the west edge at mid-height, mirrored so that its pins face east
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 1} {
+  error "expected one fakeram_256x64, found [llength $srams]"
+}
+set sram [lindex $srams 0]
+set sram_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
+set sram_y [expr {round(($die_height - $sram_height) / 2 / 2.16) * 2.16}]
+place_macro -macro_name [$sram getName] -location [list $core_x $sram_y] -orientation MY
+set sram_box [$sram getBBox]
+set sram_y0 [expr {[$sram_box yMin] / double($dbu)}]
+set sram_y1 [expr {[$sram_box yMax] / double($dbu)}]
+
+# lanes in a 4x4 array, lane k in column k mod 4 and row k div 4
+set lane_origin {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp $lane_pattern $name -> k]} {
+    continue
+  }
+  set x [expr {$region_width + $channel_x + ($k % 4) * ($lane_width + $channel_x)}]
+  set y [expr {$margin_y + ($k / 4) * ($lane_height + $channel_y)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+  dict set lane_origin $k [list $x $y]
+}
+if {[dict size $lane_origin] != 16} {
+  error "expected 16 lanes, found [dict size $lane_origin]"
+}
+$sram setPlacementStatus FIRM
+
+# regions: each lane's broadcast register in the channel at its west edge,
+# attribute stage 1 in a band of the west region at a quarter of the height
+# and stage 2 at three quarters, so that the bus splits into even runs
+lassign $macro_halo halo_x halo_y
+set region_boxes {}
+dict for {k origin} $lane_origin {
+  lassign $origin x y
+  dict set region_boxes bcast_$k [list [expr {$x - $channel_x + $halo_x}] $y [expr {$x - $halo_x}] [expr {$y + $lane_height}]]
+}
+foreach stage {1 2} {
+  set middle [expr {$die_height * (2 * $stage - 1) / 4}]
+  dict set region_boxes attr_$stage [list $core_x [expr {$middle - $attr_band / 2}] \
+    $region_width [expr {$middle + $attr_band / 2}]]
+}
+
+# the rest of the top's logic (input, prep, walker, rate table, issue) stays
+# in the west region around the attribute bands, so that the broadcast fans
+# out from one place
+set west_x1 [expr {$region_width - $halo_x}]
+set west_boxes {}
+set west_y0 $core_y
+foreach stage {1 2} {
+  lassign [dict get $region_boxes attr_$stage] x0 y0 x1 y1
+  lappend west_boxes [list $core_x $west_y0 $west_x1 $y0]
+  set west_y0 $y1
+}
+lappend west_boxes [list $core_x $west_y0 $west_x1 [expr {$die_height - $core_y}]]
+
+set members {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set region west
+  if {[regexp $bcast_pattern $name -> k]} {
+    set region bcast_$k
+  }
+  dict for {stage pattern} $attr_patterns {
+    if {[regexp $pattern $name]} {
+      set region attr_$stage
+    }
+  }
+  dict lappend members $region $inst
+}
+dict set region_boxes west $west_boxes
+set channel [open $reports/floorplan_regions.txt w]
+dict for {region boxes} $region_boxes {
+  if {$region ne "west"} {
+    set boxes [list $boxes]
+  }
+  if {![dict exists $members $region]} {
+    error "no instances for region $region"
+  }
+  set db_region [odb::dbRegion_create $block $region]
+  $db_region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $db_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    puts $channel [format "%-8s %5d cells in %.3f %.3f %.3f %.3f" $region [llength [dict get $members $region]] {*}$box]
+  }
+  set group [odb::dbGroup_create $db_region $region]
+  foreach inst [dict get $members $region] {
+    $group addInst $inst
+  }
+}
+close $channel
+
+# rows around the macros, taps
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# pins
+source flow/rast_top/pins.tcl
+
+tee -file $reports/floorplan_area.txt {report_design_area}
+write_db $level_dir/3_floorplan.odb

@@ -1,0 +1,10 @@
+set lane_utilization 0.58
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo {1.08 0.54}
+
+# top instances found by name
+set lane_pattern {^g_lane\[(\d+)\]\.u_lane$}
+set bcast_pattern {^g_lane\[(\d+)\]\.u_bcast/}
+set attr_patterns {1 {^u_attr_south/} 2 {^u_attr_north/}}
+set attr_band 60.0

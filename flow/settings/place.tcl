@@ -1,0 +1,12 @@
+set place_density_margin 0.10
+set place_pad 1
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0
+set slvt_share_limit 0.35
+
+# the lane's packer outputs run east on M6 over three lanes to the top's edge
+set output_wire_ff_per_um 0.176
+
+# legalizing distance in um
+set max_displacement {rast_lane {27 27} rast_top {40 40}}
