@@ -16,7 +16,7 @@ KLAYOUT := klayout -b -r flow/image.py
 
 SYNTH_INPUTS := flow/synth.tcl flow/abc.script flow/settings/platform.tcl flow/settings/synth.tcl
 PLATFORM := flow/settings/platform.tcl flow/platform.tcl
-LANE_VIEWS := $(LANE)/rast_lane.lef $(LANE)/rast_lane_ss.lib $(LANE)/rast_lane_ff.lib
+LANE_VIEWS := $(LANE)/rast_lane.lef $(LANE)/rast_lane_ss.lib $(LANE)/rast_lane_tt.lib $(LANE)/rast_lane_ff.lib
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -89,6 +89,8 @@ $(LANE)/rast_lane_ss.lib: $(LANE)/stamps/views.hash
 	$(call run,$(LANE),views_ss,LEVEL=rast_lane VIEW=ss $(OPENROAD) flow/views.tcl)
 $(LANE)/rast_lane_ff.lib: $(LANE)/stamps/views.hash
 	$(call run,$(LANE),views_ff,LEVEL=rast_lane VIEW=ff $(OPENROAD) flow/views.tcl)
+$(LANE)/rast_lane_tt.lib: $(LANE)/stamps/views.hash
+	$(call run,$(LANE),views_tt,LEVEL=rast_lane VIEW=tt $(OPENROAD) flow/views.tcl)
 
 # top, placed on the lane's abstract and timing views
 $(TOP)/stamps/synth.hash: FORCE
@@ -150,7 +152,7 @@ check-reset-gates:
 check-lane-early: $(LANE)/5_place.odb
 	signoff run signoff/rast_lane.toml --early $(LANE)/5_place.odb --out $(CHECK)/lane-early
 
-check-top-early: $(TOP)/1_synth.v
+check-top-early: $(TOP)/1_synth.v $(LANE_VIEWS)
 	signoff run signoff/rast_top.toml --early $(TOP)/1_synth.v --out $(CHECK)/top-early
 
 check-lane-floorplan: $(LANE)/5_place.odb

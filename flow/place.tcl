@@ -51,6 +51,40 @@ proc move_off_macros {} {
   puts "moved $moved cells off macros"
 }
 
+# cells that buffering and repair add join no group, and the legalizer keeps
+# them out of every region: give each one the region that it lies in
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region $regions {
+      lassign $region x0 y0 x1 y1 group
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "$joined added cells joined their regions"
+}
+
 # target density a margin above the padded cells' share of the free core
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -89,6 +123,7 @@ buffer_ports -buffer_cell $buffer_cell
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 move_off_macros
+join_regions
 detailed_placement -max_displacement [dict get $max_displacement $level]
 
 # setup repair with SLVT available, the platform's own exclusions kept
@@ -97,6 +132,7 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 move_off_macros
+join_regions
 detailed_placement -max_displacement [dict get $max_displacement $level]
 optimize_mirroring
 tee -file $reports/place_check.txt {check_placement -verbose}

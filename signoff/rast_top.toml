@@ -14,6 +14,11 @@ name = "scan_shift"
 sdc = ["constraints/rast_top.scan_shift.sdc"]
 
 [[macro]]
+name = "rast_lane"
+lef = "build/rast_lane/rast_lane.lef"
+lib = { slow = "build/rast_lane/rast_lane_ss.lib", typical = "build/rast_lane/rast_lane_tt.lib", fast = "build/rast_lane/rast_lane_ff.lib" }
+
+[[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
