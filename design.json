@@ -61,7 +61,8 @@
   "spec": "doc/plan.rst",
   "model": "model/rast_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "rast_lane"
   ],
   "platform": "asap7",
   "flow": {
