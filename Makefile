@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 RTL_DIR ?= rtl
 BUILD ?= build
@@ -12,6 +13,9 @@ TOP_RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 YOSYS := yosys -c
 OPENROAD := openroad -no_init -no_splash -exit
+# openroad reads a script file while it runs, so each stage sources its script
+# whole, and an edit during a run can't mix two versions
+openroad = $(OPENROAD) <(echo source $(1))
 KLAYOUT := klayout -b -r flow/image.py
 
 SYNTH_INPUTS := flow/synth.tcl flow/abc.script flow/settings/platform.tcl flow/settings/synth.tcl
@@ -61,22 +65,22 @@ $(LANE)/1_synth.v: $(LANE)/stamps/synth.hash
 $(LANE)/stamps/scan.hash: $(LANE)/1_synth.v FORCE
 	@flow/stamp.sh $@ flow/scan.tcl flow/settings/scan.tcl $(PLATFORM) $<
 $(LANE)/2_scan.odb: $(LANE)/stamps/scan.hash
-	$(call run,$(LANE),scan,LEVEL=rast_lane $(OPENROAD) flow/scan.tcl)
+	$(call run,$(LANE),scan,LEVEL=rast_lane $(call openroad,flow/scan.tcl))
 
 $(LANE)/stamps/floorplan.hash: $(LANE)/2_scan.odb FORCE
 	@flow/stamp.sh $@ flow/rast_lane/floorplan.tcl flow/rast_lane/pins.tcl flow/settings/floorplan.tcl $(OUTLINE) $(PLATFORM) $<
 $(LANE)/3_floorplan.odb: $(LANE)/stamps/floorplan.hash
-	$(call run,$(LANE),floorplan,LEVEL=rast_lane $(OPENROAD) flow/rast_lane/floorplan.tcl)
+	$(call run,$(LANE),floorplan,LEVEL=rast_lane $(call openroad,flow/rast_lane/floorplan.tcl))
 
 $(LANE)/stamps/grid.hash: $(LANE)/3_floorplan.odb FORCE
 	@flow/stamp.sh $@ flow/rast_lane/grid.tcl $(PLATFORM) $<
 $(LANE)/4_grid.odb: $(LANE)/stamps/grid.hash
-	$(call run,$(LANE),grid,LEVEL=rast_lane $(OPENROAD) flow/rast_lane/grid.tcl)
+	$(call run,$(LANE),grid,LEVEL=rast_lane $(call openroad,flow/rast_lane/grid.tcl))
 
 $(LANE)/stamps/place.hash: $(LANE)/4_grid.odb FORCE
-	@flow/stamp.sh $@ flow/place.tcl flow/settings/place.tcl flow/rast_lane/pins.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
+	@flow/stamp.sh $@ flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/rast_lane/pins.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
 $(LANE)/5_place.odb: $(LANE)/stamps/place.hash
-	$(call run,$(LANE),place,LEVEL=rast_lane $(OPENROAD) flow/place.tcl)
+	$(call run,$(LANE),place,LEVEL=rast_lane $(call openroad,flow/place.tcl))
 
 $(LANE)/reports/place.png: $(LANE)/5_place.odb flow/image.py
 	$(call run,$(LANE),image,$(KLAYOUT) -rd def_file=$(LANE)/5_place.def -rd lefs="$(IMAGE_LEFS)" -rd image=$@ -rd width=800)
@@ -84,13 +88,13 @@ $(LANE)/reports/place.png: $(LANE)/5_place.odb flow/image.py
 $(LANE)/stamps/views.hash: $(LANE)/5_place.odb FORCE
 	@flow/stamp.sh $@ flow/views.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
 $(LANE)/rast_lane.lef: $(LANE)/stamps/views.hash
-	$(call run,$(LANE),views_lef,LEVEL=rast_lane VIEW=lef $(OPENROAD) flow/views.tcl)
+	$(call run,$(LANE),views_lef,LEVEL=rast_lane VIEW=lef $(call openroad,flow/views.tcl))
 $(LANE)/rast_lane_ss.lib: $(LANE)/stamps/views.hash
-	$(call run,$(LANE),views_ss,LEVEL=rast_lane VIEW=ss $(OPENROAD) flow/views.tcl)
+	$(call run,$(LANE),views_ss,LEVEL=rast_lane VIEW=ss $(call openroad,flow/views.tcl))
 $(LANE)/rast_lane_ff.lib: $(LANE)/stamps/views.hash
-	$(call run,$(LANE),views_ff,LEVEL=rast_lane VIEW=ff $(OPENROAD) flow/views.tcl)
+	$(call run,$(LANE),views_ff,LEVEL=rast_lane VIEW=ff $(call openroad,flow/views.tcl))
 $(LANE)/rast_lane_tt.lib: $(LANE)/stamps/views.hash
-	$(call run,$(LANE),views_tt,LEVEL=rast_lane VIEW=tt $(OPENROAD) flow/views.tcl)
+	$(call run,$(LANE),views_tt,LEVEL=rast_lane VIEW=tt $(call openroad,flow/views.tcl))
 
 # top, placed on the lane's abstract and timing views
 $(TOP)/stamps/synth.hash: FORCE
@@ -101,22 +105,22 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth.hash
 $(TOP)/stamps/scan.hash: $(TOP)/1_synth.v $(LANE_VIEWS) FORCE
 	@flow/stamp.sh $@ flow/scan.tcl flow/settings/scan.tcl $(PLATFORM) $< $(LANE_VIEWS)
 $(TOP)/2_scan.odb: $(TOP)/stamps/scan.hash
-	$(call run,$(TOP),scan,LEVEL=rast_top $(OPENROAD) flow/scan.tcl)
+	$(call run,$(TOP),scan,LEVEL=rast_top $(call openroad,flow/scan.tcl))
 
 $(TOP)/stamps/floorplan.hash: $(TOP)/2_scan.odb FORCE
 	@flow/stamp.sh $@ flow/rast_top/floorplan.tcl flow/rast_top/pins.tcl flow/settings/floorplan.tcl $(OUTLINE) $(PLATFORM) $<
 $(TOP)/3_floorplan.odb: $(TOP)/stamps/floorplan.hash
-	$(call run,$(TOP),floorplan,LEVEL=rast_top $(OPENROAD) flow/rast_top/floorplan.tcl)
+	$(call run,$(TOP),floorplan,LEVEL=rast_top $(call openroad,flow/rast_top/floorplan.tcl))
 
 $(TOP)/stamps/grid.hash: $(TOP)/3_floorplan.odb FORCE
 	@flow/stamp.sh $@ flow/rast_top/grid.tcl $(OUTLINE) $(PLATFORM) $<
 $(TOP)/4_grid.odb: $(TOP)/stamps/grid.hash
-	$(call run,$(TOP),grid,LEVEL=rast_top $(OPENROAD) flow/rast_top/grid.tcl)
+	$(call run,$(TOP),grid,LEVEL=rast_top $(call openroad,flow/rast_top/grid.tcl))
 
 $(TOP)/stamps/place.hash: $(TOP)/4_grid.odb FORCE
-	@flow/stamp.sh $@ flow/place.tcl flow/settings/place.tcl flow/rast_top/pins.tcl $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+	@flow/stamp.sh $@ flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/rast_top/place_setup.tcl flow/rast_top/pins.tcl $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
 $(TOP)/5_place.odb: $(TOP)/stamps/place.hash
-	$(call run,$(TOP),place,LEVEL=rast_top $(OPENROAD) flow/place.tcl)
+	$(call run,$(TOP),place,LEVEL=rast_top $(call openroad,flow/place.tcl))
 
 $(TOP)/reports/place.png: $(TOP)/5_place.odb flow/image.py
 	$(call run,$(TOP),image,$(KLAYOUT) -rd def_file=$(TOP)/5_place.def \

@@ -67,7 +67,7 @@ proc join_regions {} {
   }
   set joined 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
       continue
     }
     set box [$inst getBBox]
@@ -105,9 +105,13 @@ set density [expr {min(0.95, $cell_area / ($core_area - $macro_area) + $place_de
 puts [format "placement density %.3f" $density]
 
 # global placement, then pins from the cells' positions, then again with timing
-global_placement -skip_io -density $density -pad_left $place_pad -pad_right $place_pad
-source flow/$level/pins.tcl
-global_placement -timing_driven -density $density -pad_left $place_pad -pad_right $place_pad
+if {$level eq "rast_top"} {
+  source flow/rast_top/place_setup.tcl
+} else {
+  global_placement -skip_io -density $density -pad_left $place_pad -pad_right $place_pad
+  source flow/$level/pins.tcl
+  global_placement -timing_driven -density $density -pad_left $place_pad -pad_right $place_pad
+}
 
 # the lane's packer drivers are sized for the top's wire to its east edge
 if {$level eq "rast_lane"} {
@@ -119,7 +123,9 @@ if {$level eq "rast_lane"} {
 # electrical repair
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
-buffer_ports -buffer_cell $buffer_cell
+if {$level ne "rast_top"} {
+  buffer_ports -buffer_cell $buffer_cell
+}
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 move_off_macros

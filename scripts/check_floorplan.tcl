@@ -70,6 +70,43 @@ judge [expr {$floating_supply == 0}] "every supply pin on a net ($floating_suppl
 judge [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
   "every flop is a scan flop ($scan_flops SDFH, [llength $plain_flops] plain)"
 
+# flops behind a clock gate: the clock pin's net comes from an ICG, through
+# buffers at most
+set gated 0
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr flop_count
+  set net [[$inst findITerm CLK] getNet]
+  set depth 0
+  while {$net ne "NULL" && $depth < 20} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr gated
+      break
+    }
+    if {![string match BUF* $master] && ![string match CKINV* $master] && ![string match INV* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    incr depth
+  }
+}
+set gated_share [expr {$flop_count == 0 ? 0.0 : double($gated) / $flop_count}]
+judge [expr {$gated_share >= 0.90}] \
+  "flops behind a clock gate: $gated of $flop_count ([format %.1f [expr {100 * $gated_share}]]%, at least 90%)"
+
 # scan enable reaches every scan flop, through buffers only
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set reached {}

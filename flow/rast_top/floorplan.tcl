@@ -56,7 +56,7 @@ lassign $macro_halo halo_x halo_y
 set region_boxes {}
 dict for {k origin} $lane_origin {
   lassign $origin x y
-  dict set region_boxes bcast_$k [list [expr {$x - $channel_x + $halo_x}] $y [expr {$x - $halo_x}] [expr {$y + $lane_height}]]
+  dict set region_boxes bcast_$k [list [expr {$x - $halo_x - $bcast_region_width}] $y [expr {$x - $halo_x}] [expr {$y + $lane_height}]]
 }
 foreach stage {1 2} {
   set middle [expr {$die_height * (2 * $stage - 1) / 4}]

@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # setup, clock, reset, strap and scan inputs on the west edge, clear of the SRAM
+clear_io_pin_constraints
 set_io_pin_constraint -region left:* -pin_names [ports_matching \
   {setup_* clk rst_n engine_id* scan_en scan_in*}]
 set sram_box {}

@@ -10,3 +10,7 @@ set output_wire_ff_per_um 0.176
 
 # legalizing distance in um
 set max_displacement {rast_lane {27 27} rast_top {40 40}}
+
+# the top's logic is fenced into the west region and the channels, so its
+# placement density is set well above the share of the whole free core
+set top_place_density 0.5
