@@ -48,6 +48,9 @@ proc read_flow_constraints {} {
   global level
   read_sdc constraints/$level.func.sdc
   unset_case_analysis [get_ports scan_en]
+  # scan_en changes only in scan mode, where the clock runs at 100 MHz, so
+  # its paths have ten cycles of the functional clock; sign-off times them
+  # in scan_shift at 10 ns
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
