@@ -204,8 +204,15 @@ and margin m, the die is
 
 and the 1.5:1 outline (H = 1.5 W) fixes the lane's aspect ratio. With
 s = 30 um, c = 10 um and m = 5 um, h = 18.125 + 1.5 w. At the plan's 6,500
-um2 the lane is about 60 x 108 um and the die about 315 x 473 um. The values
-from the first synthesis are recorded in the flow's settings and in runs/.
+um2 the lane is about 60 x 108 um and the die about 315 x 473 um.
+
+The lane came out far larger than planned (runs/, first synthesis), so the
+outline follows its synthesized cell area of 8,312 um2. Snapped to the top's
+placement and track grid (0.432 um in x, 2.16 um in y) the lane is
+92.448 x 157.680 um and the die 451.872 x 677.700 um (0.306 mm2, aspect
+1.4998), with margins of 10.368 um on the east and 7.29 um on the north and
+south. The flow's settings hold these numbers, and make lane-outline derives
+them again from a synthesis report.
 
 Lanes route M1 to M5. Their supply pins are M5 straps, and the top reaches
 them from M6. The clock pin sits at the middle of the west edge, with the
@@ -236,7 +243,7 @@ Track budget
 
 Over the last lane of a row run the outputs of the three lanes west of it
 (3 x 321 wires) and about ten others. M6 has a 64 nm pitch, so a 108 um lane
-offers about 1,690 tracks. The top's M6 straps over the lanes are kept
+would offer about 1,690 tracks; the 157.7 um lane offers about 2,460. The top's M6 straps over the lanes are kept
 sparse enough that at most 75% of the remaining tracks carry these wires.
 A 10 um channel offers about 156 tracks on each of M6 and M7 and more on the
 lower layers, for the 230-bit broadcast, the wake and valid bits and the

@@ -52,17 +52,21 @@ proc move_off_macros {} {
 }
 
 # cells that buffering and repair add join no group, and the legalizer keeps
-# them out of every region: give each one the region that it lies in
+# them out of every region; those that lie in the west region, attribute
+# bands included, join the west region's group, and those in a broadcast
+# strip are left to be moved into the free part of the channel
 proc join_regions {} {
   set block [ord::get_db_block]
-  set regions {}
+  set west [$block findGroup west]
+  if {$west eq "NULL"} {
+    return
+  }
+  set boxes {}
   foreach region [$block getRegions] {
-    set groups [$region getGroups]
-    if {[llength $groups] == 0} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    if {[$region getName] eq "west" || [string match attr_* [$region getName]]} {
+      foreach box [$region getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
   set joined 0
@@ -73,16 +77,16 @@ proc join_regions {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach region $regions {
-      lassign $region x0 y0 x1 y1 group
+    foreach region_box $boxes {
+      lassign $region_box x0 y0 x1 y1
       if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        $group addInst $inst
+        $west addInst $inst
         incr joined
         break
       }
     }
   }
-  puts "$joined added cells joined their regions"
+  puts "$joined added cells joined the west region"
 }
 
 # target density a margin above the padded cells' share of the free core
