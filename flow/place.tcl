@@ -141,6 +141,14 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+if {$level eq "rast_top"} {
+  # repair may resize the port buffers, so they are legalized with the rest
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 move_off_macros
 join_regions
 detailed_placement -max_displacement [dict get $max_displacement $level]

@@ -92,12 +92,12 @@ figures come with routing, which has not been run yet.
    * - restructured top RTL
      - top
      - placement
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLD
+     - -378.2
+     - -179,265
+     - 10.2
      - --
      - --
-     - TOP_AREA
+     - 244,326 (die 451.9 x 677.7 um)
      - 2026-12-19-top-placement
 
 Function runs

@@ -12,10 +12,12 @@ through in two register stages. The block is built for ASAP7 at 1.0 GHz as a
 top (`rast_top`) with one SRAM and sixteen copies of a hardened lane
 (`rast_lane`).
 
-![placed lane](runs/place_lane.png)
+<img src="runs/place_top.png" alt="placed top" width="300">
 
-The placed lane (92.4 x 157.7 um), from the lane placement of 2026-12-19
-(runs/2026-12-19-lane-timing.rst).
+The placed top (451.9 x 677.7 um): the west region with the SRAM at
+mid-height, the sixteen lanes in R0 and the channels, from the top placement
+of 2026-12-19 (runs/2026-12-19-top-placement.rst). The placed lane is in
+runs/place_lane.png.
 
 ## Status
 
@@ -30,20 +32,21 @@ signoff/pending and below.
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Clock, lane | 1.0 GHz at SS, 5% OCV, 30 ps | WNS +43.1 ps, TNS 0, at placement with ideal clock | lane placement, runs/2026-12-19-lane-timing.rst |
-| Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | TOP_TIMING | runs/2026-12-19-top-placement.rst |
+| Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | WNS -378.2 ps, TNS -179 ns at placement (open: walker loop, broadcast and reset wires) | runs/2026-12-19-top-placement.rst |
 | Latency, acceptance to first result | at most 16 cycles | 15 cycles (worst over all twelve bench runs) | `make check`, bench |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.006 (8,761 cycles, 4,354 tiles), engine 3: 1.0056 | bench runs `full` and `walk` |
 | Outline | 1.5:1, long sides east and west | 451.9 x 677.7 um, 1.4998 | top floorplan, scripts/check_floorplan.tcl |
 | Lane utilization | 58% | 58.8% of the lane core (8,312 um2 of synthesized cells) | lane floorplan |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
-| SLVT share | at most 35% | lane 0%; top TOP_SLVT | placements |
+| SLVT share | at most 35% | lane 0%; top 4.6% | placements |
 | Flops behind clock gates | at least 90% | lane 99.9%, top 97.7% | scripts/check_floorplan.tcl |
 | Routing layers | lanes M1 to M5, top to M7, power on M8 and M9 | pins and settings as planned; not routed yet | floorplans |
 | Cells, lane | sign-off bar 66,000 (1.5 x 44,000) | 70,233 (open) | lane synthesis |
 | Cells, top | sign-off bar 42,000 (1.5 x 28,000) | 38,720 with the lanes as black boxes | top synthesis |
+| Slew at the top's lane-output wires | 320 ps | 752 ps worst, 2,664 pins (open) | top placement |
 | Hold at FF, skew, IR drop, power ratios, DRC, LVS | see the requirements | not run | -- |
 
-Figures come from commit FIGURE_COMMIT. Run records are in runs/, with the
+Lane, bench and check figures come from commit 5f63702 (a clean `make check`); the top's placement from the commit after it, which only releases the port buffers before the last legalization. Run records are in runs/, with the
 table of runs in runs/runs.rst.
 
 ## Building and testing
