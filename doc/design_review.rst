@@ -33,7 +33,7 @@ Findings of the first review
      - bench runs ``full`` (engine 0) and ``walk`` (engine 3) with that
        triangle, its mirror image and (1024,0), (1024,1024), (0,1024);
        run ``latency`` with each alone
-     - open until the bench runs
+     - closed: ``full`` 1.006, ``walk`` 1.0056, latency 15
    * - R2
      - A triangle accepted into the prep queue during a long walk waits for
        the whole walk, so its first result leaves hundreds of cycles after
@@ -43,14 +43,14 @@ Findings of the first review
        issue on time (see R15).
      - every run reports ``latency_cycles``; run ``latency`` sends a small
        triangle right behind a large one
-     - open until the bench runs
+     - closed: worst latency 15 in every run
    * - R3
      - The latency table left out the triangle beat's slot and a rate
        bubble on the first tile: 14 cycles, not 12.
      - minor
      - Budget restated as 14 of 16 cycles.
      - run ``latency``, first tile with a rate change
-     - open until the bench runs
+     - closed: run ``latency`` passes
    * - R4
      - Rounding the maximum depth up by a shift overflows: every corner
        from 0xFFFF01 up gave the range [0xFFFF, 0x0000], and the minimum of
@@ -60,7 +60,7 @@ Findings of the first review
        ceiling (interface specification, section Depth range).
      - run ``depth`` with planes at 0xFFFFFF, 0xFFFF01 and 0x800000 and one
        clamped at both ends; model self-test
-     - open until the bench runs
+     - closed: run ``depth`` passes; model self-test passes
    * - R5
      - Three one-tile triangles back to back in one block: the third
        triangle beat lands in the first triangle's buffer while that
@@ -72,7 +72,7 @@ Findings of the first review
        needs. Issue keeps a stricter rule of its own (no triangle beat within
        three cycles of a tile of the triangle two beats earlier).
      - run ``latency``, three one-tile triangles in one block
-     - open until the bench runs
+     - closed: run ``latency`` passes
    * - R6
      - With the rate-table address one tile ahead, a walker hold re-reads
        the next address, and a stall at u = 15 gives that tile the rate of
@@ -85,7 +85,7 @@ Findings of the first review
        cycle with the enable low.
      - run ``config`` (table words changing across word boundaries, with
        credit stalls); gate simulation (not run yet)
-     - open until the bench runs
+     - closed in RTL simulation; gate simulation not run
    * - R7
      - The kit's macro model ORs a write into the old word, so a 1x2 written
        over 4x4 reads 1011 in simulation.
@@ -93,7 +93,7 @@ Findings of the first review
      - The bench and gate simulation use the project's overwriting model of
        ``fakeram_256x64``.
      - run ``config`` rewrites table words
-     - open until the bench runs
+     - closed in RTL simulation; gate simulation not run
    * - R8
      - Reset does not define the rate table, so a draw that reads it before
        writing gives different beat counts in different simulations.
@@ -110,7 +110,7 @@ Findings of the first review
      - ``SAMPLE_TESTS`` stays at 32; the first synthesis count is reported
        before any change.
      - first synthesis of ``rast_lane``; ``tile_rate_ratio`` from ``full``
-     - open until the first synthesis
+     - closed: ``SAMPLE_TESTS`` = 32; the lane's count (81,668 cells, then 70,233) is recorded in runs/
    * - R10
      - ``rst_n`` low for one cycle lets the top leave reset before the
        lanes, so a late credit overfills a lane's output buffer; the
@@ -121,7 +121,7 @@ Findings of the first review
        ignored until the lanes' reset ends; lanes send no beat or credit in
        reset; attribute valids cleared by ``rst_n`` itself.
      - run ``reset``
-     - open until the bench runs
+     - closed: run ``reset`` passes
    * - R11
      - In scan shift, gates with their test enable high pass no edge in
        static timing, so no shift hold is repaired; a top-to-lane chain
@@ -146,7 +146,7 @@ Findings of the first review
      - minor
      - The lane outline is set from its first synthesis.
      - first synthesis of ``rast_lane``
-     - open until the first synthesis
+     - closed: the outline follows the lane's synthesis (92.4 x 157.7 um)
    * - R14
      - The M6 budget over the last lane of a row left out the top's straps:
        78% of the free tracks.
@@ -154,7 +154,8 @@ Findings of the first review
      - Lanes at least 100 um tall and sparse M6 straps over the lanes keep
        the load at or below 75%.
      - M6 congestion over column 3 in the top's global route (not run yet)
-     - open
+     - open: the top's grid leaves 973 wires on 42.6% of the free M6 tracks
+       over the last lane of each row; global route not run
 
 Findings of the second review
 -----------------------------
@@ -182,7 +183,7 @@ Findings of the second review
        still meets the latency limit.
      - run ``latency``: a large triangle with a full queue and a rate change
        at every tile, then a small triangle right behind it
-     - open until the bench runs
+     - closed: run ``latency`` passes at 15 cycles and fails at 24 on a copy with the plan's first rule
    * - R16
      - Clock gates whose enables are low at power-up stay shut during
        reset, so registers behind them with a synchronous reset never see
@@ -196,4 +197,4 @@ Findings of the second review
      - four-state simulation from unknown register contents (Icarus);
        gate simulation from random starts (``signoff`` gatesim, not run
        yet)
-     - open
+     - closed: scripts/check_reset_gates.py proves it at both levels and fails on a copy without the reset term
