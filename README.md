@@ -61,7 +61,7 @@ placement and its views, the top through its power grid, `signoff run
 --early` on the placed lane and on the top's synthesized netlist, the formal
 check that clock gates open during reset (scripts/check_reset_gates.py) and
 the floorplan and scan check (scripts/check_floorplan.tcl) on the placed lane
-and on the top's floorplan. It took 19 minutes on 15 cores. A stage is
+and on the top's floorplan. It took 19 to 23 minutes on 15 cores. A stage is
 rebuilt when the content of its inputs changes. build/ holds every result
 and may be a link to a cache folder.
 
