@@ -38,8 +38,8 @@ foreach module $kept_modules {
   }
 }
 
-# generic synthesis, flat, without abc and with fast adders
-synth -top $level -flatten -noabc -extra-map $adder_map
+# generic synthesis, flat, without abc and with the level's prefix adders
+synth -top $level -flatten -noabc -extra-map [dict get $adder_maps $level]
 yosys rename -wire
 opt -purge
 
