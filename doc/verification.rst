@@ -52,7 +52,10 @@ Checks in every run
        A lane that offers a beat beyond its expected count fails at once.
    * - Lane port protocol
      - While ``pack_valid`` is high and ``pack_ready`` low, the next cycle
-       keeps ``pack_valid`` high and ``pack_data`` unchanged.
+       keeps ``pack_valid`` high and ``pack_data`` unchanged. Outside reset,
+       ``pack_data`` does not change between two cycles in which
+       ``pack_valid`` is low, because the output register loads only with a
+       beat.
    * - First results
      - The number of triangles that return a beat 0 with the first bit set
        equals the model's count of triangles with an issued tile.
@@ -65,10 +68,10 @@ Checks in every run
        ``FIGURE latency_cycles`` with the worst counted latency (0 if none).
    * - Reset
      - During every reset, ``setup_ready`` is low from the second rising edge
-       with ``rst_n`` low, and ``pack_valid`` from the third, through the second
-       edge after ``rst_n`` rises. The extra edge follows from the reset
-       register in the top and the second one in each lane. ``setup_ready``
-       must rise within 32 cycles after reset.
+       with ``rst_n`` low, and ``pack_valid`` from the fourth, through the
+       second edge after ``rst_n`` rises. The extra edges follow from the
+       reset register in the top, the one beside each lane and the lane's
+       own. ``setup_ready`` must rise within 32 cycles after reset.
    * - Attribute bus
      - ``attr_out_valid`` equals ``attr_in_valid`` of two cycles earlier,
        except that a transfer made while ``rst_n`` is low, or still in the
@@ -175,6 +178,16 @@ sign-off in ``scan_shift`` and the scan shift simulation, not by this bench.
 R8 (an undefined rate table at power up) is covered where the gate-level runs
 start from random and all-ones states, since every case writes the table words
 that it reads before using a combiner other than keep.
+
+Coverage
+--------
+
+Together the runs reach every line and branch of the lane, and every line
+and every branch but one of the top. That branch holds a packet in the skid
+register of ``rast_input``, which no input can cause, because
+``setup_ready`` rises only when the skid and everything behind it up to the
+walker are empty. It is excluded, with this reason, in the top's sign-off
+configuration.
 
 Limits
 ------

@@ -16,6 +16,8 @@ module rast_tb;
   localparam int DRAIN_QUIET = 64;
   localparam int TAIL_CYCLES = 64;
   localparam int MID_RESET_CYCLES = 4;
+  localparam int READY_RESET_EDGE = 2;
+  localparam int VALID_RESET_EDGE = 4;
   localparam int LONG_STALL_CYCLES = 200;
   localparam int RESET_BEAT_MARK = 200;
   localparam int IDLE_CYCLES = 4000;
@@ -130,6 +132,7 @@ module rast_tb;
   int after_rise;
   bit outputs_defined;
   bit previous_judged;
+  bit previous_steady;
   bit ready_rose;
   int segment;
   int packet_index;
@@ -325,6 +328,7 @@ module rast_tb;
     bit ready_low_required;
     bit valid_low_required;
     bit judged;
+    bit steady;
     bit fire;
     logic [BEAT_W-1:0] beat;
     logic [15:0] tag;
@@ -344,12 +348,14 @@ module rast_tb;
       reset_age = 0;
     end
 
-    // rst_n is registered in the top and again in every lane
-    ready_low_required = reset_age >= 2 || after_rise <= 1;
-    valid_low_required = reset_age >= 3 || after_rise <= 1;
+    // rst_n reaches setup_ready through one register, and the lane ports
+    // through the top's, the one beside each lane and the lane's own
+    ready_low_required = reset_age >= READY_RESET_EDGE || after_rise <= 1;
+    valid_low_required = reset_age >= VALID_RESET_EDGE || after_rise <= 1;
     if (rst_n && after_rise >= 2)
       outputs_defined = 1;
     judged = outputs_defined && !valid_low_required;
+    steady = judged && rst_n;
 
     if (ready_low_required && setup_ready)
       fail("setup_ready high while the top or a lane is in reset");
@@ -357,7 +363,7 @@ module rast_tb;
       fail($sformatf("pack_valid %h while the lanes are in reset", pack_valid));
 
     // mid-run reset discards segment A
-    if (outputs_defined && reset_age == 3) begin
+    if (outputs_defined && reset_age == VALID_RESET_EDGE) begin
       if (cycle - last_valid_cycle > 8)
         fail("no result was on the lane ports when the reset began, so the reset case is too short");
       for (int k = 0; k < LANES; k++) begin
@@ -415,6 +421,10 @@ module rast_tb;
           else if (beat != previous_data[k])
             fail($sformatf("lane %0d changed pack_data while stalled\n  before %h\n  after  %h", k, previous_data[k], beat));
         end
+
+        // the output register loads only with a beat, so idle data holds
+        if (previous_steady && steady && !previous_valid[k] && !pack_valid[k] && beat != previous_data[k])
+          fail($sformatf("lane %0d changed pack_data while pack_valid was low\n  before %h\n  after  %h", k, previous_data[k], beat));
 
         if (pack_valid[k] && beat_count[k] >= expected_count[k])
           fail($sformatf("lane %0d offers beat %0d beyond the %0d expected\n  got %h", k, beat_count[k], expected_count[k], beat));
@@ -489,6 +499,7 @@ module rast_tb;
     if (pack_ready != '1)
       last_unready_cycle = cycle;
     previous_judged = judged;
+    previous_steady = steady;
     previous_valid = pack_valid;
     previous_ready = pack_ready;
     for (int k = 0; k < LANES; k++)
@@ -767,6 +778,7 @@ module rast_tb;
     after_rise = 1000;
     outputs_defined = 0;
     previous_judged = 0;
+    previous_steady = 0;
     ready_rose = 0;
     packet_index = 0;
     packet_limit = 0;
