@@ -6,7 +6,18 @@ export OUTLINE ?= flow/settings/outline.tcl
 
 LANE := $(BUILD)/rast_lane
 TOP := $(BUILD)/rast_top
-export LANE_DIR := $(LANE)
+
+# the top is built on the routed lane's views; the checks build it on views
+# of the placed lane, which a short run can reach
+VIEWS_FROM ?= $(if $(filter check%,$(MAKECMDGOALS)),place,final)
+ifeq ($(VIEWS_FROM),place)
+LANE_VIEW_DIR := $(LANE)/place_views
+LANE_VIEW_INPUTS := $(LANE)/5_place.odb
+else
+LANE_VIEW_DIR := $(LANE)
+LANE_VIEW_INPUTS := $(LANE)/10_final.odb $(LANE)/10_final.spef
+endif
+export LANE_DIR := $(LANE_VIEW_DIR)
 
 LANE_RTL := $(RTL_DIR)/rast_pkg.sv $(RTL_DIR)/rast_icg.sv $(sort $(wildcard $(RTL_DIR)/rast_lane*.sv))
 TOP_RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -17,10 +28,12 @@ OPENROAD := openroad -no_init -no_splash -exit
 # whole, and an edit during a run can't mix two versions
 openroad = $(OPENROAD) <(echo source $(1))
 KLAYOUT := klayout -b -r flow/image.py
+KLAYOUT_GDS := klayout -b -r flow/gds.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
-SYNTH_INPUTS := flow/synth.tcl flow/abc.script flow/settings/platform.tcl flow/settings/synth.tcl
+SYNTH_INPUTS := flow/synth.tcl flow/abc.script flow/lcu_han_carlson.v flow/settings/platform.tcl flow/settings/synth.tcl
 PLATFORM := flow/settings/platform.tcl flow/platform.tcl
-LANE_VIEWS := $(LANE)/rast_lane.lef $(LANE)/rast_lane_ss.lib $(LANE)/rast_lane_tt.lib $(LANE)/rast_lane_ff.lib
+LANE_VIEWS := $(addprefix $(LANE_VIEW_DIR)/,rast_lane.lef rast_lane_ss.lib rast_lane_tt.lib rast_lane_ff.lib)
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -33,24 +46,40 @@ run = @mkdir -p $(1)/logs $(1)/reports; echo "$(notdir $(1)) $(2)"; \
 
 .PHONY: all lane top FORCE lane-outline
 .PHONY: lane-synth lane-scan lane-floorplan lane-grid lane-place lane-views
+.PHONY: lane-stitch lane-cts lane-groute lane-droute lane-eco lane-final lane-gds
 .PHONY: top-synth top-scan top-floorplan top-grid top-place
+.PHONY: top-stitch top-cts top-groute top-droute top-eco top-final top-gds
 
 all: lane top
 
-lane: lane-place lane-views
+lane: lane-place lane-gds lane-views
 lane-synth: $(LANE)/1_synth.v
 lane-scan: $(LANE)/2_scan.odb
 lane-floorplan: $(LANE)/3_floorplan.odb
 lane-grid: $(LANE)/4_grid.odb
 lane-place: $(LANE)/5_place.odb $(LANE)/reports/place.png
+lane-stitch: $(LANE)/6_stitch.odb
+lane-cts: $(LANE)/7_cts.odb
+lane-groute: $(LANE)/8_groute.odb
+lane-droute: $(LANE)/9_route.odb
+lane-eco: $(LANE)/9_eco.odb
+lane-final: $(LANE)/10_final.odb
+lane-gds: $(LANE)/rast_lane.gds
 lane-views: $(LANE_VIEWS)
 
-top: top-place
+top: top-place top-gds
 top-synth: $(TOP)/1_synth.v
 top-scan: $(TOP)/2_scan.odb
 top-floorplan: $(TOP)/3_floorplan.odb
 top-grid: $(TOP)/4_grid.odb
 top-place: $(TOP)/5_place.odb $(TOP)/reports/place.png
+top-stitch: $(TOP)/6_stitch.odb
+top-cts: $(TOP)/7_cts.odb
+top-groute: $(TOP)/8_groute.odb
+top-droute: $(TOP)/9_route.odb
+top-eco: $(TOP)/9_eco.odb
+top-final: $(TOP)/10_final.odb
+top-gds: $(TOP)/rast_top.gds
 
 # the lane outline is derived once from the first synthesis and then committed
 lane-outline: $(LANE)/1_synth.v
@@ -85,16 +114,54 @@ $(LANE)/5_place.odb: $(LANE)/stamps/place.hash
 $(LANE)/reports/place.png: $(LANE)/5_place.odb flow/image.py
 	$(call run,$(LANE),image,$(KLAYOUT) -rd def_file=$(LANE)/5_place.def -rd lefs="$(IMAGE_LEFS)" -rd image=$@ -rd width=800)
 
-$(LANE)/stamps/views.hash: $(LANE)/5_place.odb FORCE
-	@flow/stamp.sh $@ flow/views.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
-$(LANE)/rast_lane.lef: $(LANE)/stamps/views.hash
-	$(call run,$(LANE),views_lef,LEVEL=rast_lane VIEW=lef $(call openroad,flow/views.tcl))
-$(LANE)/rast_lane_ss.lib: $(LANE)/stamps/views.hash
-	$(call run,$(LANE),views_ss,LEVEL=rast_lane VIEW=ss $(call openroad,flow/views.tcl))
-$(LANE)/rast_lane_ff.lib: $(LANE)/stamps/views.hash
-	$(call run,$(LANE),views_ff,LEVEL=rast_lane VIEW=ff $(call openroad,flow/views.tcl))
-$(LANE)/rast_lane_tt.lib: $(LANE)/stamps/views.hash
-	$(call run,$(LANE),views_tt,LEVEL=rast_lane VIEW=tt $(call openroad,flow/views.tcl))
+$(LANE)/stamps/stitch.hash: $(LANE)/5_place.odb FORCE
+	@flow/stamp.sh $@ flow/stitch.tcl flow/legalize.tcl flow/settings/scan.tcl flow/settings/place.tcl $(PLATFORM) $<
+$(LANE)/6_stitch.odb: $(LANE)/stamps/stitch.hash
+	$(call run,$(LANE),stitch,LEVEL=rast_lane $(call openroad,flow/stitch.tcl))
+
+$(LANE)/stamps/cts.hash: $(LANE)/6_stitch.odb FORCE
+	@flow/stamp.sh $@ flow/cts.tcl flow/legalize.tcl flow/settings/cts.tcl flow/settings/place.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
+$(LANE)/7_cts.odb: $(LANE)/stamps/cts.hash
+	$(call run,$(LANE),cts,LEVEL=rast_lane $(call openroad,flow/cts.tcl))
+
+$(LANE)/stamps/groute.hash: $(LANE)/7_cts.odb FORCE
+	@flow/stamp.sh $@ flow/groute.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
+$(LANE)/8_groute.odb: $(LANE)/stamps/groute.hash
+	$(call run,$(LANE),groute,LEVEL=rast_lane $(call openroad,flow/groute.tcl))
+
+$(LANE)/stamps/droute.hash: $(LANE)/8_groute.odb FORCE
+	@flow/stamp.sh $@ flow/droute.tcl flow/settings/route.tcl $(PLATFORM) $<
+$(LANE)/9_route.odb: $(LANE)/stamps/droute.hash
+	$(call run,$(LANE),droute,LEVEL=rast_lane $(call openroad,flow/droute.tcl))
+
+$(LANE)/stamps/eco.hash: $(LANE)/9_route.odb FORCE
+	@flow/stamp.sh $@ flow/eco.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
+$(LANE)/9_eco.odb: $(LANE)/stamps/eco.hash
+	$(call run,$(LANE),eco,LEVEL=rast_lane $(call openroad,flow/eco.tcl))
+
+$(LANE)/stamps/final.hash: $(LANE)/9_eco.odb FORCE
+	@flow/stamp.sh $@ flow/final.tcl flow/settings/route.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
+$(LANE)/10_final.odb: $(LANE)/stamps/final.hash
+	$(call run,$(LANE),final,LEVEL=rast_lane $(call openroad,flow/final.tcl))
+
+$(LANE)/10_final.spef $(LANE)/10_final.def: $(LANE)/10_final.odb ;
+
+$(LANE)/rast_lane.gds: $(LANE)/10_final.odb flow/gds.py
+	$(call run,$(LANE),gds,$(KLAYOUT_GDS) -rd def_file=$(LANE)/10_final.def -rd lefs="$(IMAGE_LEFS)" \
+	  -rd gds_files="$(CELL_GDS)" -rd top=rast_lane -rd allow_empty= -rd out=$@)
+
+$(LANE_VIEW_DIR)/stamps/views.hash: $(LANE_VIEW_INPUTS) FORCE
+	@flow/stamp.sh $@ flow/views.tcl constraints/rast_lane.func.sdc $(PLATFORM) $(LANE_VIEW_INPUTS)
+view = VIEW_DIR=$(LANE_VIEW_DIR) VIEW_DB=$(firstword $(LANE_VIEW_INPUTS)) VIEW_SPEF=$(word 2,$(LANE_VIEW_INPUTS)) \
+  LEVEL=rast_lane VIEW=$(1) $(call openroad,flow/views.tcl)
+$(LANE_VIEW_DIR)/rast_lane.lef: $(LANE_VIEW_DIR)/stamps/views.hash
+	$(call run,$(LANE),views_lef,$(call view,lef))
+$(LANE_VIEW_DIR)/rast_lane_ss.lib: $(LANE_VIEW_DIR)/stamps/views.hash
+	$(call run,$(LANE),views_ss,$(call view,ss))
+$(LANE_VIEW_DIR)/rast_lane_ff.lib: $(LANE_VIEW_DIR)/stamps/views.hash
+	$(call run,$(LANE),views_ff,$(call view,ff))
+$(LANE_VIEW_DIR)/rast_lane_tt.lib: $(LANE_VIEW_DIR)/stamps/views.hash
+	$(call run,$(LANE),views_tt,$(call view,tt))
 
 # top, placed on the lane's abstract and timing views
 $(TOP)/stamps/synth.hash: FORCE
@@ -124,9 +191,86 @@ $(TOP)/5_place.odb: $(TOP)/stamps/place.hash
 
 $(TOP)/reports/place.png: $(TOP)/5_place.odb flow/image.py
 	$(call run,$(TOP),image,$(KLAYOUT) -rd def_file=$(TOP)/5_place.def \
-	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE)/rast_lane.lef" -rd image=$@ -rd width=800)
+	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" -rd image=$@ -rd width=800)
+
+$(TOP)/stamps/stitch.hash: $(TOP)/5_place.odb FORCE
+	@flow/stamp.sh $@ flow/stitch.tcl flow/legalize.tcl flow/settings/scan.tcl flow/settings/place.tcl $(PLATFORM) $< $(LANE_VIEWS)
+$(TOP)/6_stitch.odb: $(TOP)/stamps/stitch.hash
+	$(call run,$(TOP),stitch,LEVEL=rast_top $(call openroad,flow/stitch.tcl))
+
+$(TOP)/stamps/cts.hash: $(TOP)/6_stitch.odb FORCE
+	@flow/stamp.sh $@ flow/cts.tcl flow/legalize.tcl flow/settings/cts.tcl flow/settings/place.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+$(TOP)/7_cts.odb: $(TOP)/stamps/cts.hash
+	$(call run,$(TOP),cts,LEVEL=rast_top $(call openroad,flow/cts.tcl))
+
+$(TOP)/stamps/groute.hash: $(TOP)/7_cts.odb FORCE
+	@flow/stamp.sh $@ flow/groute.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+$(TOP)/8_groute.odb: $(TOP)/stamps/groute.hash
+	$(call run,$(TOP),groute,LEVEL=rast_top $(call openroad,flow/groute.tcl))
+
+$(TOP)/stamps/droute.hash: $(TOP)/8_groute.odb FORCE
+	@flow/stamp.sh $@ flow/droute.tcl flow/settings/route.tcl $(PLATFORM) $< $(LANE_VIEWS)
+$(TOP)/9_route.odb: $(TOP)/stamps/droute.hash
+	$(call run,$(TOP),droute,LEVEL=rast_top $(call openroad,flow/droute.tcl))
+
+$(TOP)/stamps/eco.hash: $(TOP)/9_route.odb FORCE
+	@flow/stamp.sh $@ flow/eco.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+$(TOP)/9_eco.odb: $(TOP)/stamps/eco.hash
+	$(call run,$(TOP),eco,LEVEL=rast_top $(call openroad,flow/eco.tcl))
+
+$(TOP)/stamps/final.hash: $(TOP)/9_eco.odb FORCE
+	@flow/stamp.sh $@ flow/final.tcl flow/settings/route.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+$(TOP)/10_final.odb: $(TOP)/stamps/final.hash
+	$(call run,$(TOP),final,LEVEL=rast_top $(call openroad,flow/final.tcl))
+
+$(TOP)/10_final.spef $(TOP)/10_final.def: $(TOP)/10_final.odb ;
+
+$(TOP)/rast_top.gds: $(TOP)/10_final.odb $(LANE)/rast_lane.gds flow/gds.py
+	$(call run,$(TOP),gds,$(KLAYOUT_GDS) -rd def_file=$(TOP)/10_final.def \
+	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" \
+	  -rd gds_files="$(CELL_GDS) $(LANE)/rast_lane.gds" -rd top=rast_top -rd allow_empty=fakeram_256x64 -rd out=$@)
+
+# full sign-off, outside CI: both levels to GDS, signoff on the lane and then
+# the top, the power workloads, and the project's own checks
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff signoff-lane signoff-top signoff-power handoff
+
+signoff-lane: $(LANE)/rast_lane.gds $(LANE_VIEWS)
+	signoff run signoff/rast_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rast_lane
+
+signoff-top: $(TOP)/rast_top.gds signoff/rast_top.sources.toml signoff-lane
+	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rast_top
+
+signoff-power: signoff-lane
+	for level in rast_lane rast_top; do for load in idle partial; do \
+	  signoff run signoff/$$level.$$load.toml --only power --out $(SIGNOFF_OUT)/$$level-$$load || exit 1; \
+	done; done
+
+signoff: CHECK_STAGE = 10_final
+signoff: signoff-lane signoff-top signoff-power
+	$(MAKE) CHECK_STAGE=10_final power-ratios flat-timing check-shares check-xprop check-toggles
+
+# hand-off views: the top's GDS, LEF, netlist, parasitics and constraints, the lane's abstract and timing
+HANDOFF := $(BUILD)/handoff
+handoff: $(TOP)/rast_top.gds $(LANE)/rast_lane.gds $(LANE_VIEWS)
+	mkdir -p $(HANDOFF)/rast_top $(HANDOFF)/rast_lane
+	cp $(TOP)/rast_top.gds $(HANDOFF)/rast_top/rast_top.gds
+	cp $(TOP)/10_final.v $(HANDOFF)/rast_top/rast_top.v
+	cp $(TOP)/10_final.spef $(HANDOFF)/rast_top/rast_top.spef
+	cp constraints/rast_top.func.sdc constraints/rast_top.scan_shift.sdc $(HANDOFF)/rast_top/
+	VIEW_DIR=$(HANDOFF)/rast_top VIEW_DB=$(TOP)/10_final.odb VIEW_SPEF= LEVEL=rast_top LEVEL_DIR=$(TOP) VIEW=lef \
+	  $(call openroad,flow/views.tcl) > $(TOP)/logs/handoff_lef.log
+	cp $(LANE_VIEW_DIR)/rast_lane.lef $(LANE_VIEW_DIR)/rast_lane_ss.lib $(LANE_VIEW_DIR)/rast_lane_ff.lib \
+	  $(LANE)/rast_lane.gds $(HANDOFF)/rast_lane/
+	ls -l $(HANDOFF)/rast_top $(HANDOFF)/rast_lane
+
+# feed points for static IR, committed with this generator
+signoff/rast_top.sources.toml: $(TOP)/4_grid.odb scripts/power_sources.tcl
+	DB=$< OUT=$@ $(OPENROAD) scripts/power_sources.tcl
 
 FORCE:
+
+include flow/checks.mk
 
 # checks: the README's test command is `make check`
 CHECK := $(BUILD)/check
@@ -157,7 +301,7 @@ check-lane-early: $(LANE)/5_place.odb
 	signoff run signoff/rast_lane.toml --early $(LANE)/5_place.odb --out $(CHECK)/lane-early
 
 check-top-early: $(TOP)/1_synth.v $(LANE_VIEWS)
-	signoff run signoff/rast_top.toml --early $(TOP)/1_synth.v --out $(CHECK)/top-early
+	signoff run signoff/rast_top.toml --early $(TOP)/1_synth.v -D lane_views=$(LANE_VIEW_DIR) --out $(CHECK)/top-early
 
 check-lane-floorplan: $(LANE)/5_place.odb
 	LEVEL=rast_lane DB=$(LANE)/5_place.odb SYNTH_STAT=$(LANE)/reports/synth_stat.txt \
@@ -165,5 +309,5 @@ check-lane-floorplan: $(LANE)/5_place.odb
 
 # CI places only the lane; the top is held to its plan at the power grid stage
 check-top-floorplan: $(TOP)/4_grid.odb
-	LEVEL=rast_top STAGE=floorplan DB=$(TOP)/4_grid.odb LANE_LEF=$(LANE)/rast_lane.lef \
+	LEVEL=rast_top STAGE=floorplan DB=$(TOP)/4_grid.odb LANE_LEF=$(LANE_VIEW_DIR)/rast_lane.lef \
 	  $(OPENROAD) scripts/check_floorplan.tcl

@@ -12,11 +12,10 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y \
-  [get_ports {rst_n lane_id[*] bcast_wake bcast_valid bcast_data[*] pack_ready scan_en scan_in[*]}]
-# the timing views are written without the clock's driver, which a view would count into every arc
+# the timing views are written without drivers, which a view would count into every arc
 if {![info exists ::timing_view]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y \
+    [get_ports {clk rst_n lane_id[*] bcast_wake bcast_valid bcast_data[*] pack_ready scan_en scan_in[*]}]
 }
 set_load 5 [all_outputs]
 

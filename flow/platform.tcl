@@ -30,6 +30,21 @@ proc read_libraries {corner} {
   }
 }
 
+# slow and fast together for repair after the tree, each with its own macro views
+proc read_corners {corners} {
+  global level sram_lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    if {$level eq "rast_top"} {
+      read_liberty -corner $corner $sram_lib
+      read_liberty -corner $corner $::env(LANE_DIR)/rast_lane_$corner.lib
+    }
+  }
+}
+
 proc read_physical {} {
   global tech_lef cell_lefs sram_lef level
   read_lef $tech_lef

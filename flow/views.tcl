@@ -1,16 +1,24 @@
 source flow/platform.tcl
 set view $::env(VIEW)
-read_db $level_dir/5_place.odb
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+read_db $::env(VIEW_DB)
 
-# abstract, or one corner's timing in a session of its own
+# abstract, or one corner's timing in a session of its own, with scan_en free
+# so that the shift arcs exist
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 } else {
   read_libraries $view
+  if {$::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+  } else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
   set ::timing_view 1
   read_sdc constraints/$level.func.sdc
   unset_case_analysis [get_ports scan_en]
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  write_timing_model -library_name ${level}_$view -cell_name $level $level_dir/${level}_$view.lib
+  write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib
 }

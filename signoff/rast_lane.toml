@@ -3,7 +3,8 @@ design = "designs/rast_lane.json"
 
 [files]
 synth = "build/rast_lane/1_synth.v"
-odb = "build/rast_lane/5_place.odb"
+odb = "build/rast_lane/10_final.odb"
+gds = "build/rast_lane/rast_lane.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,56 @@
+# the project's own sign-off scripts, for what the signoff command does not measure
+STA := sta -no_init -no_splash -exit
+# sta reads a script file while it runs, like openroad, so it sources the script whole
+sta = $(STA) <(echo source $(1))
+
+# databases and netlists under test; CHECK_STAGE=5_place judges the placed design
+CHECK_STAGE ?= 10_final
+SIGNOFF_OUT ?= $(BUILD)/signoff
+CHECK_TOP_DB ?= $(TOP)/$(CHECK_STAGE).odb
+CHECK_LANE_DB ?= $(LANE)/$(CHECK_STAGE).odb
+CHECK_TOP_NETLIST ?= $(TOP)/$(CHECK_STAGE).v
+CHECK_LANE_NETLIST ?= $(LANE)/$(CHECK_STAGE).v
+
+.PHONY: check-shares check-xprop check-toggles power-ratios flat-timing
+
+check-shares:
+	LEVEL=rast_lane DB=$(CHECK_LANE_DB) $(call openroad,scripts/check_shares.tcl)
+	LEVEL=rast_top DB=$(CHECK_TOP_DB) $(call openroad,scripts/check_shares.tcl)
+	TOP_DB=$(CHECK_TOP_DB) LANE_DB=$(CHECK_LANE_DB) $(call openroad,scripts/check_shares.tcl)
+
+check-xprop:
+	LEVEL=rast_lane NETLIST=$(CHECK_LANE_NETLIST) RUN_DIR=$(BUILD)/xprop/rast_lane scripts/check_xprop.sh
+	LEVEL=rast_top NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	  RUN_DIR=$(BUILD)/xprop/rast_top scripts/check_xprop.sh
+
+check-toggles:
+	python3 scripts/lane_toggles.py --build $(BUILD)/toggles --test partial
+
+# each workload's power comes from its own signoff run: signoff/NAME.toml (test=full),
+# signoff/NAME.idle.toml and signoff/NAME.partial.toml
+POWER_LEVELS ?= rast_top rast_lane
+power-ratios:
+	@status=0; for level in $(POWER_LEVELS); do \
+	  echo "$$level"; \
+	  python3 scripts/power_ratios.py $(SIGNOFF_OUT)/$$level/report.json \
+	    $(SIGNOFF_OUT)/$$level-idle/report.json $(SIGNOFF_OUT)/$$level-partial/report.json || status=1; \
+	done; exit $$status
+
+# flat timing reads signoff's final netlists and parasitics; FLAT_NO_SPEF=1 gives an
+# estimate from the CHECK_STAGE netlists, which never passes
+FLAT_CORNERS ?= ss ff
+FLAT_MODES ?= func scan_shift
+FLAT_NO_SPEF ?=
+flat-timing:
+	@set -o pipefail; status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  spef=$$(echo $$corner | tr a-z A-Z); \
+	  if [ -n "$(FLAT_NO_SPEF)" ]; then \
+	    NO_SPEF=1 CORNER=$$corner MODE=$$mode TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	      $(call sta,scripts/flat_timing.tcl) | grep -v '^Warning' || status=1; \
+	  else \
+	    CORNER=$$corner MODE=$$mode \
+	      TOP_NETLIST=$(SIGNOFF_OUT)/rast_top/layout/final.v LANE_NETLIST=$(SIGNOFF_OUT)/rast_lane/layout/final.v \
+	      TOP_SPEF=$(SIGNOFF_OUT)/rast_top/parasitics/$$spef.spef LANE_SPEF=$(SIGNOFF_OUT)/rast_lane/parasitics/$$spef.spef \
+	      $(call sta,scripts/flat_timing.tcl) | grep -v '^Warning' || status=1; \
+	  fi; \
+	done; done; exit $$status

@@ -1,0 +1,50 @@
+source flow/platform.tcl
+source flow/settings/place.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/cts.tcl
+read_corners {ss ff}
+read_db $level_dir/6_stitch.odb
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer [dict get $clock_rc_layer $level]
+set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
+source flow/legalize.tcl
+
+# tree in LVT
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+legalize
+
+# port delays count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+tee -file $reports/cts_before_repair.txt {report_worst_slack -max -digits 1}
+tee -file $reports/cts_before_repair.txt -append {report_worst_slack -min -digits 1}
+
+# setup with SLVT free, then hold at both corners
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin [dict get $hold_margin $level]
+legalize
+tee -file $reports/cts_check.txt {check_placement -verbose}
+
+estimate_parasitics -placement
+tee -file $reports/cts_timing.txt {report_worst_slack -max -digits 1}
+tee -file $reports/cts_timing.txt -append {report_tns -max -digits 1}
+tee -file $reports/cts_timing.txt -append {report_worst_slack -min -digits 1}
+tee -file $reports/cts_timing.txt -append {report_clock_skew -digits 1}
+tee -file $reports/cts_timing.txt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/cts_hold_paths.txt
+tee -file $reports/cts_area.txt {report_design_area}
+
+global_connect
+write_db $level_dir/7_cts.odb

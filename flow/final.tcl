@@ -1,0 +1,27 @@
+source flow/platform.tcl
+source flow/settings/route.tcl
+read_libraries ss
+read_db $level_dir/9_eco.odb
+
+# fill, then supplies of every cell
+filler_placement $fill_cells
+global_connect
+tee -file $reports/final_check.txt {check_placement -verbose}
+
+write_db $level_dir/10_final.odb
+write_def $level_dir/10_final.def
+write_verilog $level_dir/10_final.v
+
+# extracted timing at SS, for the record; sign-off extracts again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/10_final.spef
+set ::clock_tree_built 1
+read_flow_constraints
+tee -file $reports/final_timing.txt {report_worst_slack -max -digits 1}
+tee -file $reports/final_timing.txt -append {report_tns -max -digits 1}
+tee -file $reports/final_timing.txt -append {report_worst_slack -min -digits 1}
+tee -file $reports/final_timing.txt -append {report_clock_skew -digits 1}
+tee -file $reports/final_timing.txt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/final_paths.txt
+tee -file $reports/final_area.txt {report_design_area}

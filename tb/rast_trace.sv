@@ -1,0 +1,14 @@
+// the bench itself writes no file, so the dump for toggle counts is added here
+module rast_trace;
+
+  rast_tb tb ();
+
+  initial begin
+    string path;
+    if (!$value$plusargs("vcd=%s", path))
+      path = "rast_trace.vcd";
+    $dumpfile(path);
+    $dumpvars(0, tb);
+  end
+
+endmodule
