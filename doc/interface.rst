@@ -427,8 +427,9 @@ triangle's tag and the first bit.
 Reset
 -----
 
-``rst_n`` is registered once in the top and once more in each lane, and must
-be held low for at least four cycles. Work in flight is discarded.
+``rst_n`` is registered once in the top, again beside each lane's broadcast
+register and once more inside each lane, and must be held low for at least
+four cycles. Work in flight is discarded.
 
 - While the top or any lane is in reset, ``setup_ready`` is low.
 - While a lane is in reset it asserts neither ``pack_valid`` nor a credit.
@@ -475,7 +476,7 @@ Lane ports
    * - ``rst_n``
      - in
      - 1
-     - the top's registered reset
+     - reset, registered in the top and again beside the lane
    * - ``lane_id``
      - in
      - 4

@@ -178,9 +178,10 @@ and issue registers by their loads. Every gate of a register that is reset
 is open during reset, so its reset takes effect whatever the gate's state at
 power-up. At least 90% of all flops are behind a gate.
 
-``rst_n`` is registered once in the top and once more in each lane. Reset is
-at least four cycles long. The attribute stages' valid registers are cleared
-by ``rst_n`` itself. The rate table is not cleared.
+``rst_n`` is registered once in the top, again in each lane's broadcast
+strip, and once more in each lane. Reset is at least four cycles long. The
+attribute stages' valid registers are cleared by ``rst_n`` itself. The rate
+table is not cleared.
 
 The top's clock tree feeds the sixteen lane clock pins at matched delay and
 clocks its own registers at the lanes' insertion delay, so that skew over the
@@ -269,10 +270,10 @@ meets one register with a short wire.
 The lane's own budgets follow from the top's floorplan and stand in the
 lane's sign-off configuration. The broadcast comes from the lane's own
 register a few microns away, so it arrives early (at most 250 ps) and hold
-binds there. The wake and reset come from the west region across the die
-(at most 500 ps) and are registered at once. ``pack_ready`` arrives about
-600 ps after the clock. Lane outputs and credits leave within 350 ps of the
-clock.
+binds there. The reset comes from a register in the same strip. The wake
+comes from the west region across the die (at most 500 ps) and is registered
+at once. ``pack_ready`` arrives about 600 ps after the clock. Lane outputs
+and credits leave within 350 ps of the clock.
 
 Sizes
 -----

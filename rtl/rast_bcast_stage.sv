@@ -7,7 +7,8 @@ module rast_bcast_stage
   input  logic               in_valid,
   input  logic [BCAST_W-1:0] in_data_n,
   output logic               out_valid,
-  output logic [BCAST_W-1:0] out_data
+  output logic [BCAST_W-1:0] out_data,
+  output logic               lane_rst_n
 );
 
   logic               data_clk;
@@ -19,6 +20,12 @@ module rast_bcast_stage
     end else begin
       out_valid <= in_valid;
     end
+  end
+
+  // The lane's reset is registered here, beside its pin, because the top's
+  // reset register is too far from the far lanes for one cycle.
+  always_ff @(posedge clk) begin
+    lane_rst_n <= !reset;
   end
 
   // a lane outside the box sees no change at its pins

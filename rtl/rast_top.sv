@@ -24,9 +24,11 @@ module rast_top
 );
 
   logic                  reset_n_q;
+  logic                  strip_reset_n_q;
   logic                  lanes_reset_n_q;
   logic                  reset;
   logic                  lanes_reset;
+  logic [2:0]            engine_id_q;
 
   rast_triangle_t        triangle;
   logic                  triangle_valid;
@@ -64,15 +66,23 @@ module rast_top
   logic                  attr_mid_valid;
   logic [ATTR_W-1:0]     attr_mid_data_n;
 
-  // Reset is registered here and once more in every lane. The second flop
-  // mirrors the lanes' own so the top knows when their reset has ended.
+  // Reset is registered here, again in each lane's broadcast strip and once
+  // more inside the lane. The last two flops mirror the strip's and the
+  // lanes' own, so the top knows when the lanes' reset has ended.
   always_ff @(posedge clk) begin
     reset_n_q <= rst_n;
-    lanes_reset_n_q <= reset_n_q;
+    strip_reset_n_q <= reset_n_q;
+    lanes_reset_n_q <= strip_reset_n_q;
   end
 
   assign reset = !reset_n_q;
   assign lanes_reset = !lanes_reset_n_q;
+
+  // The strap changes only in reset, so a registered copy serves, and the
+  // owned-tile logic behind it is timed from a register instead of a port.
+  always_ff @(posedge clk) begin
+    engine_id_q <= engine_id;
+  end
 
   // packet input
   rast_input u_input (
@@ -81,7 +91,7 @@ module rast_top
     .reset         (reset),
     .lanes_reset   (lanes_reset),
     .scan_en       (scan_en),
-    .engine_id     (engine_id),
+    .engine_id     (engine_id_q),
     .setup_valid   (setup_valid),
     .setup_data    (setup_data),
     .setup_ready   (setup_ready),
@@ -118,7 +128,7 @@ module rast_top
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .engine_id     (engine_id),
+    .engine_id     (engine_id_q),
     .prepared_valid(prepared_valid),
     .prepared      (prepared),
     .load          (load),
@@ -185,6 +195,7 @@ module rast_top
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic               bcast_valid;
     logic [BCAST_W-1:0] bcast_data;
+    logic               lane_rst_n;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [1:0]         lane_scan_out;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -196,12 +207,13 @@ module rast_top
       .in_valid (issue_valid[k]),
       .in_data_n(issue_data_n),
       .out_valid(bcast_valid),
-      .out_data (bcast_data)
+      .out_data (bcast_data),
+      .lane_rst_n(lane_rst_n)
     );
 
     rast_lane u_lane (
       .clk         (clk),
-      .rst_n       (reset_n_q),
+      .rst_n       (lane_rst_n),
       .lane_id     (4'(k)),
       .bcast_wake  (issue_valid[k]),
       .bcast_valid (bcast_valid),

@@ -43,6 +43,7 @@ module rast_walker
   logic [3:0]       draw_rate;
   logic [1:0]       combiner;
   logic             triangle_clk;
+  logic             idle;
   logic             starting;
   logic [2:0][26:0] edge_three;
   logic [2:0][26:0] edge_five;
@@ -127,8 +128,9 @@ module rast_walker
   assign load = !busy && prepared_valid && !hold && triangle_space;
 
   // The wide selects take the idle state, because load waits on the queue's
-  // hold. The clock gates let an idle register change only on a load.
-  assign starting = !busy;
+  // hold. The clock gates let an idle register change only on a load. They
+  // read their own copy of the state, so that busy drives only the control.
+  assign starting = idle;
   assign step = busy && !hold;
 
   // triangle registers, loaded with the triangle
@@ -249,21 +251,19 @@ module rast_walker
   assign eligible = good[7:0] & {7'h7f, !skip_first};
   assign found = |eligible;
 
+  // one-hot form of the advance for the wide select, each bit from its own
+  // wide NOR rather than a chain through the columns before it
   always_comb begin
-    pick = 3'd0;
-    for (int j = 7; j >= 0; j--) begin
-      if (eligible[j]) begin
-        pick = 3'(j);
-      end
-    end
-  end
-
-  // one-hot form of the advance for the wide select
-  always_comb begin
-    earlier = 1'b0;
-    for (int j = 0; j < 8; j++) begin
+    first_eligible[0] = eligible[0];
+    for (int j = 1; j < 8; j++) begin
+      earlier = |(eligible & ((8'd1 << j) - 8'd1));
       first_eligible[j] = eligible[j] && !earlier;
-      earlier = earlier || eligible[j];
+    end
+    for (int b = 0; b < 3; b++) begin
+      pick[b] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        pick[b] = pick[b] || (first_eligible[j] && j[b]);
+      end
     end
     advance_select = {first_eligible[7] || !found, first_eligible[6:0]};
     for (int i = 0; i < 3; i++) begin
@@ -351,10 +351,13 @@ module rast_walker
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
+      idle <= 1'b1;
     end else if (load) begin
       busy <= 1'b1;
+      idle <= 1'b0;
     end else if (step && !in_row_move && rows_left == 6'd0) begin
       busy <= 1'b0;
+      idle <= 1'b1;
     end
   end
 
