@@ -236,10 +236,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-lane signoff-top signoff-power handoff
 
 signoff-lane: $(LANE)/rast_lane.gds $(LANE_VIEWS)
-	signoff run signoff/rast_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rast_lane
+	signoff run signoff/rast_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rast_lane
 
 signoff-top: $(TOP)/rast_top.gds signoff/rast_top.sources.toml signoff-lane
-	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rast_top
+	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rast_top
 
 signoff-power: signoff-lane
 	for level in rast_lane rast_top; do for load in idle partial; do \
