@@ -11,7 +11,7 @@ CHECK_LANE_DB ?= $(LANE)/$(CHECK_STAGE).odb
 CHECK_TOP_NETLIST ?= $(TOP)/$(CHECK_STAGE).v
 CHECK_LANE_NETLIST ?= $(LANE)/$(CHECK_STAGE).v
 
-.PHONY: check-shares check-xprop check-toggles power-ratios flat-timing
+.PHONY: check-shares check-xprop check-scan check-toggles power-ratios flat-timing
 
 check-shares:
 	LEVEL=rast_lane DB=$(CHECK_LANE_DB) $(call openroad,scripts/check_shares.tcl)
@@ -22,6 +22,14 @@ check-xprop:
 	LEVEL=rast_lane NETLIST=$(CHECK_LANE_NETLIST) RUN_DIR=$(BUILD)/xprop/rast_lane scripts/check_xprop.sh
 	LEVEL=rast_top NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	  RUN_DIR=$(BUILD)/xprop/rast_top scripts/check_xprop.sh
+
+# shift runs simulate only the cells that reach scan_out with scan_en high, in
+# up to four Icarus runs at once; the top takes about 45 minutes
+check-scan:
+	python3 scripts/check_scan.py --level rast_lane --netlist $(CHECK_LANE_NETLIST) \
+	  --shift-cone --run-dir $(BUILD)/scan/rast_lane
+	python3 scripts/check_scan.py --level rast_top --netlist $(CHECK_TOP_NETLIST) \
+	  --lane-netlist $(CHECK_LANE_NETLIST) --shift-cone --run-dir $(BUILD)/scan/rast_top
 
 check-toggles:
 	python3 scripts/lane_toggles.py --build $(BUILD)/toggles --test partial

@@ -51,6 +51,38 @@ def parse_cells(text):
     return cells
 
 
+# Long runs can model flops with one shared primitive, because Icarus runs a
+# table several times faster than an always block. It loads X on the same
+# edges, but it sees the clock's first value at time zero, where the always
+# block takes the first rising edge as one from X.
+REGISTER = """primitive rising_edge_register (state, clock, data);
+  output state;
+  reg state;
+  input clock, data;
+  table
+    (01) 0 : ? : 0;
+    (01) 1 : ? : 1;
+    (0x) 0 : 0 : -;
+    (0x) 1 : 1 : -;
+    (x1) 0 : 0 : -;
+    (x1) 1 : 1 : -;
+    (?0) ? : ? : -;
+    (1?) ? : ? : -;
+    ? (??) : ? : -;
+  endtable
+endprimitive
+"""
+
+
+def write_models(path, models, primitive=False):
+    with open(path, "w") as handle:
+        handle.write("`timescale 1ps/1ps\n")
+        if primitive:
+            handle.write(REGISTER)
+        for name in sorted(models):
+            handle.write(models[name])
+
+
 # liberty expressions: ' and ! invert, then ^, then & * or juxtaposition, then + |
 TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[01]|[!'^&*+|()])")
 
@@ -128,7 +160,7 @@ def to_verilog(text):
     return result
 
 
-def model(name, cell):
+def model(name, cell, primitive=False):
     pins = cell["pins"]
     inputs = sorted(pin for pin, attributes in pins.items() if attributes.get("direction") == "input")
     outputs = sorted(pin for pin, attributes in pins.items() if attributes.get("direction") == "output")
@@ -155,21 +187,30 @@ def model(name, cell):
         state, inverse = ff["names"]
         clock = to_verilog(ff["clocked_on"])
         data = to_verilog(ff["next_state"])
-        # an edge to or from X loads X unless the data equals the state
-        lines += [
-            f"  reg {state};",
-            f"  wire {inverse} = ~{state};",
-            "  reg last_clock;",
-            f"  wire clock = {clock};",
-            "  wire data = " + data + ";",
-            "  always @(clock) begin",
-            "    if (last_clock === 1'b0 && clock === 1'b1)",
-            f"      {state} <= #1 data;",
-            f"    else if ((last_clock !== 1'b1 && clock !== 1'b0) && {state} !== data)",
-            f"      {state} <= #1 1'bx;",
-            "    last_clock = clock;",
-            "  end",
-        ]
+        if primitive:
+            lines += [
+                f"  wire {state};",
+                f"  wire {inverse} = ~{state};",
+                f"  wire clock = {clock};",
+                "  wire data = " + data + ";",
+                f"  rising_edge_register #1 register ({state}, clock, data);",
+            ]
+        else:
+            # an edge to or from X loads X unless the data equals the state
+            lines += [
+                f"  reg {state};",
+                f"  wire {inverse} = ~{state};",
+                "  reg last_clock;",
+                f"  wire clock = {clock};",
+                "  wire data = " + data + ";",
+                "  always @(clock) begin",
+                "    if (last_clock === 1'b0 && clock === 1'b1)",
+                f"      {state} <= #1 data;",
+                f"    else if ((last_clock !== 1'b1 && clock !== 1'b0) && {state} !== data)",
+                f"      {state} <= #1 1'bx;",
+                "    last_clock = clock;",
+                "  end",
+            ]
     elif cell["latch"]:
         latch = cell["latch"]
         state, inverse = latch["names"]
@@ -228,10 +269,7 @@ def main():
     missing = set(args.cells) - set(written)
     if missing:
         sys.exit(f"cell_models: not in the Liberty files: {' '.join(sorted(missing))}")
-    with open(args.out, "w") as handle:
-        handle.write("`timescale 1ps/1ps\n")
-        for name in sorted(written):
-            handle.write(written[name])
+    write_models(args.out, written)
     print(f"cell_models: {len(written)} cells to {args.out}")
 
 
