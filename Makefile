@@ -13,6 +13,10 @@ VIEWS_FROM ?= $(if $(filter check%,$(MAKECMDGOALS)),place,final)
 ifeq ($(VIEWS_FROM),place)
 LANE_VIEW_DIR := $(LANE)/place_views
 LANE_VIEW_INPUTS := $(LANE)/5_place.odb
+else ifeq ($(VIEWS_FROM),cts)
+# the lane after its clock tree, for a top started before the lane is routed
+LANE_VIEW_DIR := $(LANE)/cts_views
+LANE_VIEW_INPUTS := $(LANE)/7_cts.odb
 else
 LANE_VIEW_DIR := $(LANE)
 LANE_VIEW_INPUTS := $(LANE)/10_final.odb $(LANE)/10_final.spef
@@ -135,12 +139,12 @@ $(LANE)/9_route.odb: $(LANE)/stamps/droute.hash
 	$(call run,$(LANE),droute,LEVEL=rast_lane $(call openroad,flow/droute.tcl))
 
 $(LANE)/stamps/eco.hash: $(LANE)/9_route.odb FORCE
-	@flow/stamp.sh $@ flow/eco.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
+	@flow/stamp.sh $@ flow/eco.tcl flow/legalize.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
 $(LANE)/9_eco.odb: $(LANE)/stamps/eco.hash
 	$(call run,$(LANE),eco,LEVEL=rast_lane $(call openroad,flow/eco.tcl))
 
 $(LANE)/stamps/final.hash: $(LANE)/9_eco.odb FORCE
-	@flow/stamp.sh $@ flow/final.tcl flow/settings/route.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
+	@flow/stamp.sh $@ flow/final.tcl flow/settings/final.tcl constraints/rast_lane.func.sdc $(PLATFORM) $<
 $(LANE)/10_final.odb: $(LANE)/stamps/final.hash
 	$(call run,$(LANE),final,LEVEL=rast_lane $(call openroad,flow/final.tcl))
 
@@ -153,6 +157,7 @@ $(LANE)/rast_lane.gds: $(LANE)/10_final.odb flow/gds.py
 $(LANE_VIEW_DIR)/stamps/views.hash: $(LANE_VIEW_INPUTS) FORCE
 	@flow/stamp.sh $@ flow/views.tcl constraints/rast_lane.func.sdc $(PLATFORM) $(LANE_VIEW_INPUTS)
 view = VIEW_DIR=$(LANE_VIEW_DIR) VIEW_DB=$(firstword $(LANE_VIEW_INPUTS)) VIEW_SPEF=$(word 2,$(LANE_VIEW_INPUTS)) \
+  VIEW_TREE=$(if $(filter place,$(VIEWS_FROM)),0,1) \
   LEVEL=rast_lane VIEW=$(1) $(call openroad,flow/views.tcl)
 $(LANE_VIEW_DIR)/rast_lane.lef: $(LANE_VIEW_DIR)/stamps/views.hash
 	$(call run,$(LANE),views_lef,$(call view,lef))
@@ -214,12 +219,12 @@ $(TOP)/9_route.odb: $(TOP)/stamps/droute.hash
 	$(call run,$(TOP),droute,LEVEL=rast_top $(call openroad,flow/droute.tcl))
 
 $(TOP)/stamps/eco.hash: $(TOP)/9_route.odb FORCE
-	@flow/stamp.sh $@ flow/eco.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+	@flow/stamp.sh $@ flow/eco.tcl flow/legalize.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
 $(TOP)/9_eco.odb: $(TOP)/stamps/eco.hash
 	$(call run,$(TOP),eco,LEVEL=rast_top $(call openroad,flow/eco.tcl))
 
 $(TOP)/stamps/final.hash: $(TOP)/9_eco.odb FORCE
-	@flow/stamp.sh $@ flow/final.tcl flow/settings/route.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+	@flow/stamp.sh $@ flow/final.tcl flow/settings/final.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
 $(TOP)/10_final.odb: $(TOP)/stamps/final.hash
 	$(call run,$(TOP),final,LEVEL=rast_top $(call openroad,flow/final.tcl))
 

@@ -3,39 +3,56 @@ source flow/settings/place.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/settings/eco.tcl
 read_corners {ss ff}
 read_db $level_dir/9_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
-set_global_routing_layer_adjustment {*}[dict get $layer_adjustment $level]
 source flow/legalize.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# cells as routed, to find what the repair touches
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-estimate_parasitics -global_routing
+# the misses as extracted from the routed wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/9_route.spef
+read_spef $level_dir/9_route.spef
 tee -file $reports/eco_before.txt {report_worst_slack -max -digits 1}
 tee -file $reports/eco_before.txt -append {report_worst_slack -min -digits 1}
 tee -file $reports/eco_before.txt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin [dict get $hold_margin $level]
+# cells as routed, to find what the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
+}
+
+# on a routed database this OpenROAD's resizer stops in the router's
+# callbacks (a crash in grt::GlobalRouter::addDirtyNet from
+# dbInst::swapMaster, or RSZ-0074 once global routes are rebuilt), so the
+# repair runs only where eco_repair is set; the misses above then stand
+set channel [open $reports/eco_status.txt w]
+if {!$eco_repair} {
+  puts $channel "eco repair not applied (eco_repair 0): the misses in eco_before.txt stand"
+  close $channel
+  write_db $level_dir/9_eco.odb
+  return
+}
+
+# setup by swaps of the same footprint, hold by delay buffers, from
+# placement estimates with margins
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin
 legalize
 
-# new, resized and moved cells lose the wires of their nets, which are routed again
+# new and moved cells lose the wires of their nets
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  set now [list [[$inst getMaster] getWidth] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
@@ -52,16 +69,15 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion
-puts "eco: [dict size $touched] nets to route again"
+puts $channel "eco repair applied: [dict size $touched] nets routed again"
+close $channel
 
+# guides for every net; the router keeps the wires that stand and routes the rest
 if {[dict size $touched]} {
+  set_global_routing_layer_adjustment {*}[dict get $layer_adjustment $level]
+  global_route -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
   set_thread_count $droute_threads
   detailed_route -droute_end_iter $droute_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
 }
 global_connect
-
-estimate_parasitics -global_routing
-tee -file $reports/eco_after.txt {report_worst_slack -max -digits 1}
-tee -file $reports/eco_after.txt -append {report_worst_slack -min -digits 1}
 write_db $level_dir/9_eco.odb

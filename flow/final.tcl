@@ -1,5 +1,5 @@
 source flow/platform.tcl
-source flow/settings/route.tcl
+source flow/settings/final.tcl
 read_libraries ss
 read_db $level_dir/9_eco.odb
 

@@ -12,10 +12,14 @@ if {$view eq "lef"} {
   read_libraries $view
   if {$::env(VIEW_SPEF) ne ""} {
     read_spef $::env(VIEW_SPEF)
-    set ::clock_tree_built 1
   } else {
+    source flow/settings/cts.tcl
     source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer [dict get $clock_rc_layer $level]
     estimate_parasitics -placement
+  }
+  if {$::env(VIEW_TREE)} {
+    set ::clock_tree_built 1
   }
   set ::timing_view 1
   read_sdc constraints/$level.func.sdc
