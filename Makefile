@@ -309,7 +309,7 @@ check-top-early: $(TOP)/1_synth.v $(LANE_VIEWS)
 	signoff run signoff/rast_top.toml --early $(TOP)/1_synth.v -D lane_views=$(LANE_VIEW_DIR) --out $(CHECK)/top-early
 
 check-lane-floorplan: $(LANE)/5_place.odb
-	LEVEL=rast_lane DB=$(LANE)/5_place.odb SYNTH_STAT=$(LANE)/reports/synth_stat.txt \
+	LEVEL=rast_lane DB=$(LANE)/5_place.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # CI places only the lane; the top is held to its plan at the power grid stage

@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is at SS with 5%
-derates and 30 ps setup uncertainty, ideal clocks, estimated placement
-parasitics; hold is at SS too until the clock tree exists. Overflow and DRC
-figures come with routing, which has not been run yet.
+derates and 30 ps setup uncertainty. Up to placement the clock is ideal and
+hold is at SS; from the clock tree on the clock is propagated and hold is at
+FF. Parasitics are estimated up to global routing and extracted after
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +100,76 @@ figures come with routing, which has not been run yet.
      - --
      - 244,326 (die 451.9 x 677.7 um)
      - 2026-12-19-top-placement
+   * - Kogge-Stone lane, chains by place
+     - lane
+     - global route
+     - -2.2
+     - -19
+     - 9.2
+     - 0
+     - --
+     - 2,880 hold buffers
+     - 2026-12-20-lane-route
+   * - Han-Carlson lane
+     - lane
+     - placement
+     - +41.3
+     - 0
+     - 11.7
+     - --
+     - --
+     - 8,120 (57% of the core)
+     - 2026-12-20-lane-adders
+   * - Han-Carlson lane, chains by place
+     - lane
+     - clock tree
+     - +0.6
+     - 0
+     - 9.2
+     - --
+     - --
+     - 8,721 (62%), 6,719 hold buffers
+     - 2026-12-20-lane-route
+   * - chains by clock gate
+     - lane
+     - clock tree
+     - -0.4
+     - -0.4
+     - 10.0
+     - --
+     - --
+     - 8,328 (59%), 1,309 hold buffers
+     - 2026-12-20-lane-route
+   * - chains by clock gate
+     - lane
+     - global route
+     - -10.4
+     - -43
+     - 6.5
+     - 0
+     - --
+     - 8,328
+     - 2026-12-20-lane-route
+   * - chains by clock gate, extracted
+     - lane
+     - detailed route
+     - -22.5
+     - -649
+     - -17.0
+     - 0
+     - 0
+     - 8,341 (59%)
+     - 2026-12-20-lane-route
+   * - reset and strap registers, flatter pick, lane views after its tree
+     - top
+     - placement
+     - -612.3
+     - -380,564
+     - 10.2
+     - --
+     - --
+     - --
+     - 2026-12-20-top-backend
 
 Function runs
 -------------

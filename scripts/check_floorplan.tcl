@@ -1,5 +1,5 @@
 # floorplan and scan targets of a placed level
-# usage: LEVEL=rast_lane|rast_top DB=placed.odb [SYNTH_STAT=synth_stat.txt] [STAGE=floorplan]
+# usage: LEVEL=rast_lane|rast_top DB=placed.odb [STAGE=floorplan]
 #   openroad -exit scripts/check_floorplan.tcl
 source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
@@ -265,19 +265,21 @@ if {$level eq "rast_lane"} {
     "lane outline is the recorded $lane_width x $lane_height um"
   set clk_y [lindex [lindex [pin_box [$block findBTerm clk]] 0] 2]
   judge [expr {abs($clk_y - $height / 2) < 0.1 * $height}] "clock pin at mid west edge (y [format %.1f $clk_y])"
-  # the outline comes from the synthesized cell area at 58%, before scan flops
-  set channel [open $::env(SYNTH_STAT)]
-  set text [read $channel]
-  close $channel
-  if {![regexp {Chip area for module '\\rast_lane': ([0-9.]+)} $text -> cell_area]} {
-    judge 0 "synthesis report $::env(SYNTH_STAT) gives the lane's cell area"
-  } else {
-    set core [$block getCoreArea]
-    set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
-    set utilization [expr {$cell_area / $core_area}]
-    judge [expr {abs($utilization - $lane_utilization) <= 0.02}] \
-      "synthesized cells fill [format %.1f [expr {100 * $utilization}]]% of the lane core (target [format %.0f [expr {100 * $lane_utilization}]]% within 2 points)"
+  # the outline came from a synthesized cell area at 58%; the layout's own
+  # cells (taps and fill aside) are held to it
+  set cell_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master isBlock]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  set utilization [expr {$cell_area / $core_area}]
+  judge [expr {$cell_area > 0 && abs($utilization - $lane_utilization) <= 0.02}] \
+    "placed cells fill [format %.1f [expr {100 * $utilization}]]% of the lane core (target [format %.0f [expr {100 * $lane_utilization}]]% within 2 points)"
 } else {
   # outline
   set aspect [expr {$height / $width}]

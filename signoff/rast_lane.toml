@@ -62,3 +62,8 @@ model = ["tb/fakeram_256x64.v"]
 ports = ["scan_en", "scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 reason = "scan ports stand in the RTL with outputs tied low; the flow stitches the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["bcast_data[229]"]
+reason = "bit 229 of a broadcast beat is zero in both kinds of beat and is kept so that the beat has its specified width"
