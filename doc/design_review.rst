@@ -131,16 +131,20 @@ Findings of the first review
        ``scan_shift`` with ``scan_en`` free.
      - ``signoff`` timing in ``scan_shift`` at FF; flat timing; scan shift
        simulation
-     - not built yet (chains are stitched in the next pass)
+     - open: latches are in the stitched top and the scan shift simulation
+       passes through all 32 chains; the top's tree is not yet usable, so
+       shift hold at the joins is not measured
    * - R12
      - One broadcast register bank per lane column makes lanes outside the
        box see their input pins switch.
      - serious
      - One broadcast register per lane at its west edge, loaded only for
        that lane.
-     - run ``partial`` with the per-lane toggle report (power pass, not run
-       yet)
-     - open
+     - run ``partial`` with the per-lane toggle report
+       (scripts/lane_toggles.py)
+     - closed in RTL simulation: every lane of run ``partial`` is inside
+       some box, so the report holds each lane still while it is quiet
+       (no toggle in 1,324 quiet cycles of each lane); power not run
    * - R13
      - A 5,000 um2 lane cannot hold the logic at 58% utilization.
      - minor

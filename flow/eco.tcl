@@ -14,14 +14,6 @@ source flow/legalize.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# the misses as extracted from the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/9_route.spef
-read_spef $level_dir/9_route.spef
-tee -file $reports/eco_before.txt {report_worst_slack -max -digits 1}
-tee -file $reports/eco_before.txt -append {report_worst_slack -min -digits 1}
-tee -file $reports/eco_before.txt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-
 # cells as routed, to find what the repair touches
 set before {}
 foreach inst [$block getInsts] {
@@ -31,12 +23,18 @@ foreach inst [$block getInsts] {
 # on a routed database this OpenROAD's resizer stops in the router's
 # callbacks (a crash in grt::GlobalRouter::addDirtyNet from
 # dbInst::swapMaster, or RSZ-0074 once global routes are rebuilt), so the
-# repair runs only where eco_repair is set; the misses above then stand
+# repair runs only where eco_repair is set. Otherwise the routed database
+# goes on as it is, and the misses are reported from extracted wires after
+# the copy, because extraction drops the router's patches.
 set channel [open $reports/eco_status.txt w]
 if {!$eco_repair} {
+  file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb
   puts $channel "eco repair not applied (eco_repair 0): the misses in eco_before.txt stand"
   close $channel
-  write_db $level_dir/9_eco.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  tee -file $reports/eco_before.txt {report_worst_slack -max -digits 1}
+  tee -file $reports/eco_before.txt -append {report_worst_slack -min -digits 1}
+  tee -file $reports/eco_before.txt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   return
 }
 
