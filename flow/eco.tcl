@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 set channel [open $reports/eco_status.txt w]
 if {!$eco_repair} {
   file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb
+  file mtime $level_dir/9_eco.odb [clock seconds]
   puts $channel "eco repair not applied (eco_repair 0): the misses in eco_before.txt stand"
   close $channel
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
