@@ -53,9 +53,11 @@ Scan stitching
 
 32 chains of 4,055 to 4,057 flops: 321 or 322 of the top's (a band of the
 west region, then half of one lane's broadcast register), a lock-up latch,
-then the lane's chain. The scan shift simulation traced all of them
-(scripts/check_scan.py, on the stitched top with the lanes after their
-tree) and shifted a random pattern through every chain in Icarus.
+then the lane's chain. scripts/check_scan.py traced all 32 chains of this
+stitched top (4,055 to 4,057 flops with the lane's chain), and shifted a
+random pattern through every chain in Icarus on a stitch of the previous
+day's placement with the lanes after their tree (4,054 to 4,057 flops,
+48 minutes). The shift was not simulated on this run's own stitch.
 
 Clock tree
 ----------

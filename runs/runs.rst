@@ -170,6 +170,16 @@ detailed routing.
      - --
      - --
      - 2026-12-20-top-backend
+   * - full sign-off run
+     - lane
+     - GDS
+     - -26.7
+     - -491
+     - -5.3
+     - 0
+     - 0 (router); DRC pass
+     - 8,341 (59%)
+     - 2026-12-20-lane-signoff
 
 Function runs
 -------------
@@ -190,3 +200,12 @@ Function runs
    * - mutants, both levels, widened cases (trial copy)
      - top 28 of 30, control 20 of 20; lane 30 of 30, control 18 of 20
      - 2026-12-19-mutants
+   * - coverage and mutants with the idle-data check
+     - coverage 100% of lines and branches at both levels; mutants top 29
+       of 30 (20 of 20 control), lane 30 of 30 (18 of 20 control)
+     - --
+   * - scan shift simulation, lane routed; top stitched with the lanes
+       after their tree
+     - lane 2 chains shifted 11,233 cycles; top 32 chains traced, and
+       shifted on the previous placement's stitch (4,054 to 4,057 flops)
+     - 2026-12-20-top-backend

@@ -12,48 +12,65 @@ through in two register stages. The block is built for ASAP7 at 1.0 GHz as a
 top (`rast_top`) with one SRAM and sixteen copies of a hardened lane
 (`rast_lane`).
 
-<img src="runs/place_top.png" alt="placed top" width="300">
+<img src="runs/route_lane.png" alt="routed lane" width="200">
 
-The placed top (451.9 x 677.7 um): the west region with the SRAM at
-mid-height, the sixteen lanes in R0 and the channels, from the top placement
-of 2026-12-19 (runs/2026-12-19-top-placement.rst). The placed lane is in
-runs/place_lane.png.
+The routed lane (92.4 x 157.7 um, M2 to M5), from the lane run of
+2026-12-20 (runs/2026-12-20-lane-route.rst). The placed top is in
+runs/place_top.png (runs/2026-12-19-top-placement.rst).
 
 ## Status
 
 The RTL of both levels is complete at full size and passes the twelve-run
-testbench against the bit-exact reference model, with mutants caught at both
-levels. Both levels go through synthesis, scan flop replacement, floorplan,
-power grid and placement. The lane meets 1.0 GHz at placement; the top does
-not yet. Clock trees, routing, GDS, power, IR drop and the full sign-off have
-not been run, so **nothing is signed off**. Open items stand in
-signoff/pending and below.
+testbench against the bit-exact reference model, with 100% line and branch
+coverage and mutants caught at both levels. The lane has been taken through
+scan stitching, clock tree, routing, fill and GDS, and through a full
+`signoff run` (SIGNOFF FAIL: setup -26.7 ps, hold -5.3 ps and clock-pin
+slew; 24 checks pass, DRC and LVS among them).
+The top is placed and stitched, but its clock tree is not yet usable and it
+has not been routed. The walker's one-cycle step still misses 1.0 GHz at
+the top by over 600 ps after placement. RTL freeze has not been declared.
+**Nothing is signed off.**
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, lane | 1.0 GHz at SS, 5% OCV, 30 ps | WNS +43.1 ps, TNS 0, at placement with ideal clock | lane placement, runs/2026-12-19-lane-timing.rst |
-| Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | WNS -378.2 ps, TNS -179 ns at placement (open: walker loop, broadcast and reset wires) | runs/2026-12-19-top-placement.rst |
-| Latency, acceptance to first result | at most 16 cycles | 15 cycles (worst over all twelve bench runs) | `make check`, bench |
+| Clock, lane | 1.0 GHz at SS, 5% OCV, 30 ps | WNS -26.7 ps (37 endpoints, `pack_ready` to the output register), routed and extracted | lane sign-off, runs/2026-12-20-lane-signoff.rst |
+| Hold, lane | all corners | -5.3 ps worst (scan_shift at FF, port inputs), -4.3 ps in func | lane sign-off |
+| Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | WNS -612.3 ps at placement, ideal clock (open: walker) | runs/2026-12-20-top-backend.rst |
+| Latency, acceptance to first result | at most 16 cycles | 15 cycles | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.006 (8,761 cycles, 4,354 tiles), engine 3: 1.0056 | bench runs `full` and `walk` |
-| Outline | 1.5:1, long sides east and west | 451.9 x 677.7 um, 1.4998 | top floorplan, scripts/check_floorplan.tcl |
-| Lane utilization | 58% | 58.8% of the lane core (8,312 um2 of synthesized cells) | lane floorplan |
+| Outline | 1.5:1, long sides east and west | 451.9 x 677.7 um, 1.4998 | top floorplan |
+| Lane utilization | 58% | 57.0% placed, 59% routed | scripts/check_floorplan.tcl, lane run |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
-| SLVT share | at most 35% | lane 0%; top 4.6% | placements |
-| Flops behind clock gates | at least 90% | lane 99.9%, top 97.7% | scripts/check_floorplan.tcl |
-| Routing layers | lanes M1 to M5, top to M7, power on M8 and M9 | pins and settings as planned; not routed yet | floorplans |
-| Cells, lane | sign-off bar 66,000 (1.5 x 44,000) | 70,233 (open) | lane synthesis |
-| Cells, top | sign-off bar 42,000 (1.5 x 28,000) | 38,720 with the lanes as black boxes | top synthesis |
-| Slew at the top's lane-output wires | 320 ps | 752 ps worst, 2,664 pins (open) | top placement |
-| Hold at FF, skew, IR drop, power ratios, DRC, LVS | see the requirements | not run | -- |
+| SLVT share | at most 35% | lane 0.2% routed; top 2.2% placed | lane run, top placement |
+| Flops behind clock gates | at least 90% | lane 99.9% routed, top 97.5% placed | scripts/check_shares.tcl |
+| Clock pin slew, lane | 60 ps at TT | 91.6 ps at 4 of 7,469 pins | lane sign-off |
+| Skew over both levels | at most 100 ps | not measured (needs the routed top); the lane's clock paths span 278 to 388 ps at SS | lane views |
+| Cells, lane | sign-off bar 66,000 | 55,975 logic cells | lane sign-off |
+| Cells, top | sign-off bar 42,000 | 37,042 logic cells | top synthesis |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
+| Power, IR drop | idle 15% and partial 40% of full; drop 1% lane, 2% top | lane 18.0 mW on run `full` at TT; idle and partial not run; lane drop 0.24%; top not run | lane sign-off |
+| DRC, LVS | no error beyond a stock block's | lane: pass (DRC on 36 of 160 windows; LVS by tracing metal to cell pins, ASAP7 has no LVS deck); top not run | lane sign-off |
 
-Lane, bench and check figures come from commit 5f63702 (a clean `make check`); the top's placement from the commit after it, which only releases the port buffers before the last legalization. Run records are in runs/, with the
+The lane figures come from its full sign-off run on the layout of commit
+f09d3b1 (runs/2026-12-20-lane-signoff.rst); the top's from commit c35f8e2,
+built on the lane's views after its clock tree. Run records are in runs/, with the
 table of runs in runs/runs.rst.
 
 ## Building and testing
 
-    make lane          # lane: synthesis, scan, floorplan, grid, placement, views
-    make top           # top, placed on the lane's views
+    make lane          # lane: synthesis to GDS, and its LEF and Liberty views
+    make top           # top to GDS, on the routed lane's views
+    make signoff       # both levels, signoff run in full, and the project's own checks
+    make handoff       # the top's GDS, LEF, netlist, SPEF and SDC; the lane's LEF, Liberty and GDS
     make -j 3 check    # the test command that CI runs
+
+Each stage is one script in flow/ and leaves a database in build/LEVEL/:
+synthesis, scan flops, floorplan, power grid, placement, scan stitching,
+clock tree, global route, detailed route, ECO and the final database with
+fill, then the GDS. A stage is rebuilt when the content of its inputs
+changes. `VIEWS_FROM=cts` builds the top on the lane's views after its
+clock tree, before the lane is routed. build/ holds every result and may be
+a link to a cache folder.
 
 `make check` runs the model's own tests and the case check, `signoff run
 --only lock,design,bench,mutants` at both levels, the lane's flow through
@@ -61,9 +78,18 @@ placement and its views, the top through its power grid, `signoff run
 --early` on the placed lane and on the top's synthesized netlist, the formal
 check that clock gates open during reset (scripts/check_reset_gates.py) and
 the floorplan and scan check (scripts/check_floorplan.tcl) on the placed lane
-and on the top's floorplan. It took 19 to 23 minutes on 15 cores. A stage is
-rebuilt when the content of its inputs changes. build/ holds every result
-and may be a link to a cache folder.
+and on the top's floorplan. It took 28 minutes on 15 cores in the last trial from a clean clone with an empty HOME.
+
+The project's own checks beside `signoff` (flow/checks.mk):
+
+| Target | Script | What it holds |
+| --- | --- | --- |
+| check-scan | scripts/check_scan.py | every chain traced through lanes and lock-up latches, and a random pattern shifted through all of them in Icarus |
+| check-xprop | scripts/check_xprop.sh | no control output unknown after reset, four-state, from unknown registers |
+| flat-timing | scripts/flat_timing.tcl | both netlists flat with each lane's parasitics, both modes at SS and FF, skew over every register at most 100 ps |
+| check-shares | scripts/check_shares.tcl | SLVT share at most 35% and flops behind gates at least 90%, by level and in all |
+| check-toggles | scripts/lane_toggles.py | in run `partial`, no lane input or register toggles while the lane is quiet |
+| power-ratios | scripts/power_ratios.py | idle and partial power against full load, from three `signoff` power runs |
 
 ## Repository
 
