@@ -13,46 +13,117 @@ set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $cl
 source flow/legalize.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set channel [open $reports/eco_status.txt w]
 
-# cells as routed, to find what the repair touches
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
+# extract_parasitics leaves the timing without wires in this OpenROAD, so the
+# extracted parasitics are read back from SPEF for each corner
+proc extract_to {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
 }
 
-# on a routed database this OpenROAD's resizer stops in the router's
-# callbacks (a crash in grt::GlobalRouter::addDirtyNet from
-# dbInst::swapMaster, or RSZ-0074 once global routes are rebuilt), so the
-# repair runs only where eco_repair is set. Otherwise the routed database
-# goes on as it is, and the misses are reported from extracted wires after
-# the copy, because extraction drops the router's patches.
-set channel [open $reports/eco_status.txt w]
+proc report_timing_to {file} {
+  tee -file $file {report_worst_slack -max -digits 1}
+  tee -file $file -append {report_tns -max -digits 1}
+  tee -file $file -append {report_worst_slack -min -digits 1}
+  tee -file $file -append {report_tns -min -digits 1}
+  tee -file $file -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+
+# extraction drops the router's patches from the wires it reads, so without
+# the repair the routed database goes on as a copy and is extracted after it
 if {!$eco_repair} {
   file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb
   file mtime $level_dir/9_eco.odb [clock seconds]
   puts $channel "eco repair not applied (eco_repair 0): the misses in eco_before.txt stand"
   close $channel
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  tee -file $reports/eco_before.txt {report_worst_slack -max -digits 1}
-  tee -file $reports/eco_before.txt -append {report_worst_slack -min -digits 1}
-  tee -file $reports/eco_before.txt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  extract_to $level_dir/9_route.spef
+  report_timing_to $reports/eco_before.txt
   return
 }
 
-# setup by swaps of the same footprint, hold by delay buffers, from
-# placement estimates with margins
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint \
-  -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
-legalize
+# extracted parasitics for the repair, with each wire copied beforehand and
+# put back afterwards to keep the patches
+set routed {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set routed [$net getName] $copy
+  }
+}
+extract_to $level_dir/9_route.spef
+dict for {name copy} $routed {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
+report_timing_to $reports/eco_before.txt
 
-# new and moved cells lose the wires of their nets
+# a threshold swap keeps the cell's pins, so the cell keeps its wires
+proc cell_state {inst} {
+  regsub {_(L|SL)$} [[$inst getMaster] getName] {} master
+  return [list $master [$inst getLocation]]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# the resizer's edits reach the global router through its callbacks, which
+# crash in addDirtyNet unless an incremental route is open. Rebuilding the
+# global routes instead ends the repair in RSZ-0074.
+set_global_routing_layer_adjustment {*}[dict get $layer_adjustment $level]
+global_route -start_incremental
+
+# setup by threshold swaps and sizing, hold by delay cells
+repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+unset_dont_use $eco_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# endpoints that hold repair leaves (RSZ-0064) get a delay cell in front of
+# them where setup allows. insert_buffer crashes unless both names are given.
+set added 0
+for {set pass 0} {$pass < $eco_delay_passes} {incr pass} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [$end pin]
+  }
+  foreach pin $pins {
+    if {[get_property $pin slack_max] > $eco_delay_setup_slack} {
+      incr added
+      insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin \
+        -buffer_name eco_delay_$added -net_name eco_delay_net_$added
+    }
+  }
+}
+puts $channel "delay cells added after hold repair: $added"
+
+# only new and changed cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+tee -file $reports/eco_check.txt {check_placement -verbose}
+
+# nets of new, resized or moved cells lose their wires
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getWidth] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -68,15 +139,47 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts $channel "eco repair applied: [dict size $touched] nets routed again"
+puts $channel "cells added: [expr {[llength [$block getInsts]] - [dict size $before]}]"
+puts $channel "nets routed again: [dict size $touched]"
+
+if {[dict size $touched]} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+
+  # the router can stop with DRT-1231 on a pin of an untouched net next to the
+  # edits, so that net loses its wires too and routing starts again
+  set_thread_count $droute_threads
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      tee -variable route_log [list detailed_route -droute_end_iter $droute_end_iter \
+        -output_drc $reports/eco_drc.rpt -verbose 1]
+    } message]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || $attempt > $eco_route_retries || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      if {[string match PIN/* $pin]} {
+        set net [[$block findBTerm [string range $pin 4 end]] getNet]
+      } else {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts $channel "routed again after DRT-1231: [$net getName]"
+    }
+  }
+}
 close $channel
 
-# guides for every net; the router keeps the wires that stand and routes the rest
-if {[dict size $touched]} {
-  set_global_routing_layer_adjustment {*}[dict get $layer_adjustment $level]
-  global_route -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-  set_thread_count $droute_threads
-  detailed_route -droute_end_iter $droute_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
-}
 global_connect
 write_db $level_dir/9_eco.odb
+
+extract_to $level_dir/9_eco.spef
+report_timing_to $reports/eco_after.txt
