@@ -167,6 +167,7 @@ $(LANE_VIEW_DIR)/rast_lane_ff.lib: $(LANE_VIEW_DIR)/stamps/views.hash
 	$(call run,$(LANE),views_ff,$(call view,ff))
 $(LANE_VIEW_DIR)/rast_lane_tt.lib: $(LANE_VIEW_DIR)/stamps/views.hash
 	$(call run,$(LANE),views_tt,$(call view,tt))
+$(LANE_VIEW_DIR)/rast_lane_%.latency: $(LANE_VIEW_DIR)/rast_lane_%.lib ;
 
 # top, placed on the lane's abstract and timing views
 $(TOP)/stamps/synth.hash: FORCE
@@ -203,8 +204,9 @@ $(TOP)/stamps/stitch.hash: $(TOP)/5_place.odb FORCE
 $(TOP)/6_stitch.odb: $(TOP)/stamps/stitch.hash
 	$(call run,$(TOP),stitch,LEVEL=rast_top $(call openroad,flow/stitch.tcl))
 
-$(TOP)/stamps/cts.hash: $(TOP)/6_stitch.odb FORCE
-	@flow/stamp.sh $@ flow/cts.tcl flow/legalize.tcl flow/settings/cts.tcl flow/settings/place.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+$(TOP)/stamps/cts.hash: $(TOP)/6_stitch.odb $(LANE_VIEW_DIR)/rast_lane_ss.latency $(LANE_VIEW_DIR)/rast_lane_ff.latency FORCE
+	@flow/stamp.sh $@ flow/cts.tcl flow/rast_top/clock_tree.tcl flow/legalize.tcl flow/settings/cts.tcl flow/settings/place.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS) \
+	  $(LANE_VIEW_DIR)/rast_lane_ss.latency $(LANE_VIEW_DIR)/rast_lane_ff.latency
 $(TOP)/7_cts.odb: $(TOP)/stamps/cts.hash
 	$(call run,$(TOP),cts,LEVEL=rast_top $(call openroad,flow/cts.tcl))
 

@@ -13,10 +13,14 @@ source flow/legalize.tcl
 # tree in LVT
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
-legalize
+if {$level eq "rast_top"} {
+  source flow/rast_top/clock_tree.tcl
+} else {
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size [dict get $cts_cluster_size $level] \
+    -sink_clustering_max_diameter [dict get $cts_cluster_diameter $level] -repair_clock_nets
+  legalize
+}
 
 # port delays count from the built tree's mean arrival
 set ::clock_tree_built 1
@@ -29,7 +33,7 @@ tee -file $reports/cts_before_repair.txt -append {report_worst_slack -min -digit
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin [dict get $tree_setup_margin $level]
 repair_timing -hold -hold_margin [dict get $hold_margin $level]
 legalize
 tee -file $reports/cts_check.txt {check_placement -verbose}

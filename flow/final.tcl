@@ -13,8 +13,11 @@ write_def $level_dir/10_final.def
 write_verilog $level_dir/10_final.v
 
 # extracted timing at SS, for the record; sign-off extracts again
+# extract_parasitics does not annotate the timer in this OpenROAD, so the
+# written SPEF is read back
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/10_final.spef
+read_spef $level_dir/10_final.spef
 set ::clock_tree_built 1
 read_flow_constraints
 tee -file $reports/final_timing.txt {report_worst_slack -max -digits 1}

@@ -39,22 +39,36 @@ proc move_off_macros {} {
 }
 
 # cells that buffering and repair add join no group, and the legalizer keeps
-# them out of every region; those that lie in the west region, attribute
-# bands included, join the west region's group, and those in a broadcast
-# strip are left to be moved into the free part of the channel
+# them out of every region; those that lie in the walker's band or in a part
+# of the west region, attribute bands included, join that region's group, and
+# those in a broadcast strip are left to be moved into the free part of the
+# channel
 proc join_regions {} {
   set block [ord::get_db_block]
-  set west [$block findGroup west]
-  if {$west eq "NULL"} {
-    return
-  }
   set boxes {}
   foreach region [$block getRegions] {
-    if {[$region getName] eq "west" || [string match attr_* [$region getName]]} {
-      foreach box [$region getBoundaries] {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
+    set name [$region getName]
+    if {$name ne "walker" && ![string match west* $name]} {
+      continue
     }
+    set group [$block findGroup $name]
+    foreach box [$region getBoundaries] {
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      foreach attr [$block getRegions] {
+        if {![string match attr_* [$attr getName]]} {
+          continue
+        }
+        set band [lindex [$attr getBoundaries] 0]
+        if {[$band yMin] == $y1} {
+          set y1 [$band yMax]
+        }
+      }
+      lappend boxes [list [$box xMin] $y0 [$box xMax] $y1 $group]
+    }
+  }
+  if {![llength $boxes]} {
+    return
   }
   set joined 0
   foreach inst [$block getInsts] {
@@ -65,9 +79,9 @@ proc join_regions {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach region_box $boxes {
-      lassign $region_box x0 y0 x1 y1
+      lassign $region_box x0 y0 x1 y1 group
       if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        $west addInst $inst
+        $group addInst $inst
         incr joined
         break
       }
@@ -76,10 +90,47 @@ proc join_regions {} {
   puts "$joined added cells joined the west region"
 }
 
+# The placer lets other cells into the walker's band and walker cells out
+# of it, which the legalizer then cannot mend within its reach, so each is
+# first moved to the band's nearest edge, inside or outside.
+proc keep_walker_band {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion walker]
+  if {$region eq "NULL"} {
+    return
+  }
+  set band [lindex [$region getBoundaries] 0]
+  set y0 [$band yMin]
+  set y1 [$band yMax]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside [expr {$x < [$band xMax] && $y > $y0 && $y < $y1}]
+    set member [expr {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "walker"}]
+    if {$member && !$inside} {
+      set x [expr {min($x, [$band xMax] - [$box getDX])}]
+      set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
+    } elseif {!$member && $inside && [$inst getGroup] ne "NULL"} {
+      set y [expr {$y - $y0 < $y1 - $y ? $y0 - [$box getDY] : $y1}]
+    } else {
+      continue
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "moved $moved cells to the walker band's edge"
+}
+
 # legalization after any stage that adds or resizes cells
 proc legalize {} {
   global level max_displacement
   move_off_macros
   join_regions
+  keep_walker_band
   detailed_placement -max_displacement [dict get $max_displacement $level]
 }

@@ -25,4 +25,9 @@ if {$view eq "lef"} {
   read_sdc constraints/$level.func.sdc
   unset_case_analysis [get_ports scan_en]
   write_timing_model -library_name ${level}_$view -cell_name $level $view_dir/${level}_$view.lib
+
+  # the registers' mean insertion delay, to which the top balances its own
+  set channel [open $view_dir/${level}_$view.latency w]
+  puts $channel [format %.1f [mean_clock_arrival clk]]
+  close $channel
 }

@@ -65,17 +65,67 @@ foreach stage {1 2} {
 }
 
 # the rest of the top's logic (input, prep, walker, rate table, issue) stays
-# in the west region around the attribute bands, so that the broadcast fans
-# out from one place
+# in the west region, so that the broadcast fans out from one place
 set west_x1 [expr {$region_width - $halo_x}]
-set west_boxes {}
-set west_y0 $core_y
-foreach stage {1 2} {
-  lassign [dict get $region_boxes attr_$stage] x0 y0 x1 y1
-  lappend west_boxes [list $core_x $west_y0 $west_x1 $y0]
-  set west_y0 $y1
+
+# The walker's step closes in one cycle through wide selects, so its cells
+# are kept in one band across the SRAM that it reads, above and below it.
+set walker_y0 [expr {$sram_y0 - 30.0}]
+set walker_y1 [expr {$sram_y1 + 90.0}]
+dict set region_boxes walker [list $core_x $walker_y0 $west_x1 $walker_y1]
+
+# The rest of the west region lies on either side of the band, the input
+# stage and prep, which feed the walker, to the south and the issue unit and
+# the rest to the north, each around its attribute band.
+set west_parts {}
+foreach {part stage y0 y1} [list west_south 1 $core_y $walker_y0 west_north 2 $walker_y1 [expr {$die_height - $core_y}]] {
+  lassign [dict get $region_boxes attr_$stage] x0 band_y0 x1 band_y1
+  dict set west_parts $part [list [list $core_x $y0 $west_x1 $band_y0] [list $core_x $band_y1 $west_x1 $y1]]
 }
-lappend west_boxes [list $core_x $west_y0 $west_x1 [expr {$die_height - $core_y}]]
+
+# logic cells have generated names, so a cell joins a unit's part when every
+# register that its output reaches belongs to the unit
+set sequential {^(DFF|SDF|DHL|DLL|ICG|fakeram|rast_lane)}
+proc cell_unit {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  return other
+}
+proc reached_units {inst} {
+  global reached sequential
+  if {[info exists reached($inst)]} {
+    return $reached($inst)
+  }
+  set reached($inst) {}
+  set units {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend units port
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set load [$sink getInst]
+      if {[regexp $sequential [[$load getMaster] getName]]} {
+        lappend units [cell_unit $load]
+      } else {
+        lappend units {*}[reached_units $load]
+      }
+    }
+  }
+  set reached($inst) [lsort -unique $units]
+  return $reached($inst)
+}
 
 set members {}
 foreach inst [$block getInsts] {
@@ -83,7 +133,18 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  set region west
+  if {[regexp $sequential [[$inst getMaster] getName]]} {
+    set units [cell_unit $inst]
+  } else {
+    set units [reached_units $inst]
+  }
+  if {$units eq "u_walker"} {
+    set region walker
+  } elseif {[llength $units] && [llength [lsearch -all -inline -not -regexp $units {^u_(input|prep)$}]] == 0} {
+    set region west_south
+  } else {
+    set region west_north
+  }
   if {[regexp $bcast_pattern $name -> k]} {
     set region bcast_$k
   }
@@ -94,12 +155,12 @@ foreach inst [$block getInsts] {
   }
   dict lappend members $region $inst
 }
-dict set region_boxes west $west_boxes
+dict for {region box} $region_boxes {
+  dict set region_boxes $region [list $box]
+}
+set region_boxes [dict merge $region_boxes $west_parts]
 set channel [open $reports/floorplan_regions.txt w]
 dict for {region boxes} $region_boxes {
-  if {$region ne "west"} {
-    set boxes [list $boxes]
-  }
   if {![dict exists $members $region]} {
     error "no instances for region $region"
   }
@@ -109,7 +170,7 @@ dict for {region boxes} $region_boxes {
     lassign $box x0 y0 x1 y1
     odb::dbBox_create $db_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
       [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    puts $channel [format "%-8s %5d cells in %.3f %.3f %.3f %.3f" $region [llength [dict get $members $region]] {*}$box]
+    puts $channel [format "%-10s %5d cells in %.3f %.3f %.3f %.3f" $region [llength [dict get $members $region]] {*}$box]
   }
   set group [odb::dbGroup_create $db_region $region]
   foreach inst [dict get $members $region] {

@@ -60,6 +60,7 @@ foreach bterm [$block getBTerms] {
 }
 move_off_macros
 join_regions
+keep_walker_band
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match BUF* [[$inst getMaster] getName]] && [$inst isPlaced]} {

@@ -1,11 +1,17 @@
 # clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+
+# The lane's leaves are kept small: at 20 sinks across 40 um, four leaf
+# buffers of its output stage reached 92 ps of slew at TT after routing,
+# against the 60 ps limit.
+set cts_cluster_size {rast_lane 14 rast_top 20}
+set cts_cluster_diameter {rast_lane 28 rast_top 40}
 
 # clock wires are estimated on the layer they are routed on
 set clock_rc_layer {rast_lane M5 rast_top M6}
 
-# hold margin: a lane's hold reads a few ps worse in flat timing than alone
-set hold_margin {rast_lane 10 rast_top 5}
+# Margins over the routed result: the lane's setup lost 27 ps and its port
+# hold 15 ps between the tree and the extracted layout.
+set tree_setup_margin {rast_lane 25 rast_top 0}
+set hold_margin {rast_lane 20 rast_top 5}
