@@ -68,8 +68,9 @@ while {[llength $pending]} {
 }
 puts "clock tree nets: [llength $tree_nets]"
 
+# the names go as one plain string, since the list form braces the escaped ones
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -clk_nets $tree_nets \
+  -clk_nets [join $tree_nets " "] \
   -sink_clustering_enable -sink_clustering_size [dict get $cts_cluster_size $level] \
   -sink_clustering_max_diameter [dict get $cts_cluster_diameter $level] -repair_clock_nets
 legalize
@@ -89,18 +90,22 @@ proc tree_offset {} {
   estimate_parasitics -placement
   set offset {}
   foreach corner {ss ff} {
+    set registers [mean_clock_arrival clk $corner]
     set sum 0.0
     set count 0
-    foreach pin [get_pins -of_objects [get_nets clk_lane_tap]] {
-      if {[get_property $pin direction] ne "input"} {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rast_lane" *]] {
+      if {[get_property $pin lib_pin_name] ne "clk"} {
         continue
       }
       set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
       set sum [expr {$sum + [sta::time_sta_ui [dict get $arrival clk $corner]]}]
       incr count
     }
+    if {$count != 16} {
+      error "clock arrival found at $count of 16 lane clock pins"
+    }
     set lanes [expr {$sum / $count + [dict get $lane_delay $corner]}]
-    dict set offset $corner [expr {$lanes - [mean_clock_arrival clk $corner]}]
+    dict set offset $corner [expr {$lanes - $registers}]
   }
   return $offset
 }
