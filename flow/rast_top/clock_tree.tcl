@@ -49,6 +49,12 @@ set tap_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 clock_buffer clk_lane_tap $cts_root_buffer [list $tap_x $tap_y] $clock_net $lane_loads
 clock_buffer clk_register_tap $cts_root_buffer [list $tap_x $tap_y] $clock_net $register_loads
 
+# the taps stay where the trunk starts; repair moved them towards their sinks
+legalize
+foreach name {clk_lane_tap clk_register_tap} {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
 # every gated net below the register tap gets its own tree
 set tree_nets {clk_lane_tap clk_register_tap}
 set pending [list [$block findNet clk_register_tap]]

@@ -2,10 +2,10 @@ source $::env(OUTLINE)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# setup, clock, reset, strap and scan inputs on the west edge, clear of the SRAM
+# setup, reset, strap and scan inputs on the west edge, clear of the SRAM
 clear_io_pin_constraints
 set_io_pin_constraint -region left:* -pin_names [ports_matching \
-  {setup_* clk rst_n engine_id* scan_en scan_in*}]
+  {setup_* rst_n engine_id* scan_en scan_in*}]
 set sram_box {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -14,6 +14,10 @@ foreach inst [$block getInsts] {
 }
 set sram_y0 [expr {[$sram_box yMin] / double($dbu) - 1}]
 set sram_y1 [expr {[$sram_box yMax] / double($dbu) + 1}]
+
+# the clock at mid-height, just above the SRAM, so that the tree starts from
+# the middle of the west edge
+set_io_pin_constraint -region left:$sram_y1-[expr {$sram_y1 + 5}] -pin_names clk
 
 # each lane's packer port in its row's band on the east edge
 for {set row 0} {$row < 4} {incr row} {

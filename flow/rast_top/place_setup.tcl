@@ -34,11 +34,13 @@ foreach bterm [$block getBTerms] {
     set x [expr {[dict exists $next_x $key] ? [dict get $next_x $key] : [$core xMin]}]
     dict set next_x $key [expr {$x + $width}]
   } elseif {$pin_x >= [$core xMax]} {
-    # lane outputs run east on M6 over their row and are driven for that
-    # load by the lane itself, so repair leaves these wires unbuffered
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setDoNotTouch 1
+    # lane packer outputs run east on M6 over their row and are driven for
+    # that load by the lane itself, so repair leaves these wires unbuffered
+    if {[string match pack_* [$bterm getName]]} {
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
       }
     }
     set key e$row
