@@ -64,6 +64,15 @@ dict for {name copy} $routed {
 }
 report_timing_to $reports/eco_before.txt
 
+# a layout that the extracted timing passes goes on as routed
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb
+  file mtime $level_dir/9_eco.odb [clock seconds]
+  puts $channel "eco repair not needed: no setup or hold miss in eco_before.txt"
+  close $channel
+  return
+}
+
 # a threshold swap keeps the cell's pins, so the cell keeps its wires
 proc cell_state {inst} {
   regsub {_(L|SL)$} [[$inst getMaster] getName] {} master
@@ -82,7 +91,6 @@ global_route -start_incremental
 
 # setup by threshold swaps and sizing, hold by delay cells
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
-unset_dont_use $eco_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # endpoints that hold repair leaves (RSZ-0064) get a delay cell in front of

@@ -116,14 +116,20 @@ proc tree_offset {} {
   return $offset
 }
 
-# delay buffers on the early tap's input, first one to measure the step
+# Delay buffers on the early tap's input, the first one to measure the step.
+# The lanes' trees are mostly cells and the top's trunk mostly wire, so the
+# offset differs between the corners, and its mean over both is brought to
+# zero.
 set delay_buffer BUFx4_ASAP7_75t_L
 set offset [tree_offset]
 puts [format "tap offset before delay: ss %.1f ff %.1f ps" [dict get $offset ss] [dict get $offset ff]]
 set delays 0
 set step 0.0
+proc mean_offset {offset} {
+  expr {([dict get $offset ss] + [dict get $offset ff]) / 2}
+}
 while {$delays < 80} {
-  set late [dict get $offset ss]
+  set late [mean_offset $offset]
   if {abs($late) <= max(5.0, $step / 2)} {
     break
   }
@@ -140,10 +146,10 @@ while {$delays < 80} {
   set before $late
   set offset [tree_offset]
   if {$step == 0.0} {
-    set step [expr {abs($before - [dict get $offset ss])}]
+    set step [expr {abs($before - [mean_offset $offset])}]
   }
   puts [format "%d delay buffers: ss %.1f ff %.1f ps" $delays [dict get $offset ss] [dict get $offset ff]]
-  if {$before * [dict get $offset ss] < 0} {
+  if {$before * [mean_offset $offset] < 0} {
     break
   }
 }

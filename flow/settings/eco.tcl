@@ -4,12 +4,11 @@ set eco_setup_margin 20
 set eco_hold_margin 20
 set eco_setup_moves vt_swap,sizeup
 
-# the library's hold buffers, kept out of mapping and used only here
-set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
-# hold misses left by the resizer; HB4xp67 adds about 77 ps at SS, so it goes
-# only where setup slack covers that and the margin
-set eco_delay_cell HB4xp67_ASAP7_75t_L
+# Hold misses that the resizer leaves get a buffer where setup slack allows.
+# The library's hold cells (HB*xp67) are kept out as the platform has them:
+# on the lane, 60 of them left pins without access and 151 spacing faults
+# that 64 rounds of detailed routing did not clear.
+set eco_delay_cell BUFx2_ASAP7_75t_L
 set eco_delay_passes 3
 set eco_delay_setup_slack 100
 
