@@ -20,8 +20,10 @@ tee -file $reports/groute_before_repair.txt -append {report_worst_slack -min -di
 
 # repair on the routed estimate, then route again from the start; the
 # incremental router leaves the overflow of the rerouted nets in place
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin [dict get $tree_setup_margin $level]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[dict get $tree_wire_args $level]
+if {[dict get $tree_setup_repair $level]} {
+  repair_timing -setup -setup_margin [dict get $tree_setup_margin $level]
+}
 repair_timing -hold -hold_margin [dict get $hold_margin $level]
 legalize
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_final.rpt

@@ -15,3 +15,10 @@ set clock_rc_layer {rast_lane M5 rast_top M6}
 # hold 15 ps between the tree and the extracted layout.
 set tree_setup_margin {rast_lane 25 rast_top 0}
 set hold_margin {rast_lane 20 rast_top 5}
+
+# The top's setup repair after the tree had not finished its first pass over
+# 1,683 endpoints after 50 minutes, so the top keeps its placed repair and
+# only long wires, such as the scan outputs stitched from the lanes to the
+# east edge, are buffered.
+set tree_setup_repair {rast_lane 1 rast_top 0}
+set tree_wire_args {rast_lane {} rast_top {-max_wire_length 150}}
