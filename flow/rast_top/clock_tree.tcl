@@ -49,14 +49,76 @@ set tap_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 clock_buffer clk_lane_tap $cts_root_buffer [list $tap_x $tap_y] $clock_net $lane_loads
 clock_buffer clk_register_tap $cts_root_buffer [list $tap_x $tap_y] $clock_net $register_loads
 
-# the taps stay where the trunk starts; repair moved them towards their sinks
+# The lane clock pins get an H-tree of buffers in the channels, symmetric
+# about the array's centre, and a buffer beside each pin. The tree builder
+# had driven the pins over long wires, with 520 ps of slew at a pin.
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set pin [[$iterm getMTerm] getBBox]
+  return [list [expr {[$box xMin] + ([$pin xMin] + [$pin xMax]) / 2}] [expr {[$box yMin] + ([$pin yMin] + [$pin yMax]) / 2}]]
+}
+set columns {}
+set rows {}
+foreach iterm $lane_loads {
+  lassign [pin_location $iterm] x y
+  lappend columns $x
+  lappend rows $y
+}
+set columns [lsort -integer -unique $columns]
+set rows [lsort -integer -unique $rows]
+if {[llength $columns] != 4 || [llength $rows] != 4} {
+  error "lane clock pins not on a 4x4 grid: [llength $columns] columns, [llength $rows] rows"
+}
+proc middle {values first second} {
+  expr {([lindex $values $first] + [lindex $values $second]) / 2}
+}
+set x_halves [list [middle $columns 0 1] [middle $columns 2 3]]
+set y_halves [list [middle $rows 0 1] [middle $rows 2 3]]
+set x_centre [expr {([lindex $x_halves 0] + [lindex $x_halves 1]) / 2}]
+set y_centre [expr {([lindex $y_halves 0] + [lindex $y_halves 1]) / 2}]
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set leaf_gap [expr {round(6.0 * $dbu)}]
+
+clock_buffer clk_lane_root $trunk_buffer [list $x_centre $y_centre] \
+  [$block findNet clk_lane_tap] $lane_loads
+foreach side {0 1} {
+  set half_loads {}
+  foreach iterm $lane_loads {
+    if {([lsearch $columns [lindex [pin_location $iterm] 0]] >= 2) == $side} {
+      lappend half_loads $iterm
+    }
+  }
+  clock_buffer clk_lane_half_$side $trunk_buffer [list [lindex $x_halves $side] $y_centre] \
+    [$block findNet clk_lane_root] $half_loads
+  foreach tier {0 1} {
+    set quarter_loads {}
+    foreach iterm $half_loads {
+      if {([lsearch $rows [lindex [pin_location $iterm] 1]] >= 2) == $tier} {
+        lappend quarter_loads $iterm
+      }
+    }
+    clock_buffer clk_lane_quarter_${side}_$tier $trunk_buffer \
+      [list [lindex $x_halves $side] [lindex $y_halves $tier]] \
+      [$block findNet clk_lane_half_$side] $quarter_loads
+    foreach iterm $quarter_loads {
+      lassign [pin_location $iterm] x y
+      set name clk_lane_leaf_[lsearch $columns $x]_[lsearch $rows $y]
+      clock_buffer $name $cts_root_buffer [list [expr {$x - $leaf_gap}] $y] \
+        [$block findNet clk_lane_quarter_${side}_$tier] [list $iterm]
+    }
+  }
+}
+
+# the taps and the lanes' tree stay where they are put
 legalize
-foreach name {clk_lane_tap clk_register_tap} {
-  [$block findInst $name] setPlacementStatus FIRM
+foreach inst [$block getInsts] {
+  if {[string match clk_*_tap [$inst getName]] || [string match clk_lane_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # every gated net below the register tap gets its own tree
-set tree_nets {clk_lane_tap clk_register_tap}
+set tree_nets {clk_register_tap}
 set pending [list [$block findNet clk_register_tap]]
 while {[llength $pending]} {
   set pending [lassign $pending net]
