@@ -35,7 +35,7 @@ proc report_timing_to {file} {
 
 # extraction drops the router's patches from the wires it reads, so without
 # the repair the routed database goes on as a copy and is extracted after it
-if {!$eco_repair} {
+if {![dict get $eco_repair $level]} {
   file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb
   file mtime $level_dir/9_eco.odb [clock seconds]
   puts $channel "eco repair not applied (eco_repair 0): the misses in eco_before.txt stand"

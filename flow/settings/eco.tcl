@@ -1,5 +1,6 @@
-# ECO on the routed database
-set eco_repair 1
+# ECO on the routed database. The top's setup repair did not finish a pass
+# after its tree, so its routed misses are reported and left standing.
+set eco_repair {rast_lane 1 rast_top 0}
 set eco_setup_margin 20
 set eco_hold_margin 20
 set eco_setup_moves vt_swap,sizeup
