@@ -136,11 +136,14 @@ while {[llength $pending]} {
 }
 puts "clock tree nets: [llength $tree_nets]"
 
-# the names go as one plain string, since the list form braces the escaped ones
+# The names go as one plain string, since the list form braces the escaped
+# ones. The wider rule on the tree's nets kept the global router in rounds
+# of 3.5 minutes each in the west region, disabling it a net at a time.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -clk_nets [join $tree_nets " "] \
   -sink_clustering_enable -sink_clustering_size [dict get $cts_cluster_size $level] \
-  -sink_clustering_max_diameter [dict get $cts_cluster_diameter $level] -repair_clock_nets
+  -sink_clustering_max_diameter [dict get $cts_cluster_diameter $level] -repair_clock_nets \
+  -apply_ndr none
 legalize
 
 # the lanes' mean insertion delay at each corner, written with their views
