@@ -65,3 +65,55 @@ The lane's stitch, tree and global-route stages ran with earlier
 revisions of flow/legalize.tcl and flow/cts.tcl whose changes since
 touch only the top (its regions and its own clock taps). Their stamps
 were renewed by hand instead of routing the lane a third time.
+
+Sign-off
+--------
+
+``signoff run signoff/rast_lane.toml --record`` on this layout (10_final.odb
+and rast_lane.gds), 30 minutes with -j 6::
+
+    SIGNOFF PASS rast_lane: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+A first run on the same layout was stopped after its timing checks, which
+failed only because the pending rows for slack and clocks no longer had a
+miss under them (``nothing fails under the pending row rast_lane:slack:
+remove the row``); both rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first route (runs/2026-12-20-lane-signoff.rst)
+     - this run
+   * - setup slack, SS
+     - -26.7 ps
+     - +13.6 ps
+   * - hold slack, worst (scan_shift, FF)
+     - -5.3 ps
+     - +3.8 ps
+   * - clock-pin slew at TT
+     - 91.6 ps
+     - 44.0 ps
+   * - clock skew, port skew
+     - 60 ps, 33 ps
+     - 53.9 ps, 25.5 ps
+   * - mean clock arrival, SS / FF
+     - --
+     - 354 / 203 ps
+   * - power at TT, run ``full``
+     - 18.0 mW
+     - 18.6 mW (clock 3.0 mW)
+   * - static drop
+     - 0.24%
+     - 0.30%
+   * - utilization of the core
+     - 59.0%
+     - 62.2%
+   * - DRC markers in rules that stock blocks break too
+     - 12,161
+     - 12,257
+
+Mutant survivors 108 and 109 still only keep ``u_out.busy`` high. The idle
+and partial power runs (signoff/rast_lane.idle.toml, .partial.toml) were
+started on this layout; see runs.rst for their result.

@@ -78,6 +78,12 @@ whose ``scan_out`` pin drives a wire of about 350 um to the top's
 the east edge would take these wires out of the functional paths; it is
 not built.
 
+Failing endpoints after the tree, by unit (placement parasitics, SS): 1,180
+in all, 606 in the walker (its step loop), 261 in prep, 185 ``pack_data``
+outputs, 46 lane inputs, 38 in issue (``u_issue.outstanding`` from the
+lanes' credits, -292.9 ps), 32 scan outputs (-597.7 ps) and 7 in the input
+stage.
+
 Global route
 ------------
 

@@ -181,6 +181,67 @@ detailed routing.
      - 8,341 (59%)
      - 2026-12-20-lane-signoff
 
+   * - walker in a band, west region split by unit, placed-lane views
+     - top
+     - placement
+     - -99.3
+     - -21,044
+     - 10.2
+     - --
+     - --
+     - 80% of the die with the lanes
+     - 2026-12-20-top-walker-band
+   * - the same on the lane's views after its tree
+     - top
+     - placement
+     - -105.8
+     - -25,351
+     - 10.2
+     - --
+     - --
+     - 244,697 with the lanes
+     - 2026-12-20-top-walker-band
+   * - leaves of 14 sinks, margins 25 ps setup and 20 ps hold after the tree
+     - lane
+     - GDS
+     - +13.6
+     - 0
+     - +14.3
+     - 0
+     - 0 (router)
+     - 8,730 (62.2%)
+     - 2026-12-20-lane-reroute
+   * - full sign-off run, SIGNOFF PASS
+     - lane
+     - GDS
+     - +13.6
+     - 0
+     - +3.8
+     - 0
+     - 0; DRC pass
+     - 8,730 (62.2%)
+     - 2026-12-20-lane-reroute
+   * - own trunk, H-tree to the lane pins, delay-balanced taps
+     - top
+     - clock tree
+     - -581.3
+     - -105,934
+     - +4.2
+     - --
+     - --
+     - 245,574 with the lanes
+     - 2026-12-20-top-clock
+   * - first global route
+     - top
+     - global route, stopped
+     - --
+     - --
+     - --
+     - not converged after 8 of 100 rounds
+     - --
+     - --
+     - 2026-12-20-top-clock
+
 Function runs
 -------------
 

@@ -15,46 +15,52 @@ top (`rast_top`) with one SRAM and sixteen copies of a hardened lane
 <img src="runs/route_lane.png" alt="routed lane" width="200">
 
 The routed lane (92.4 x 157.7 um, M2 to M5), from the lane run of
-2026-12-20 (runs/2026-12-20-lane-route.rst). The placed top is in
-runs/place_top.png (runs/2026-12-19-top-placement.rst).
+2026-12-20 (runs/2026-12-20-lane-route.rst); the lane signed off below has
+the same floorplan and placement. The placed top is in runs/place_top.png
+(runs/2026-12-20-top-walker-band.rst).
 
 ## Status
 
 The RTL of both levels is complete at full size and passes the twelve-run
 testbench against the bit-exact reference model, with 100% line and branch
-coverage and mutants caught at both levels. The lane has been taken through
-scan stitching, clock tree, routing, fill and GDS, and through a full
-`signoff run` (SIGNOFF FAIL: setup -26.7 ps, hold -5.3 ps and clock-pin
-slew; 24 checks pass, DRC and LVS among them).
-The top is placed and stitched, but its clock tree is not yet usable and it
-has not been routed. The walker's one-cycle step still misses 1.0 GHz at
-the top by over 600 ps after placement. RTL freeze has not been declared.
-**Nothing is signed off.**
+coverage and mutants caught at both levels.
+
+The lane is signed off: a full `signoff run signoff/rast_lane.toml` on its
+routed layout gave SIGNOFF PASS with 26 checks (runs/2026-12-20-lane-reroute.rst,
+figures in runs/signoff.csv).
+
+The top is placed, stitched and has its own clock tree, but it is not
+routed: its first global route did not converge, and it has no GDS and no
+sign-off run. The walker's one-cycle step misses 1.0 GHz at the top by
+about 106 ps after placement, and after the tree the scan outputs miss by
+up to 598 ps in func mode. RTL freeze has not been declared. **The top is
+not signed off**; its misses stand in signoff/pending.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, lane | 1.0 GHz at SS, 5% OCV, 30 ps | WNS -26.7 ps (37 endpoints, `pack_ready` to the output register), routed and extracted | lane sign-off, runs/2026-12-20-lane-signoff.rst |
-| Hold, lane | all corners | -5.3 ps worst (scan_shift at FF, port inputs), -4.3 ps in func | lane sign-off |
-| Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | WNS -612.3 ps at placement, ideal clock (open: walker) | runs/2026-12-20-top-backend.rst |
+| Clock, lane | 1.0 GHz at SS, 5% OCV, 30 ps | setup +13.6 ps, routed and extracted | lane sign-off, runs/2026-12-20-lane-reroute.rst |
+| Hold, lane | all corners | +3.8 ps worst (scan_shift at FF) | lane sign-off |
+| Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | WNS -105.8 ps at placement, ideal clock (walker step); -597.7 ps after the tree on the scan outputs in func mode, 1,180 endpoints failing | runs/2026-12-20-top-walker-band.rst, runs/2026-12-20-top-clock.rst |
 | Latency, acceptance to first result | at most 16 cycles | 15 cycles | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.006 (8,761 cycles, 4,354 tiles), engine 3: 1.0056 | bench runs `full` and `walk` |
 | Outline | 1.5:1, long sides east and west | 451.9 x 677.7 um, 1.4998 | top floorplan |
-| Lane utilization | 58% | 57.0% placed, 59% routed | scripts/check_floorplan.tcl, lane run |
+| Lane utilization | 58% | 57.0% placed; 62.2% of the core routed, with the tree and repair | scripts/check_floorplan.tcl, lane sign-off |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
-| SLVT share | at most 35% | lane 0.2% routed; top 2.2% placed | lane run, top placement |
-| Flops behind clock gates | at least 90% | lane 99.9% routed, top 97.5% placed | scripts/check_shares.tcl |
-| Clock pin slew, lane | 60 ps at TT | 91.6 ps at 4 of 7,469 pins | lane sign-off |
-| Skew over both levels | at most 100 ps | not measured (needs the routed top); the lane's clock paths span 278 to 388 ps at SS | lane views |
+| SLVT share | at most 35% | lane 0.2% routed; top 4.7% placed | lane run, top placement |
+| Flops behind clock gates | at least 90% | lane 99.9% routed, top 97.5% placed | scripts/check_shares.tcl, scripts/check_floorplan.tcl |
+| Clock pin slew, lane | 60 ps at TT | 44.0 ps | lane sign-off |
+| Skew | at most 100 ps over both levels | lane 53.9 ps, port skew 25.5 ps; top not routed, its lanes' registers within -12.0 ps (SS) and +10.5 ps (FF) of its own at placement parasitics | lane sign-off, runs/2026-12-20-top-clock.rst |
 | Cells, lane | sign-off bar 66,000 | 55,975 logic cells | lane sign-off |
 | Cells, top | sign-off bar 42,000 | 37,042 logic cells | top synthesis |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
-| Power, IR drop | idle 15% and partial 40% of full; drop 1% lane, 2% top | lane 18.0 mW on run `full` at TT; idle and partial not run; lane drop 0.24%; top not run | lane sign-off |
-| DRC, LVS | no error beyond a stock block's | lane: pass (DRC on 36 of 160 windows; LVS by tracing metal to cell pins, ASAP7 has no LVS deck); top not run | lane sign-off |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, lane sign-off |
+| Power, IR drop | idle 15% and partial 40% of full; drop 1% lane, 2% top | lane 18.6 mW on run `full` at TT; lane drop 0.30%; idle and partial and the top not measured | lane sign-off |
+| DRC, LVS | no error beyond a stock block's | lane: pass (LVS by tracing metal to cell pins, ASAP7 has no LVS deck); top not run | lane sign-off |
 
 The lane figures come from its full sign-off run on the layout of commit
-f09d3b1 (runs/2026-12-20-lane-signoff.rst); the top's from commit c35f8e2,
-built on the lane's views after its clock tree. Run records are in runs/, with the
-table of runs in runs/runs.rst.
+7919584 (later commits change only what the top does); the top's from the
+commits of 2026-12-20 named in its run records, built on the lane's views
+after its clock tree. Run records are in runs/, with the table of runs in
+runs/runs.rst.
 
 ## Building and testing
 
