@@ -114,6 +114,19 @@ remove the row``); both rows were removed.
      - 12,161
      - 12,257
 
-Mutant survivors 108 and 109 still only keep ``u_out.busy`` high. The idle
-and partial power runs (signoff/rast_lane.idle.toml, .partial.toml) were
-started on this layout; see runs.rst for their result.
+Mutant survivors 108 and 109 still only keep ``u_out.busy`` high.
+
+Power by workload on this layout at TT, each from its own ``signoff run
+--only power`` (signoff/rast_lane.idle.toml and rast_lane.partial.toml),
+and the ratios from scripts/power_ratios.py::
+
+    full         18.630 mW
+    idle          0.311 mW
+    partial       2.147 mW
+    pass: idle/full 1.7% (at most 15%)
+    pass: partial/full 11.5% (at most 40%)
+
+The project's own checks on this layout: scripts/check_shares.tcl passed
+(SLVT 669 of 67,963 cells, 1.0%; 7,458 of 7,469 flops behind gates),
+scripts/check_xprop.sh passed, and scripts/check_scan.py shifted both
+chains (3,734 and 3,735 flops) through 11,233 cycles in Icarus and passed.

@@ -87,7 +87,50 @@ stage.
 Global route
 ------------
 
-The first global route of the top did not converge. After the first
-pass the router started its overflow rounds at about 3.5 minutes each and
-was at the eighth of 100 after 30 minutes. A second run with three rounds
-and congestion allowed was started to find the overflow.
+The first global route of the top did not converge. The router started
+its overflow rounds at about 3.5 minutes each, disabling the tree's wider
+rule one clock net at a time, and was at the eighth of 100 after 30
+minutes. The tree was built again without that rule (``-apply_ndr
+none``): the rounds then took about 2 minutes each, and the run was
+stopped at the third.
+
+Single global routes of the same tree with congestion allowed and no
+overflow rounds show where the overflow lies (gcells listed in the
+report, which stops at 20,000):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of 7_cts.odb
+     - gcells listed
+     - overflow in them
+     - west region (x < 50 um)
+     - over lane columns 2 and 3 (x > 240 um)
+   * - M2 to M7, adjustment 0.25 (the flow)
+     - 20,000
+     - 101,691
+     - 10,080
+     - 9,417
+   * - M2 to M7, adjustment 0.05
+     - 17,873
+     - 77,936
+     - 7,905
+     - 9,504
+   * - M2 to M8, adjustment 0.25
+     - 10,087
+     - 73,408
+     - 10,026
+     - 34
+
+The flow's own route reported a total overflow of 310,269 with M6 at 48%
+and M7 at 5% of its capacity. Two causes follow:
+
+- Over the lanes only M6 runs east, and it carries the 5,120 packer
+  outputs of the lanes west of the east column together with the
+  broadcast branches. With M8 as a signal layer the overflow over the
+  lanes is gone.
+- The west region, 28.6 um wide, holds about 35,000 cells of logic, 800
+  input buffers and the 7,702 hold buffers of the tree stage; its
+  overflow does not move with the layers or the adjustment.
+
+Not run: detailed routing, GDS and sign-off of the top.

@@ -241,6 +241,16 @@ detailed routing.
      - --
      - --
      - 2026-12-20-top-clock
+   * - tree without the wider rule, global route once with congestion allowed
+     - top
+     - global route
+     - --
+     - --
+     - --
+     - 310,269 (west region and over the east lanes)
+     - --
+     - --
+     - 2026-12-20-top-clock
 
 Function runs
 -------------

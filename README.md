@@ -30,8 +30,9 @@ routed layout gave SIGNOFF PASS with 26 checks (runs/2026-12-20-lane-reroute.rst
 figures in runs/signoff.csv).
 
 The top is placed, stitched and has its own clock tree, but it is not
-routed: its first global route did not converge, and it has no GDS and no
-sign-off run. The walker's one-cycle step misses 1.0 GHz at the top by
+routed: its global route overflows in the west region and over the east
+lanes, where only M6 runs east (runs/2026-12-20-top-clock.rst), and it has
+no GDS and no sign-off run. The walker's one-cycle step misses 1.0 GHz at the top by
 about 106 ps after placement, and after the tree the scan outputs miss by
 up to 598 ps in func mode. RTL freeze has not been declared. **The top is
 not signed off**; its misses stand in signoff/pending.
@@ -46,14 +47,14 @@ not signed off**; its misses stand in signoff/pending.
 | Outline | 1.5:1, long sides east and west | 451.9 x 677.7 um, 1.4998 | top floorplan |
 | Lane utilization | 58% | 57.0% placed; 62.2% of the core routed, with the tree and repair | scripts/check_floorplan.tcl, lane sign-off |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
-| SLVT share | at most 35% | lane 0.2% routed; top 4.7% placed | lane run, top placement |
+| SLVT share | at most 35% | lane 1.0% routed (669 of 67,963 cells); top 4.7% placed | scripts/check_shares.tcl, top placement |
 | Flops behind clock gates | at least 90% | lane 99.9% routed, top 97.5% placed | scripts/check_shares.tcl, scripts/check_floorplan.tcl |
 | Clock pin slew, lane | 60 ps at TT | 44.0 ps | lane sign-off |
 | Skew | at most 100 ps over both levels | lane 53.9 ps, port skew 25.5 ps; top not routed, its lanes' registers within -12.0 ps (SS) and +10.5 ps (FF) of its own at placement parasitics | lane sign-off, runs/2026-12-20-top-clock.rst |
 | Cells, lane | sign-off bar 66,000 | 55,975 logic cells | lane sign-off |
 | Cells, top | sign-off bar 42,000 | 37,042 logic cells | top synthesis |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, lane sign-off |
-| Power, IR drop | idle 15% and partial 40% of full; drop 1% lane, 2% top | lane 18.6 mW on run `full` at TT; lane drop 0.30%; idle and partial and the top not measured | lane sign-off |
+| Power, IR drop | idle 15% and partial 40% of full; drop 1% lane, 2% top | lane at TT: 18.6 mW on run `full`, 0.311 mW idle (1.7%), 2.147 mW partial (11.5%); lane drop 0.30% on run `full`; the top not measured | lane sign-off, signoff/rast_lane.idle.toml and .partial.toml, scripts/power_ratios.py |
 | DRC, LVS | no error beyond a stock block's | lane: pass (LVS by tracing metal to cell pins, ASAP7 has no LVS deck); top not run | lane sign-off |
 
 The lane figures come from its full sign-off run on the layout of commit
@@ -84,7 +85,7 @@ placement and its views, the top through its power grid, `signoff run
 --early` on the placed lane and on the top's synthesized netlist, the formal
 check that clock gates open during reset (scripts/check_reset_gates.py) and
 the floorplan and scan check (scripts/check_floorplan.tcl) on the placed lane
-and on the top's floorplan. It took 28 minutes on 15 cores in the last trial from a clean clone with an empty HOME.
+and on the top's floorplan. It took 17 minutes on 15 cores in the last trial from a clean clone with an empty HOME.
 
 The project's own checks beside `signoff` (flow/checks.mk):
 
