@@ -202,3 +202,25 @@ Findings of the second review
        gate simulation from random starts (``signoff`` gatesim, not run
        yet)
      - closed: scripts/check_reset_gates.py proves it at both levels and fails on a copy without the reset term
+   * - R17
+     - Each top scan chain ends in a lane, whose ``scan_out`` pin drives a
+       wire of 300 to 700 um to the top's ``scan_out`` port on the east
+       edge. In func mode that output keeps its 400 ps budget, and after
+       the top's tree it misses by up to 598 ps.
+     - moderate
+     - open: a scan register at the end of each chain beside the east
+       edge, outside the functional logic, would leave only a short wire
+       in func mode.
+     - top after its tree (runs/2026-12-20-top-clock.rst)
+     - open
+   * - R18
+     - Over the lanes only M6 runs east for the top, and the plan routes
+       the 5,120 packer outputs there together with the broadcast
+       branches; the west region, 28.6 um wide, holds the top's logic,
+       its input buffers and the hold buffers of its tree. The top's
+       global route overflows in both places.
+     - serious
+     - open: M8 as a signal layer clears the overflow over the lanes at
+       global route; the west region needs room or fewer cells.
+     - top global route (runs/2026-12-20-top-clock.rst)
+     - open
