@@ -85,7 +85,7 @@ placement and its views, the top through its power grid, `signoff run
 --early` on the placed lane and on the top's synthesized netlist, the formal
 check that clock gates open during reset (scripts/check_reset_gates.py) and
 the floorplan and scan check (scripts/check_floorplan.tcl) on the placed lane
-and on the top's floorplan. It took 17 minutes on 15 cores in the last trial from a clean clone with an empty HOME.
+and on the top's floorplan. It took 14 minutes on 15 cores in the last trial from a clean clone with an empty HOME.
 
 The project's own checks beside `signoff` (flow/checks.mk):
 
