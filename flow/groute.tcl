@@ -16,7 +16,11 @@ source flow/legalize.tcl
 set max_displacement $tree_max_displacement
 set_dont_use $dont_use_cells
 
-global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion.rpt \
+set groute_args [list -congestion_iterations [dict get $groute_iterations $level]]
+if {[dict get $groute_allow_congestion $level]} {
+  lappend groute_args -allow_congestion
+}
+global_route {*}$groute_args -congestion_report_file $reports/groute_congestion.rpt \
   -congestion_report_iter_step 10 -verbose
 estimate_parasitics -global_routing
 tee -file $reports/groute_before_repair.txt {report_worst_slack -max -digits 1}
@@ -30,7 +34,7 @@ if {[dict get $tree_setup_repair $level]} {
 }
 repair_timing -hold -hold_margin [dict get $hold_margin $level]
 legalize
-global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_final.rpt
+global_route {*}$groute_args -congestion_report_file $reports/groute_congestion_final.rpt -verbose
 
 estimate_parasitics -global_routing
 tee -file $reports/groute_timing.txt {report_worst_slack -max -digits 1}

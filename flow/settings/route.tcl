@@ -3,7 +3,20 @@
 # no pins in between, so none of it is held back there. With a quarter held
 # back the global route overflowed on M6 over the east lanes and spilled onto
 # M2 and M4 (121,460 overflow, against 24,585 without).
-set layer_adjustment {rast_lane {{M2-M5 0.3}} rast_top {{M2-M7 0.25} {M6 0.0}}}
+#
+# In the top's west region, 3,225 nets cross the top edge of the walker's
+# band within 66 um: the attribute bus, prep and walker to issue, the
+# broadcast to the south rows, the rate table and the walker's own logic,
+# against about 2,700 vertical tracks with a quarter held back. M5 and M7
+# carry long vertical wires there with few pin accesses, so only a tenth of
+# them is held back (84 overflow after 10 rounds, against 749).
+set layer_adjustment {rast_lane {{M2-M5 0.3}} rast_top {{M2-M7 0.25} {M6 0.0} {M5 0.1} {M7 0.1}}}
+
+# Overflow rounds of the global router. The top's first routed pass leaves
+# what overflow remains after its rounds to the detailed router, and the
+# global-route report lists it.
+set groute_iterations {rast_lane 100 rast_top 40}
+set groute_allow_congestion {rast_lane 0 rast_top 1}
 
 # detailed routing
 set droute_end_iter 64
