@@ -26,15 +26,25 @@ estimate_parasitics -global_routing
 tee -file $reports/groute_before_repair.txt {report_worst_slack -max -digits 1}
 tee -file $reports/groute_before_repair.txt -append {report_worst_slack -min -digits 1}
 
-# repair on the routed estimate, then route again from the start; the
-# incremental router leaves the overflow of the rerouted nets in place
+# repair on the routed estimate, then route again: the lane from the start,
+# since the incremental router leaves the overflow of the rerouted nets in
+# place; the top, whose overflow rounds do not converge, only the nets that
+# repair changed
+set incremental [dict get $groute_allow_congestion $level]
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[dict get $tree_wire_args $level]
 if {[dict get $tree_setup_repair $level]} {
   repair_timing -setup -setup_margin [dict get $tree_setup_margin $level]
 }
 repair_timing -hold -hold_margin [dict get $hold_margin $level]
 legalize
-global_route {*}$groute_args -congestion_report_file $reports/groute_congestion_final.rpt -verbose
+if {$incremental} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_final.rpt
+} else {
+  global_route {*}$groute_args -congestion_report_file $reports/groute_congestion_final.rpt -verbose
+}
 
 estimate_parasitics -global_routing
 tee -file $reports/groute_timing.txt {report_worst_slack -max -digits 1}

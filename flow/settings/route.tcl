@@ -14,8 +14,9 @@ set layer_adjustment {rast_lane {{M2-M5 0.3}} rast_top {{M2-M7 0.25} {M6 0.0} {M
 
 # Overflow rounds of the global router. The top's first routed pass leaves
 # what overflow remains after its rounds to the detailed router, and the
-# global-route report lists it.
-set groute_iterations {rast_lane 100 rast_top 40}
+# global-route report lists it. Each of the top's rounds takes about two
+# minutes, and after ten of them the overflow lies on one line.
+set groute_iterations {rast_lane 100 rast_top 15}
 set groute_allow_congestion {rast_lane 0 rast_top 1}
 
 # detailed routing
