@@ -38,7 +38,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[dict get $tr
 if {[dict get $tree_setup_repair $level]} {
   repair_timing -setup -setup_margin [dict get $tree_setup_margin $level]
 }
-repair_timing -hold -hold_margin [dict get $hold_margin $level]
+if {[dict get $groute_hold_repair $level]} {
+  repair_timing -hold -hold_margin [dict get $hold_margin $level]
+}
 legalize
 if {$incremental} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_final.rpt

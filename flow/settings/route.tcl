@@ -19,6 +19,12 @@ set layer_adjustment {rast_lane {{M2-M5 0.3}} rast_top {{M2-M7 0.25} {M6 0.0} {M
 set groute_iterations {rast_lane 100 rast_top 15}
 set groute_allow_congestion {rast_lane 0 rast_top 1}
 
+# Hold repair on the global route. With the incremental router open, the
+# top's router reroutes the nets of each hold buffer as it is inserted, and
+# 1,108 endpoints had not finished a first iteration after 20 minutes, so
+# the top's hold is repaired after the tree and on the routed database.
+set groute_hold_repair {rast_lane 1 rast_top 0}
+
 # detailed routing
 set droute_end_iter 64
 
