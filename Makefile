@@ -200,6 +200,11 @@ $(TOP)/reports/place.png: $(TOP)/5_place.odb flow/image.py
 	$(call run,$(TOP),image,$(KLAYOUT) -rd def_file=$(TOP)/5_place.def \
 	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" -rd image=$@ -rd width=800)
 
+# the routed top, for the run records
+$(TOP)/reports/route.png: $(TOP)/10_final.def flow/image.py
+	$(call run,$(TOP),image_route,$(KLAYOUT) -rd def_file=$(TOP)/10_final.def \
+	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" -rd image=$@ -rd width=800)
+
 $(TOP)/stamps/stitch.hash: $(TOP)/5_place.odb FORCE
 	@flow/stamp.sh $@ flow/stitch.tcl flow/legalize.tcl flow/settings/scan.tcl flow/settings/place.tcl $(PLATFORM) $< $(LANE_VIEWS)
 $(TOP)/6_stitch.odb: $(TOP)/stamps/stitch.hash

@@ -227,7 +227,12 @@ Findings of the second review
        edge in the order of the lane pins and spread over the row; the
        top's global route holds back no M6 capacity over the lanes.
        Overflow of one pass 121,460 with the wider region and then 24,585.
-     - top global route (runs/2026-12-20-top-route.rst)
+       The rest lay on one line, the top edge of the walker's band, which
+       3,225 nets cross within the west region against about 2,700
+       vertical tracks; with a tenth of M5 and M7 held back instead of a
+       quarter, the top's global route ends with an overflow of 6.
+     - top global route (runs/2026-12-20-top-route.rst,
+       runs/2026-12-21-top-first-route.rst)
      - open
    * - R19
      - A lane's packer outputs are driven by BUFx3 cells in the lane and
@@ -252,4 +257,19 @@ Findings of the second review
        array near the middle channel, or one more broadcast stage, which
        the 16-cycle latency bound (15 cycles now) allows only once.
      - top after its tree (runs/2026-12-20-top-route.rst)
+     - open
+   * - R21
+     - The top's tree balances the lanes' registers to its own on an
+       estimate of its clock wires. The mean offset came out at -20.3 ps
+       (SS) with the wires at M6's resistance, at about +85 ps on one
+       lane with the global router's estimate, and at -6.7 ps (SS) and
+       +34.2 ps (FF) on the extracted layout; the sixteen lane clock pins
+       there spread over 77 ps at SS (421.8 to 498.7 ps, lane 15 the
+       latest) and 53 ps at FF, which the lane's own 53.9 ps of skew
+       joins at the 100 ps skew limit.
+     - serious
+     - open: balance the H-tree's branches and the register tap's delay
+       buffers on the extracted layout as an ECO step
+       (scripts/clock_offsets.tcl measures the offset).
+     - top routed (runs/2026-12-21-top-first-route.rst)
      - open

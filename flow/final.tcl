@@ -3,6 +3,22 @@ source flow/settings/final.tcl
 read_libraries ss
 read_db $level_dir/9_eco.odb
 
+# A SPEF names a net's inner nodes NET:INDEX, and a reader takes NAME:INDEX
+# for a pin of an instance where an instance has the net's name, which drops
+# that net's parasitics: the top's clock tree named each buffer's output
+# net after the buffer, and 1,000 and more of their nodes were lost. Such
+# nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that had an instance's name"
+
 # fill, then supplies of every cell
 filler_placement $fill_cells
 global_connect

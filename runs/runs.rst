@@ -321,6 +321,27 @@ detailed routing.
      - --
      - --
      - 2026-12-20-top-route
+   * - a tenth of M5 and M7 held back, 15 rounds, repair without hold
+     - top
+     - global route
+     - -557.7
+     - -175,022
+     - -123.8
+     - 6 (243 after 10 rounds)
+     - --
+     - --
+     - 2026-12-21-top-first-route
+   * - lane pins early by the slow insertion alone, repeaters on the west
+       columns' packer outputs (separate build)
+     - top
+     - clock tree
+     - -104.7
+     - -24,824
+     - +3.4
+     - --
+     - --
+     - --
+     - 2026-12-21-top-first-route
 
 Function runs
 -------------

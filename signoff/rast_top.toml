@@ -30,8 +30,13 @@ model = ["tb/fakeram_256x64.v"]
 
 [[inserted]]
 ports = ["scan_en", "scan_in*", "scan_out*"]
-hold = { scan_en = 0 }
-reason = "scan ports stand in the RTL with outputs tied low; the flow stitches the chains"
+hold = { scan_en = 0, "g_lane*.u_lane/scan_in*" = 0 }
+reason = "scan ports stand in the RTL with outputs tied low; the flow stitches the chains. The lanes' scan inputs, which stitching rewires from the scan ports to the lock-up latches, are held too: with scan_en low a lane's outputs do not depend on them, which the lane's own equivalence and RTL checks prove with its scan inputs free"
+
+[[allow]]
+what = "unread_input"
+names = ["setup_data[496]", "setup_data[497]", "setup_data[498]", "setup_data[499]", "setup_data[500]", "setup_data[501]", "setup_data[502]", "setup_data[503]", "setup_data[504]", "setup_data[505]", "setup_data[506]", "setup_data[507]", "setup_data[508]", "setup_data[509]", "setup_data[510]", "setup_data[511]"]
+reason = "bits 511 to 496 are reserved in both kinds of setup packet, and the input stage registers none of them"
 
 [[allow]]
 what = "latch"
@@ -42,3 +47,7 @@ reason = "a lock-up latch on each scan chain join from the top into a lane, open
 module = "rast_input"
 text = ["end else if (skid_leave) begin"]
 reason = "no input makes the skid hold a packet. setup_ready is registered from a cycle in which the skid, the decoded triangle, the prep and the walker were all empty, and nothing enters them until the accepted packet leaves the skid, so skid_leave is high in the packet's first cycle there"
+
+[[retimed]]
+registers = ["u_issue.g_triangle*.entry_beat_n*"]
+reason = "a triangle beat's fields end at bit 225, so synthesis replaced the three triangle slots' registers of bits 226 to 228, whose next state is constant, by constants; what they feed (the issue register's bits 226 to 228 and the broadcast registers' bit 229) is compared over random runs"
