@@ -243,8 +243,16 @@ Findings of the second review
      - serious
      - open: repeaters for the outputs of the two west columns in the
        channels between lanes, or stronger drivers in the lane sized for
-       the top's wire, with the global route relieved first (R18).
-     - top after its tree (runs/2026-12-20-top-route.rst)
+       the top's wire, with the global route relieved first (R18). On the
+       routed top, sign-off finds 2,464 pins over the slew limit (worst
+       1.712 ns) and output setup at -325.0 ps. A trial build with a
+       repeater in each channel crossed (3,852 BUFx4) took the tree-stage
+       WNS from -163.0 to -104.7 ps, but crowded the channel between the
+       third and fourth columns where the repeaters stood at their lane
+       pins' height (global-route overflow 258); they are to be spread
+       over the row.
+     - top after its tree (runs/2026-12-20-top-route.rst); top routed
+       (runs/2026-12-21-top-first-route.rst)
      - open
    * - R20
      - With the broadcast registers clocked with their lanes, the path
@@ -255,8 +263,11 @@ Findings of the second review
      - serious
      - open: a copy of the issue output register for each half of the
        array near the middle channel, or one more broadcast stage, which
-       the 16-cycle latency bound (15 cycles now) allows only once.
-     - top after its tree (runs/2026-12-20-top-route.rst)
+       the 16-cycle latency bound (15 cycles now) allows only once. On the
+       routed and extracted top the broadcast registers miss by up to
+       190.9 ps (162 endpoints).
+     - top after its tree (runs/2026-12-20-top-route.rst); top routed
+       (runs/2026-12-21-top-first-route.rst)
      - open
    * - R21
      - The top's tree balances the lanes' registers to its own on an

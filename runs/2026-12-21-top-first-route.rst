@@ -255,3 +255,116 @@ Clock offsets on the extracted layout (scripts/clock_offsets.tcl):
 
 The mean offset holds, but the lane pins spread over 77 ps at SS; lane 15
 (north-east) is the latest and lanes 4 and 5 the earliest (R21).
+
+Repeaters on the packer outputs (separate build, not on main)
+-------------------------------------------------------------
+
+On branch-local scripts (flow/rast_top/repeaters.tcl there), each packer
+output of the two west lane columns got a BUFx4 repeater in every channel
+east of the next lane (2 for the west column, 1 for the second: 3,852 in
+all), at the height of its lane pin, together with the slow-corner latency
+at placement described above. After the tree (placement parasitics, SS):
+WNS -104.7 ps, TNS -24.8 ns, hold +3.4 ps, against -163.0 ps and -30.0 ns
+on main; the worst paths are then walker to issue (-104.7 ps) and issue to
+the far broadcast registers (-103.3 ps), no longer the packer outputs. Its
+global route, however, ended its 15 rounds with an overflow of 258, 203 of
+it vertical in the channel between the third and fourth lane columns at
+the south (x 350 to 400 um, y 0 to 50 um): the repeaters stand at their
+lane pins' height, and those pins fill the lower third of each lane, so
+642 repeaters of a row crowd one stretch of the channel. With the routed
+estimate before repair: WNS -384.0 ps against -557.7 ps, hold -165.9 ps
+against -123.8 ps. Next: spread the repeaters over the row, as the ports
+on the east edge are spread. The build was stopped before its repair
+finished.
+
+First full sign-off run of the top
+----------------------------------
+
+``signoff run signoff/rast_top.toml -j 10 --record`` on the final database
+and GDS of commit b1229eb's flow (the routed database from fe1eeac, the
+final stage from b1229eb), started at 00:39 UTC. The kit's DRC deck runs in
+716 windows on the top's GDS, about ten a minute; at the end of this
+session 395 windows had been checked after 75 minutes and the run had not
+ended, so it has no verdict and wrote no figures to runs/signoff.csv. The
+checks that it had judged by then, as it printed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - result
+   * - lock, size, design, bench, coverage, gatesim, mutants, placement,
+       crossings, lvs, parasitics, corners
+     - pass (lvs 7 of 7 after 58 minutes; gatesim 24 of 24)
+   * - antenna
+     - not applicable (the kit has no antenna rules)
+   * - structure
+     - fail: 16 unread inputs, ``setup_data[511:496]``, the setup packet's
+       reserved bits
+   * - equiv
+     - fail: 32 lane scan inputs differ from the synthesized netlist, since
+       stitching rewires them to the lock-up latches
+   * - rtl
+     - fail: the same 32 lane scan inputs, and 19 registers whose next
+       states differ from the RTL (``u_issue.issue_data[228:226]`` and the
+       broadcast registers' bit 229), fed by the triangle slots' registers
+       of bits 226 to 228, which synthesis made constant
+   * - electrical
+     - open (listed): slew at the packer output port buffers, 2,464 pins
+       over at SS, worst 1.712 ns (limit 0.32 ns)
+   * - slack
+     - open (listed): setup at SS -332.6 ps (walker ``a1[62]`` to
+       ``next_row[142]``), 802 of 24,491 endpoints, 115 ns in all; output
+       setup -325.0 ps (``pack_data[63]`` of lane 0), 694 of 5,426
+       endpoints; hold -61.6 ps at FF, 384 endpoints, and -54.4 ps at SS
+   * - power, ir, clocks, macros, grid, routing, sdc, constrained,
+       exceptions, levels, goals, faults, record, drc
+     - not judged when the session ended
+
+The three failures of structure, equiv and rtl are settings of the
+sign-off configuration, not faults of the layout: the reserved bits are
+now listed under [[allow]], the lanes' scan inputs are held in the
+functional comparison (a lane's outputs do not depend on them with
+``scan_en`` low, which the lane's own equiv and rtl checks prove with its
+scan inputs free), and the triangle slots' registers are listed under
+[[retimed]]. With those settings, ``signoff run --only equiv,structure``
+and ``--only rtl`` on the same final database passed (equiv 6 of 6 items,
+structure 7 of 7, rtl 7 of 7).
+
+The figures of signoff's slack check agree with the flow's own final
+report (-332.6 ps at SS); the endpoint report in the table above, read
+with the SDC before the parasitics, puts a packer output first at
+-360.2 ps, where signoff has -325.0 ps.
+
+RTL freeze
+----------
+
+RTL freeze is declared for the RTL as of commit f9d28cb (rtl/ has not
+changed since). The runs of both levels call for no RTL change that has
+been shown to help: the lane is signed off on this RTL, and the top's
+misses are placement, buffering and clock balance (R19, R21), apart from
+the walker and the issue-to-broadcast path (R20). A restructured walker
+step was built and placed and left out (runs/2026-12-20-top-route.rst).
+From here an RTL change needs a reason from a report, a review row or a
+failing test; R20's copy of the issue register is the open candidate.
+
+How it was run
+--------------
+
+The top was built with ``make -o build/rast_lane/10_final.odb -o
+build/rast_lane/10_final.spef VIEWS_FROM=final top-gds`` from the tree-stage
+database of the last record (flow of 85d6488; later commits up to fe1eeac
+change only the global-route stage), and the final stage and GDS again with
+``-o build/rast_top/9_eco.odb`` after flow/final.tcl changed. The shared
+scripts changed here (flow/groute.tcl, flow/settings/route.tcl,
+flow/final.tcl) are in the lane's stamps but change nothing for it: the
+lane's settings are the same, and the lane has no net with an instance's
+name. A plain make rebuilds the lane from its global route on.
+
+Not run
+-------
+
+The sign-off run's DRC and the checks after it (see above); the power runs
+of the idle and partial workloads at the top, the power ratios, the flat
+timing over both levels, the four-state and scan shift simulations on the
+routed top, and the hand-off views. No ECO on the routed top.

@@ -331,6 +331,17 @@ detailed routing.
      - --
      - --
      - 2026-12-21-top-first-route
+   * - the same, detailed route, final database (extracted, one corner a
+       session)
+     - top
+     - final
+     - -360.2
+     - -198,351
+     - -61.6
+     - --
+     - 0 (router)
+     - 245,160 with the lanes
+     - 2026-12-21-top-first-route
    * - lane pins early by the slow insertion alone, repeaters on the west
        columns' packer outputs (separate build)
      - top
