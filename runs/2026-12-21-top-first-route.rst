@@ -284,7 +284,7 @@ First full sign-off run of the top
 and GDS of commit b1229eb's flow (the routed database from fe1eeac, the
 final stage from b1229eb), started at 00:39 UTC. The kit's DRC deck runs in
 716 windows on the top's GDS, about ten a minute; at the end of this
-session 395 windows had been checked after 75 minutes and the run had not
+session 544 windows had been checked after 93 minutes and the run had not
 ended, so it has no verdict and wrote no figures to runs/signoff.csv. The
 checks that it had judged by then, as it printed them:
 
@@ -294,7 +294,7 @@ checks that it had judged by then, as it printed them:
    * - Check
      - result
    * - lock, size, design, bench, coverage, gatesim, mutants, placement,
-       crossings, lvs, parasitics, corners
+       crossings, lvs, parasitics, corners, grid
      - pass (lvs 7 of 7 after 58 minutes; gatesim 24 of 24)
    * - antenna
      - not applicable (the kit has no antenna rules)
@@ -317,7 +317,7 @@ checks that it had judged by then, as it printed them:
        ``next_row[142]``), 802 of 24,491 endpoints, 115 ns in all; output
        setup -325.0 ps (``pack_data[63]`` of lane 0), 694 of 5,426
        endpoints; hold -61.6 ps at FF, 384 endpoints, and -54.4 ps at SS
-   * - power, ir, clocks, macros, grid, routing, sdc, constrained,
+   * - power, ir, clocks, macros, routing, sdc, constrained,
        exceptions, levels, goals, faults, record, drc
      - not judged when the session ended
 

@@ -32,9 +32,9 @@ figures in runs/signoff.csv).
 The top is routed and streamed to GDS (runs/2026-12-21-top-first-route.rst):
 after its global route ended with an overflow of 6, the detailed router
 finished with no violation in 63.5 minutes. Its first full sign-off run
-had not ended when the session closed (the DRC deck had checked 395 of
+had not ended when the session closed (the DRC deck had checked 544 of
 716 windows); of the checks it had judged, LVS, gate simulation, mutants,
-crossings, placement and parasitics pass, setup misses by 332.6 ps at SS
+crossings, placement, parasitics and the supply grid pass, setup misses by 332.6 ps at SS
 (walker, issue, broadcast registers, prep) and by 325.0 ps on the packer
 outputs, hold by 61.6 ps at FF, and 2,464 pins break the slew limit at the
 packer output port buffers. No setup repair has run on the top after its
@@ -67,7 +67,7 @@ far broadcast registers) is the open candidate.
 | Cells, top | sign-off bar 42,000 | 37,042 logic cells | top synthesis |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, lane sign-off |
 | Power, IR drop | idle 15% and partial 40% of full; drop 1% lane, 2% top | lane at TT: 18.6 mW on run `full`, 0.311 mW idle (1.7%), 2.147 mW partial (11.5%); lane drop 0.30% on run `full`; the top's power and drop not judged yet (its sign-off run had not reached them) | lane sign-off, signoff/rast_lane.idle.toml and .partial.toml, scripts/power_ratios.py |
-| DRC, LVS | no error beyond a stock block's | lane: pass (LVS by tracing metal to cell pins, ASAP7 has no LVS deck); top: LVS pass, DRC not finished (395 of 716 windows checked), detailed router 0 violations | lane sign-off, top sign-off run (unfinished) |
+| DRC, LVS | no error beyond a stock block's | lane: pass (LVS by tracing metal to cell pins, ASAP7 has no LVS deck); top: LVS pass, DRC not finished (544 of 716 windows checked), detailed router 0 violations | lane sign-off, top sign-off run (unfinished) |
 
 The lane figures come from its full sign-off run on the layout of commit
 7919584 (later commits change only what the top does); the top's routed
