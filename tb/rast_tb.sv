@@ -6,7 +6,7 @@ module rast_tb;
   localparam int ATTR_W = 256;
   localparam int STORED_BEATS = 256;
   localparam int PACKET_MAX = 16384;
-  localparam int META_WORDS = 72;
+  localparam int META_WORDS = 73;
   localparam int TAGS = 65536;
 
   localparam int RESET_CYCLES = 8;
@@ -23,6 +23,8 @@ module rast_tb;
   localparam int IDLE_CYCLES = 4000;
   localparam int ATTR_RUN_CYCLES = 3000;
   localparam int ATTR_MIN_PASSED = 100;
+  localparam int HOLD_MAX = 16;
+  localparam longint HOLD_QUIET_LIMIT = 400;
   localparam longint CYCLE_LIMIT = 200000;
   localparam longint PROGRESS_LIMIT = 20000;
   localparam longint QUIET_LIMIT = 3000;
@@ -43,6 +45,10 @@ module rast_tb;
   localparam int META_HASH_A = 38;
   localparam int META_HASH_B = 54;
   localparam int META_CHANGES_B = 71;
+  localparam int META_HOLDS = 72;
+
+  // hold words: lane, first packet, beats of each lane before it
+  localparam int HOLD_WORDS = 2 + LANES;
 
   // result beat 0 fields
   localparam int RESULT_TWO_BEATS = 21;
@@ -58,6 +64,11 @@ module rast_tb;
   localparam byte unsigned TAG_FREE = 0;
   localparam byte unsigned TAG_PENDING = 1;
   localparam byte unsigned TAG_CLOSED = 2;
+
+  // lane hold states
+  localparam int HOLD_OFF = 0;
+  localparam int HOLD_DRAIN = 1;
+  localparam int HOLD_ON = 2;
 
   logic clk;
   logic rst_n;
@@ -108,11 +119,13 @@ module rast_tb;
   // case data
   string test_name;
   logic [63:0] meta [META_WORDS];
+  logic [63:0] hold_words [HOLD_MAX * HOLD_WORDS];
   logic [PACKET_W-1:0] packets [PACKET_MAX];
   logic [BEAT_W-1:0] lane_file [2*STORED_BEATS];
   logic [BEAT_W-1:0] expected_beats [LANES][2*STORED_BEATS];
   int packets_a;
   int packets_b;
+  int holds;
 
   // run options
   bit idle_run;
@@ -182,6 +195,9 @@ module rast_tb;
   int attr_phase_cycles;
   int attr_force_cycles;
   bit attr_active;
+  int hold_index;
+  int hold_state;
+  int hold_lane;
 
   function automatic logic [63:0] hash_beat(logic [63:0] hash, logic [BEAT_W-1:0] beat);
     for (int w = 0; w < BEAT_W / 64; w++)
@@ -237,6 +253,26 @@ module rast_tb;
     return total;
   endfunction
 
+  function automatic int hold_packet(int h);
+    return h < holds ? int'(hold_words[HOLD_WORDS * h + 1]) : packet_limit;
+  endfunction
+
+  function automatic int hold_count(int h, int k);
+    return h < holds ? int'(hold_words[HOLD_WORDS * h + 2 + k]) : expected_count[k];
+  endfunction
+
+  function automatic longint stall_weight(int k);
+    if (reset_run)
+      return longint'(meta[META_COUNT_B + k]);
+    return holds > 0 ? longint'(hold_count(0, k)) : longint'(meta[META_COUNT_A + k]);
+  endfunction
+
+  function automatic int setup_stop();
+    if (segment != 0 || hold_index >= holds)
+      return packet_limit;
+    return hold_packet(hold_state == HOLD_ON ? hold_index + 1 : hold_index);
+  endfunction
+
   task automatic show_counts();
     for (int k = 0; k < LANES; k++)
       $display("  lane %0d: %0d of %0d beats", k, beat_count[k], expected_count[k]);
@@ -276,12 +312,26 @@ module rast_tb;
     for (int i = 0; i < META_WORDS; i++)
       meta[i] = '1;
     $readmemh(name, meta);
-    if (meta[META_CHANGES_B] == '1 || meta[META_ENGINE] > 7)
+    if (meta[META_WORDS - 1] == '1 || meta[META_ENGINE] > 7 || meta[META_HOLDS] > 64'(HOLD_MAX))
       fail($sformatf("%s is incomplete or malformed", name));
     if (meta[META_PACKETS_A] + meta[META_PACKETS_B] > 64'(PACKET_MAX))
       fail($sformatf("%s holds more than %0d packets", name, PACKET_MAX));
     packets_a = int'(meta[META_PACKETS_A]);
     packets_b = int'(meta[META_PACKETS_B]);
+    holds = int'(meta[META_HOLDS]);
+
+    if (holds > 0) begin
+      name = {directory, "holds.hex"};
+      require_file(name);
+      hold_words[HOLD_WORDS * holds - 1] = '1;
+      $readmemh(name, hold_words);
+      if (hold_words[HOLD_WORDS * holds - 1] == '1)
+        fail($sformatf("%s gives fewer than %0d holds", name, holds));
+      for (int h = 0; h < holds; h++)
+        if (hold_words[HOLD_WORDS * h] >= 64'(LANES) || hold_words[HOLD_WORDS * h + 1] > 64'(packets_a)
+            || (h > 0 && hold_words[HOLD_WORDS * h + 1] < hold_words[HOLD_WORDS * (h - 1) + 1]))
+          fail($sformatf("%s gives a malformed hold %0d", name, h));
+    end
 
     if (packets_a + packets_b > 0) begin
       name = {directory, "packets.hex"};
@@ -530,7 +580,7 @@ module rast_tb;
         gap_cycles = random_range(1, 3);
     end
 
-    if (packet_index >= packet_limit || !rst_n)
+    if (packet_index >= setup_stop() || !rst_n)
       setup_valid = 0;
     else if (gap)
       setup_valid = 0;
@@ -605,6 +655,11 @@ module rast_tb;
       stall_cycles--;
       ready[stall_lane] = 1'b0;
     end
+    if (hold_state != HOLD_OFF) begin
+      ready = '1;
+      if (hold_state == HOLD_ON)
+        ready[hold_lane] = 1'b0;
+    end
     pack_ready = ready;
   endtask
 
@@ -651,6 +706,46 @@ module rast_tb;
     end
   endtask
 
+  // Each hold drains every lane and then holds one lane not ready while its
+  // section is sent. The section first uses up that lane's credits, so its
+  // later tiles, which do not go to that lane, complete only if issue waits
+  // for the credits of a tile's own lanes alone.
+  task automatic step_hold();
+    bit done;
+    if (segment != 0 || hold_index >= holds)
+      return;
+
+    if (hold_state == HOLD_OFF && packet_index >= hold_packet(hold_index))
+      hold_state = HOLD_DRAIN;
+
+    if (hold_state == HOLD_DRAIN) begin
+      done = 1;
+      for (int k = 0; k < LANES; k++)
+        if (beat_count[k] < hold_count(hold_index, k))
+          done = 0;
+      if (done) begin
+        hold_state = HOLD_ON;
+        hold_lane = int'(hold_words[HOLD_WORDS * hold_index]);
+      end
+    end else if (hold_state == HOLD_ON) begin
+      if (cycle - last_progress_cycle > HOLD_QUIET_LIMIT) begin
+        show_counts();
+        fail($sformatf("lane %0d held not ready: no packet accepted and no beat taken on another lane for %0d cycles (packet %0d of %0d)",
+                       hold_lane, HOLD_QUIET_LIMIT, packet_index, hold_packet(hold_index + 1)));
+      end
+      done = packet_index >= hold_packet(hold_index + 1);
+      for (int k = 0; k < LANES; k++)
+        if (k != hold_lane && beat_count[k] < hold_count(hold_index + 1, k))
+          done = 0;
+      if (done) begin
+        if (!pack_valid[hold_lane])
+          fail($sformatf("lane %0d offers no beat at the end of its hold", hold_lane));
+        hold_state = HOLD_OFF;
+        hold_index++;
+      end
+    end
+  endtask
+
   // runs the current segment until every packet is accepted and every beat taken
   task automatic run_segment();
     while (!(packet_index >= packet_limit && all_complete())) begin
@@ -663,6 +758,7 @@ module rast_tb;
         stall_done = 1;
         stall_cycles = LONG_STALL_CYCLES;
       end
+      step_hold();
       drive();
     end
   endtask
@@ -736,9 +832,11 @@ module rast_tb;
       fail($sformatf("only %0d attribute transfers checked", attr_passed));
     if (reset_run && !stall_done)
       fail("the long stall after reset did not run");
+    if (hold_index != holds)
+      fail($sformatf("%0d of %0d lane holds ran", hold_index, holds));
 
-    $display("packets %0d, beats %0d, first results %0d, latencies counted %0d, attribute transfers %0d passed and %0d dropped",
-             packet_index, beats_taken(), first_results, latency_counted, attr_passed, attr_dropped);
+    $display("packets %0d, beats %0d, first results %0d, latencies counted %0d, lane holds %0d, attribute transfers %0d passed and %0d dropped",
+             packet_index, beats_taken(), first_results, latency_counted, hold_index, attr_passed, attr_dropped);
     if (reset_run)
       for (int k = 0; k < LANES; k++)
         $display("  lane %0d: %0d of %0d segment A beats before reset", k, prefix_count[k], meta[META_COUNT_A + k]);
@@ -811,6 +909,9 @@ module rast_tb;
     attr_phase_cycles = 0;
     attr_force_cycles = 0;
     attr_active = 0;
+    hold_index = 0;
+    hold_state = HOLD_OFF;
+    hold_lane = 0;
     previous_valid = '0;
     previous_ready = '0;
     for (int k = 0; k < LANES; k++) begin
@@ -877,9 +978,9 @@ module rast_tb;
     if (!reset_run && packets_b != 0)
       fail("segment B is only used by the reset run");
 
-    // the stalled lane is the busiest one of its segment
+    // the stalled lane is the busiest one of its segment before any hold
     for (int k = 1; k < LANES; k++)
-      if (meta[(reset_run ? META_COUNT_B : META_COUNT_A) + k] > meta[(reset_run ? META_COUNT_B : META_COUNT_A) + stall_lane])
+      if (stall_weight(k) > stall_weight(stall_lane))
         stall_lane = k;
 
     start_segment(0);
