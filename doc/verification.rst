@@ -117,8 +117,14 @@ Runs
    * - ``stall_one``
      - Mixed triangles and rates with setup gaps. The busiest lane's
        ``pack_ready`` alternates between long low periods (150 to 600 cycles),
-       random toggling and high. Attribute traffic throughout.
-     - Common checks.
+       random toggling and high. Attribute traffic throughout. The run
+       ends with a section for each lane: the lanes are drained, the lane's
+       ``pack_ready`` is held low, a triangle takes its twelve credits, and
+       boxes that stop one lane row or column short of it follow on every
+       side.
+     - Common checks. While a lane is held, every other lane takes all its
+       beats of the section (no 400-cycle stretch without progress), and the
+       held lane still offers a beat when the section ends.
      - R10 (credits under a long stall)
    * - ``stall_all``
      - All ``pack_ready`` random, held, or all low for 100 to 400 cycles, with
