@@ -35,13 +35,18 @@ check-toggles:
 	python3 scripts/lane_toggles.py --build $(BUILD)/toggles --test partial
 
 # each workload's power comes from its own signoff run: signoff/NAME.toml (test=full),
-# signoff/NAME.idle.toml and signoff/NAME.partial.toml
+# signoff/NAME.idle.toml and signoff/NAME.partial.toml. Sign-off counts every lane
+# at the top with the lane's full-load power, so the top's ratios take the lanes
+# from the lane's own run of each workload.
 POWER_LEVELS ?= rast_top rast_lane
 power-ratios:
 	@status=0; for level in $(POWER_LEVELS); do \
 	  echo "$$level"; \
+	  if [ $$level = rast_top ]; then \
+	    block="--block rast_lane 16 $(SIGNOFF_OUT)/rast_lane/report.json $(SIGNOFF_OUT)/rast_lane-idle/report.json $(SIGNOFF_OUT)/rast_lane-partial/report.json"; \
+	  else block=; fi; \
 	  python3 scripts/power_ratios.py $(SIGNOFF_OUT)/$$level/report.json \
-	    $(SIGNOFF_OUT)/$$level-idle/report.json $(SIGNOFF_OUT)/$$level-partial/report.json || status=1; \
+	    $(SIGNOFF_OUT)/$$level-idle/report.json $(SIGNOFF_OUT)/$$level-partial/report.json $$block || status=1; \
 	done; exit $$status
 
 # flat timing reads signoff's final netlists and parasitics; FLAT_NO_SPEF=1 gives an
