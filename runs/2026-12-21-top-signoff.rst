@@ -111,3 +111,52 @@ note that the full-load figure is the one it removes.
      - 319.3 mW
      - 55.6 mW
      - 17.4% (at most 40%)
+
+Flat timing and simulations
+---------------------------
+
+``make flat-timing`` read both final netlists from the run above, the top's
+extracted parasitics and each lane copy's own (scripts/flat_timing.tcl,
+about 17 minutes and 8 GB a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Skew over 129,838 register pins (ps)
+   * - func, SS
+     - -332.6 (walker)
+     - -55.3
+     - 283.2
+   * - func, FF
+     - -179.1 (``pack_data`` outputs)
+     - -61.6
+     - 231.5
+   * - scan_shift, SS
+     - +1,552.6
+     - -87.7
+     - 283.2
+   * - scan_shift, FF
+     - +2,889.5
+     - -67.8
+     - 231.5
+
+The flat figures agree with the top's timing on the lane views (setup
+-332.6 ps at SS, hold -61.6 ps at FF). The skew runs from the broadcast
+registers of lane 5 (622.8 ps at SS) to the lock-up latches on the scan
+joins (906.0 ps), against the limit of 100 ps. The first sessions failed
+the parasitics item on 1,307 outputs of the trees' dummy load cells, which
+connect to nothing; the script now leaves unconnected cell outputs out, as
+it did unloaded input ports, and still fails where a netlist's nets lack
+parasitics.
+
+The scan shift simulation (``make check-scan``) shifted all 32 chains of
+4,055 to 4,057 flops, through the lanes and the lock-up latches, for 12,199
+cycles in 2,862 s, and passed. The four-state simulation in Icarus
+(``make check-xprop`` with the sixteen lane netlists) passed: the 18
+control outputs were known in every one of 64 cycles after reset. Its
+first attempt, with the sign-off run and detailed routing beside it, was
+stopped by the kernel at 18 GB.
+

@@ -115,7 +115,16 @@ if {!$estimate} {
     puts "    latest [format %.1f $late] ps at $late_pin"
   }
 
-  # an input port that drives nothing has no parasitics to annotate
+  proc driven_pins {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || $net eq "NULL"} {
+      return 0
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
+  }
+
+  # an input port or a cell output that drives nothing (the tree's dummy
+  # loads) has no parasitics to annotate
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $text \
         -> count listed partial]} {
@@ -123,21 +132,26 @@ if {!$estimate} {
   } else {
     set unannotated {}
     set unloaded 0
+    set floating 0
     foreach name $listed {
       set port [get_ports -quiet $name]
+      set pin [get_pins -quiet $name]
       if {[llength $port] == 1 && [get_property $port direction] eq "input"
           && [llength [get_nets -quiet $name]] == 1
           && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
         incr unloaded
+      } elseif {[llength $port] == 0 && [llength $pin] == 1 && [get_property $pin direction] eq "output"
+          && [driven_pins $pin] == 0} {
+        incr floating
       } else {
         lappend unannotated $name
       }
     }
-    if {[llength $unannotated] + $unloaded != $count} {
-      judge 0 "report_parasitic_annotation listed [expr {[llength $unannotated] + $unloaded}] of $count drivers"
+    if {[llength $unannotated] + $unloaded + $floating != $count} {
+      judge 0 "report_parasitic_annotation listed [expr {[llength $unannotated] + $unloaded + $floating}] of $count drivers"
     }
     judge [expr {[llength $unannotated] == 0 && $partial == 0}] \
-      "nets without parasitics: [llength $unannotated] unannotated, $partial partially, $unloaded unloaded input ports left out (none allowed: [lrange $unannotated 0 4])"
+      "nets without parasitics: [llength $unannotated] unannotated, $partial partially, $unloaded unloaded input ports and $floating unconnected cell outputs left out (none allowed: [lrange $unannotated 0 4])"
   }
 }
 
