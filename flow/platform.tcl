@@ -72,15 +72,17 @@ proc read_flow_constraints {} {
   # Before the tree the clock is ideal, but the lane's timing views hold its
   # own insertion delay. The lane clock pins are set that much early, so that
   # the top's paths to and from the lanes are timed register to register, as
-  # the tree will balance them.
+  # the tree will balance them. The stages before the tree load the slow
+  # corner alone, so its insertion serves as both the early and the late
+  # latency: a setup check takes the capture clock early, and with the fast
+  # corner's insertion as the early latency every path into a lane was
+  # timed 131.6 ps short at placement.
   if {$level eq "rast_top" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
     set pins [get_pins -of_objects [get_cells -filter "ref_name == rast_lane" *] -filter "lib_pin_name == clk"]
-    foreach {side corner} {-max ss -min ff} {
-      set channel [open $::env(LANE_DIR)/rast_lane_$corner.latency]
-      set insertion [string trim [read $channel]]
-      close $channel
-      set_clock_latency $side [expr {-$insertion}] $pins
-    }
+    set channel [open $::env(LANE_DIR)/rast_lane_ss.latency]
+    set insertion [string trim [read $channel]]
+    close $channel
+    set_clock_latency [expr {-$insertion}] $pins
   }
 }
 

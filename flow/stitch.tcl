@@ -328,4 +328,17 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $report
 check_placement -verbose
 
+# the placed design with its chains, timed as at placement (SS, clock ideal
+# up to the lane pins): the placement stage still sees the synthesized
+# netlist's direct scan connections from the west edge to the lanes, which
+# stitching replaces
+read_flow_constraints
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+tee -file $reports/stitch_timing.txt {report_worst_slack -max -digits 1}
+tee -file $reports/stitch_timing.txt -append {report_tns -max -digits 1}
+tee -file $reports/stitch_timing.txt -append {report_worst_slack -min -digits 1}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/stitch_paths.txt
+
 write_db $level_dir/6_stitch.odb
