@@ -191,7 +191,7 @@ $(TOP)/4_grid.odb: $(TOP)/stamps/grid.hash
 	$(call run,$(TOP),grid,LEVEL=rast_top $(call openroad,flow/rast_top/grid.tcl))
 
 $(TOP)/stamps/place.hash: $(TOP)/4_grid.odb $(LANE_VIEW_DIR)/rast_lane_ss.latency $(LANE_VIEW_DIR)/rast_lane_ff.latency FORCE
-	@flow/stamp.sh $@ flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/rast_top/place_setup.tcl flow/rast_top/pins.tcl $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS) \
+	@flow/stamp.sh $@ flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/rast_top/place_setup.tcl flow/rast_top/repeaters.tcl flow/rast_top/pins.tcl $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS) \
 	  $(LANE_VIEW_DIR)/rast_lane_ss.latency $(LANE_VIEW_DIR)/rast_lane_ff.latency
 $(TOP)/5_place.odb: $(TOP)/stamps/place.hash
 	$(call run,$(TOP),place,LEVEL=rast_top $(call openroad,flow/place.tcl))

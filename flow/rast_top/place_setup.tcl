@@ -60,11 +60,16 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+source flow/rast_top/repeaters.tcl
 move_off_macros
 join_regions
 keep_walker_band
 detailed_placement
 foreach inst [$block getInsts] {
+  if {[string match rpt_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    continue
+  }
   if {[string match BUF* [[$inst getMaster] getName]] && [$inst isPlaced]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -14,3 +14,6 @@ set max_displacement {rast_lane {27 27} rast_top {40 40}}
 # the top's logic is fenced into the west region and the channels, so its
 # placement density is set well above the share of the whole free core
 set top_place_density 0.5
+
+# repeaters on the lanes' packer outputs in the top's channels
+set repeater_cell BUFx4_ASAP7_75t_L
