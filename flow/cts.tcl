@@ -8,12 +8,6 @@ read_flow_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer [dict get $clock_rc_layer $level]
 
-# The lane clock pins are set early for the ideal clock of placement, and
-# the setting would stay on the built tree and falsify every arrival at the
-# lanes, so it is removed before the tree is built.
-if {$level eq "rast_top"} {
-  unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name == rast_lane" *] -filter "lib_pin_name == clk"]
-}
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
 source flow/legalize.tcl
 set max_displacement $tree_max_displacement

@@ -69,21 +69,14 @@ proc read_flow_constraints {} {
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   set_multicycle_path 9 -hold -from [get_ports scan_en]
 
-  # Before the tree the clock is ideal, but the lane's timing views hold its
-  # own insertion delay. The lane clock pins are set that much early, so that
-  # the top's paths to and from the lanes are timed register to register, as
-  # the tree will balance them. The stages before the tree load the slow
-  # corner alone, so its insertion serves as both the early and the late
-  # latency: a setup check takes the capture clock early, and with the fast
-  # corner's insertion as the early latency every path into a lane was
-  # timed 131.6 ps short at placement.
-  if {$level eq "rast_top" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
-    set pins [get_pins -of_objects [get_cells -filter "ref_name == rast_lane" *] -filter "lib_pin_name == clk"]
-    set channel [open $::env(LANE_DIR)/rast_lane_ss.latency]
-    set insertion [string trim [read $channel]]
-    close $channel
-    set_clock_latency [expr {-$insertion}] $pins
-  }
+  # Before the tree the clock is ideal and the lane clock pins carry no
+  # latency of their own: with an ideal clock the timer takes a macro's
+  # registers to switch at the ideal edge, and subtracts the view's clock
+  # tree path from its clock-to-output arcs and from the capture edge of its
+  # checks (the reports' "macro clock tree delay"), which is what the tree
+  # will make of them. Setting the pins early by the lane's insertion as well counted it
+  # twice: paths out of a lane read 319.5 ps early and paths into it as much
+  # late.
 }
 
 proc ports_matching {patterns} {

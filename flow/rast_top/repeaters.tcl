@@ -8,9 +8,11 @@
 # wire crosses before the east column: the west column's outputs two, the
 # second column's one, so that no piece is longer than about 110 um. The
 # repeaters stand in the channel's free part west of the broadcast strip,
-# at the height of their lane pin, and the legalizer spreads them over the
-# channel's rows. The new wires, like the lane's own, are left to this
-# buffering.
+# on the straight line from their lane pin to their port buffer on the east
+# edge: the ports of a row are spread over its height, so the repeaters
+# are too (standing at their lane pins' height, all in the lower third of
+# the row, they overflowed the channel at the global route by 258). The
+# new wires, like the lane's own, are left to this buffering.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -55,8 +57,27 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin_box [$iterm getBBox]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    # the port buffer that the wire runs to
+    set port_buffer ""
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {$load_inst eq $inst} {
+        continue
+      }
+      foreach out [$load_inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]] > 0} {
+          set port_buffer $load_inst
+        }
+      }
+    }
+    if {$port_buffer eq ""} {
+      error "no port buffer on [$net getName]"
+    }
+    lassign [$port_buffer getLocation] port_x port_y
     foreach x $channel_x {
+      set y [expr {round($pin_y + double($port_y - $pin_y) * ($x - $pin_x) / ($port_x - $pin_x))}]
       $net setDoNotTouch 0
       set name rpt_[string map {/ _ [ _ ] _ . _} [$inst getName]]_[string map {[ _ ] _} [$mterm getName]]_[lsearch $channel_x $x]
       # the command appends a number to the names that it is given
