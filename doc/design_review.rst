@@ -284,3 +284,41 @@ Findings of the second review
        (scripts/clock_offsets.tcl measures the offset).
      - top routed (runs/2026-12-21-top-first-route.rst)
      - open
+   * - R22
+     - Before the top's tree the lane clock pins were set early by the
+       lane's insertion, while the timer, with an ideal clock, already
+       takes a macro's registers to the ideal edge: it subtracts the
+       view's clock tree path (286.9 ps at SS) from the lane's
+       clock-to-output arcs and from the capture edge of its checks. The
+       insertion was counted twice, so at placement every path out of a
+       lane read 319.5 ps early and every path into a lane as much late.
+       Placement repair then worked on lane inputs that did not fail and
+       saw no miss on the packer outputs, which missed by 325 ps once
+       routed (R19).
+     - serious
+     - No latency is set on the lane clock pins before the tree. The top
+       placed with the packer repeaters of R19 has a worst slack of
+       -22.6 ps at SS, on a scan input that stitching replaces, and every
+       functional path meets.
+     - top placement (runs/2026-12-21-top-second-route.rst)
+     - closed
+   * - R23
+     - The top's supply grid drops 7.30% on VDD and 7.59% on VSS (limit
+       2%) at the lanes, 37.7 to 51.1 mV at every lane's centre. Each lane
+       draws about 26.6 mA through its M5 supply pins, which reach the
+       top only where they cross its M6 straps (0.288 um every 10.8 um),
+       and above them the M7 (0.544 um every 21.6 um), M8 (1.6 um every
+       25 um) and M9 straps (1.6 um every 50 um) are narrow for the sheet
+       resistance of these layers.
+     - serious
+     - open: a denser upper grid. Solved with the lanes' loads alone on
+       VDD (as built 7.13%, against 7.30% with the top's own cells too),
+       with the same 50 um feed points, M8 2.0 um
+       every 12.5 um and M9 2.0 um every 25 um 4.60%; with M7 1.088 um
+       every 10.8 um as well 3.58%; with M6 0.576 um every 10.8 um 3.28%,
+       every 5.4 um 2.17%; that with M7 2.0 um every 10.8 um 1.85%. The
+       denser M6 takes about 700 of each lane row's 2,463 tracks from the
+       packer outputs (R18), and the wider M7 a share of the west region's
+       vertical tracks, so the grid needs another global route.
+     - top sign-off (runs/2026-12-21-top-signoff.rst)
+     - open
