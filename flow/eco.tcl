@@ -15,6 +15,17 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set channel [open $reports/eco_status.txt w]
 
+# A backslash is kept in a name only before a bracket, a dot or a slash: the
+# SPEF reader stops at any other escape, and the top's packer repeaters were
+# named from escaped lane names (rpt_g_lane\_0\__u_lane_...).
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  set clean [regsub -all {\\([^\[\]./])} $name {\1}]
+  if {$clean ne $name} {
+    $object rename $clean
+  }
+}
+
 # extract_parasitics leaves the timing without wires in this OpenROAD, so the
 # extracted parasitics are read back from SPEF for each corner
 proc extract_to {spef} {
