@@ -103,11 +103,7 @@ foreach adjustment [dict get $layer_adjustment $level] {
 global_route -start_incremental
 
 # setup by threshold swaps and sizing, hold by delay cells
-set setup_args [list -setup_margin $eco_setup_margin -sequence $eco_setup_moves]
-if {[dict get $eco_setup_iterations $level]} {
-  lappend setup_args -max_iterations [dict get $eco_setup_iterations $level]
-}
-repair_timing -setup {*}$setup_args
+repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # endpoints that hold repair leaves (RSZ-0064) get a delay cell in front of

@@ -1,14 +1,13 @@
-# ECO on the routed database, with threshold swaps and sizing for setup
-set eco_repair {rast_lane 1 rast_top 1}
+# ECO on the routed database, with threshold swaps and sizing for setup.
+# The top's is not applied: on its second routed pass the setup repair took
+# the worst slack from -420.7 to -266.8 ps and the total from -204.5 to
+# -94.1 ns in 5,203 moves, but the hold repair then found 8,414 endpoints
+# under its margin and, with the incremental router open for each buffer,
+# had not finished a first iteration after 15 minutes.
+set eco_repair {rast_lane 1 rast_top 0}
 set eco_setup_margin 20
 set eco_hold_margin 20
 set eco_setup_moves vt_swap,sizeup
-
-# The top's setup repair is cut off after a number of moves (0 means no
-# limit). On the first routed top its worst path, issue to the far broadcast
-# registers (R20), stayed at -199 ps from the 1,600th move on, while the
-# total over its 1,807 failing endpoints fell slowly, by 40% in 3,800 moves.
-set eco_setup_iterations {rast_lane 0 rast_top 3000}
 
 # Hold misses that the resizer leaves get a buffer where setup slack allows.
 # The library's hold cells (HB*xp67) are kept out as the platform has them:
