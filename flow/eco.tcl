@@ -45,10 +45,9 @@ proc report_timing_to {file} {
 }
 
 # extraction drops the router's patches from the wires it reads, so without
-# the repair the routed database goes on as a copy and is extracted after it
+# the repair the routed database goes on as written before it
 if {![dict get $eco_repair $level]} {
-  file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb
-  file mtime $level_dir/9_eco.odb [clock seconds]
+  write_db $level_dir/9_eco.odb
   puts $channel "eco repair not applied (eco_repair 0): the misses in eco_before.txt stand"
   close $channel
   extract_to $level_dir/9_route.spef
