@@ -212,8 +212,12 @@ Findings of the second review
        among the packer outputs, with the port buffer beside the pin, and
        their wires run unbuffered on M6 as the packer outputs do. After
        the tree they miss by 88.9 ps at placement parasitics, about as
-       much as the packer outputs of the same lanes.
-     - top after its tree (runs/2026-12-20-top-route.rst)
+       much as the packer outputs of the same lanes. The second routed
+       pass gave the packer outputs repeaters but not the scan outputs,
+       whose port buffers now see the worst slew (1.183 ns) and which
+       miss by up to 179.0 ps; they are to join the repeaters.
+     - top after its tree (runs/2026-12-20-top-route.rst); second routed
+       pass (runs/2026-12-21-top-second-route.rst)
      - open
    * - R18
      - Over the lanes only M6 runs east for the top, and the plan routes
@@ -250,9 +254,12 @@ Findings of the second review
        WNS from -163.0 to -104.7 ps, but crowded the channel between the
        third and fourth columns where the repeaters stood at their lane
        pins' height (global-route overflow 258); they are to be spread
-       over the row.
+       over the row. In the second routed pass they stand on the line to
+       their port buffers (overflow 36): 448 packer outputs fail instead
+       of 864, the worst by 251.3 ps instead of 360.2 ps. Stronger
+       repeaters or one more in the east channel are next.
      - top after its tree (runs/2026-12-20-top-route.rst); top routed
-       (runs/2026-12-21-top-first-route.rst)
+       (runs/2026-12-21-top-first-route.rst, -second-route.rst)
      - open
    * - R20
      - With the broadcast registers clocked with their lanes, the path
@@ -265,7 +272,8 @@ Findings of the second review
        array near the middle channel, or one more broadcast stage, which
        the 16-cycle latency bound (15 cycles now) allows only once. On the
        routed and extracted top the broadcast registers miss by up to
-       190.9 ps (162 endpoints).
+       190.9 ps (162 endpoints), and by 237.3 ps (183) in the second
+       pass, where they also held the ECO trial's worst path.
      - top after its tree (runs/2026-12-20-top-route.rst); top routed
        (runs/2026-12-21-top-first-route.rst)
      - open

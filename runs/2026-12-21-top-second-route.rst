@@ -82,6 +82,119 @@ Results
      - --
      - 0 violations after 6 optimization iterations, 81 min (10 of them
        paused), 17.2 GB peak
+   * - final database (extracted, SS)
+     - -357.0
+     - -126.8
+     - --
+     - walker value step; first pass -332.6 ps and -171.0 ns
 
 The scan outputs of the west lanes were left out of the repeaters, and
-their 300 um wires are now the worst paths of the global route (R17).
+their 300 um wires were the worst paths of the global route (R17).
+
+Failing endpoints of the final database by unit, at SS for setup and at FF
+for hold, from the flow's extraction (the first pass in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Setup endpoints
+     - Worst setup (ps)
+     - Hold endpoints
+     - Worst hold (ps)
+   * - walker
+     - 336 (341)
+     - -357.0 (-332.6)
+     - 252 (180)
+     - -72.0 (-61.6)
+   * - issue
+     - 54 (68)
+     - -338.6 (-297.1)
+     - 30 (23)
+     - -25.6
+   * - packer outputs (``pack_data``, ``pack_valid``)
+     - 448 (864)
+     - -251.3 (-360.2)
+     - --
+     - --
+   * - broadcast registers
+     - 183 (162)
+     - -237.3 (-190.9)
+     - 29 (172)
+     - -55.6
+   * - prep
+     - 201 (225)
+     - -82.9 (-82.2)
+     - --
+     - --
+   * - scan outputs, rate table, lane inputs, input
+     - 12
+     - -179.0
+     - 13
+     - -59.9
+
+The repeaters halved the failing packer outputs and took 109 ps off their
+worst, and with the lanes' outputs seen as they are the total fell by a
+quarter. The walker, the issue unit and the far broadcast
+registers (R20) got worse by 24 to 46 ps, since placement no longer traded
+them against lane inputs that seemed to fail, and they now set the worst
+slack.
+
+ECO trial
+---------
+
+With the ECO stage's repair on (threshold swaps and sizing for setup, then
+hold), the second pass's routed database read -420.7 ps and -204.5 ns at
+SS with both corners loaded and 20 ps of margin. Setup repair made 5,203
+moves (1,293 upsized, 3,910 threshold swaps) and ended at -266.8 ps and
+-94.1 ns, 1,161 endpoints; the worst stayed on the far broadcast registers
+(R20). Hold repair then found 8,414 endpoints under its 20 ps margin
+(-72.0 ps) and, with the incremental router open for each buffer, had not
+finished a first iteration after 15 minutes, so it was stopped and the
+top's repair left off. The routed database goes on unrepaired.
+
+Sign-off checks
+---------------
+
+``signoff run signoff/rast_top.toml --only slack,electrical,clocks,structure,equiv``
+on the final database (own output folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First pass (full run)
+     - Second pass
+   * - setup, SS
+     - -332.6 ps, 802 endpoints, 115 ns in all
+     - -357.0 ps, 786 endpoints, 120 ns in all
+   * - output setup, SS
+     - -325.0 ps, 694 of 5,426, 56 ns
+     - -217.2 ps, 205 of 5,426, 6.9 ns
+   * - hold, FF
+     - -61.6 ps, 384 endpoints
+     - -72.0 ps, 321 endpoints
+   * - slew, SS
+     - 2,464 pins, worst 1.712 ns
+     - 909 pins, worst 1.183 ns
+   * - structure, equiv
+     - pass
+     - pass
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.35698 ns (at least 0), u_walker.value[31]$_DFF_P_/QN to u_walker.value[11]$_DFF_P_/D; 786 of 24491 endpoints miss, by 120 ns in all
+   fail output_setup/func/SS: -0.21716 ns (at least 0), g_lane[8].u_lane/pack_data[289] to pack_data[2849]; 205 of 5426 endpoints miss, by 6.854 ns in all
+   fail hold/func/FF: -0.071995 ns (at least 0), u_walker.remaining[2]$_DFF_P_/QN to u_walker.walked[117]$_DFF_P_/SI; 321 of 24491 endpoints miss, by 6.476 ns in all
+   fail slew/func/SS: 909 pins over; worst _57786_/A 1.183 ns (at most 0.32), _57778_/A 0.9557 ns (at most 0.32)
+
+The SLVT share of the top is 1.0% (701 of 73,195 cells) and 97.5% of its
+flops sit behind clock gates (scripts/check_shares.tcl).
+
+Not run
+-------
+
+The full sign-off of this database, so its DRC, LVS, routing, power and
+supply drop were not judged (the first pass's full run stands for them);
+flat timing, scan shift and four-state simulation were run on the first
+pass only.

@@ -353,6 +353,77 @@ detailed routing.
      - --
      - --
      - 2026-12-21-top-first-route
+   * - first pass, full sign-off (SS setup, FF hold, extracted)
+     - top
+     - sign-off
+     - -332.6
+     - -115,000
+     - -61.6
+     - --
+     - 0 (deck, 716 windows)
+     - 348,596 die
+     - 2026-12-21-top-signoff
+   * - no latency on the lane pins before the tree, packer repeaters on
+       the line to their port buffers
+     - top
+     - placement
+     - -22.6
+     - -23
+     - +10.2
+     - --
+     - --
+     - 244,757 with the lanes
+     - 2026-12-21-top-second-route
+   * - the same
+     - top
+     - clock tree
+     - -104.7
+     - -28,313
+     - +3.4
+     - --
+     - --
+     - --
+     - 2026-12-21-top-second-route
+   * - the same
+     - top
+     - global route
+     - -508.4
+     - -141,701
+     - -100.9
+     - 36
+     - --
+     - --
+     - 2026-12-21-top-second-route
+   * - the same, detailed route, final database (extracted, SS)
+     - top
+     - final
+     - -357.0
+     - -126,834
+     - -67.6
+     - --
+     - 0 (router)
+     - --
+     - 2026-12-21-top-second-route
+   * - the same, sign-off slack, electrical, clocks (SS setup, FF hold)
+     - top
+     - sign-off (part)
+     - -357.0
+     - -120,000
+     - -72.0
+     - --
+     - --
+     - --
+     - 2026-12-21-top-second-route
+   * - the same, ECO with setup sizing (trial, not kept)
+     - top
+     - ECO
+     - -266.8
+     - -94,118
+     - -72.0
+     - --
+     - --
+     - --
+     - 2026-12-21-top-second-route
 
 Function runs
 -------------
@@ -382,3 +453,21 @@ Function runs
      - lane 2 chains shifted 11,233 cycles; top 32 chains traced, and
        shifted on the previous placement's stitch (4,054 to 4,057 flops)
      - 2026-12-20-top-backend
+   * - bench with the lane holds in stall_one
+     - twelve runs pass in 5.5 s; top mutants 29 of 30 (control 20 of 20),
+       survivor 6 in the walker's row 1 bound, which does not depend on
+       the mutated bit (a SAT proof shows both forms equal); lane survivors
+       108 and 109 as before
+     - --
+   * - scan shift and four-state simulation, routed top (first pass)
+     - 32 chains of 4,055 to 4,057 flops shifted 12,199 cycles, pass;
+       18 control outputs known in 64 cycles after reset, pass
+     - 2026-12-21-top-signoff
+   * - flat timing over both levels (first pass)
+     - setup -332.6 ps (SS func), hold -87.7 ps (SS scan_shift), skew
+       283.2 ps; parasitics complete
+     - 2026-12-21-top-signoff
+   * - power ratios, top (first pass)
+     - idle 4.2%, partial 17.4% of 320.2 mW, with the lanes from their
+       own runs
+     - 2026-12-21-top-signoff

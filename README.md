@@ -29,17 +29,25 @@ The lane is signed off: a full `signoff run signoff/rast_lane.toml` on its
 routed layout gave SIGNOFF PASS with 26 checks (runs/2026-12-20-lane-reroute.rst,
 figures in runs/signoff.csv).
 
-The top is routed and streamed to GDS (runs/2026-12-21-top-first-route.rst):
-after its global route ended with an overflow of 6, the detailed router
-finished with no violation in 63.5 minutes. Its first full sign-off run
-had not ended when the session closed (the DRC deck had checked 544 of
-716 windows); of the checks it had judged, LVS, gate simulation, mutants,
-crossings, placement, parasitics and the supply grid pass, setup misses by 332.6 ps at SS
-(walker, issue, broadcast registers, prep) and by 325.0 ps on the packer
-outputs, hold by 61.6 ps at FF, and 2,464 pins break the slew limit at the
-packer output port buffers. No setup repair has run on the top after its
-placement. **The top is not
-signed off**; its misses stand in signoff/pending.
+The top has been routed and streamed to GDS twice. The first pass
+(runs/2026-12-21-top-first-route.rst) had a full sign-off run
+(runs/2026-12-21-top-signoff.rst): SIGNOFF FAIL with 25 checks passed,
+among them LVS, DRC on the deck's 716 windows, routing, gate simulation,
+mutants, equivalence and power (320.2 mW at TT); the supply drop failed
+(7.30% against 2%, R23); setup (-332.6 ps at SS), hold (-61.6 ps at FF),
+clock skew and slew at the top's ports, and the slew of the packer
+outputs stay open in signoff/pending.
+
+The second pass, whose flow this commit holds
+(runs/2026-12-21-top-second-route.rst), no longer counts the lanes'
+insertion twice before the tree (R22) and buffers the west lanes' packer
+outputs in the channels (R19). Placed, the top is within 22.6 ps of the
+period, on a scan connection that stitching replaces. Routed, it halves the
+failing packer outputs, while the walker, the issue unit and the far
+broadcast registers (R20) set a worst slack of -357.0 ps at SS. Its
+sign-off so far covers SECOND_PASS_CHECKS; the full run, the supply grid
+of R23 and the hold repair of the routed top are the next steps. **The
+top is not signed off**; its misses stand in signoff/pending.
 
 RTL freeze is declared for the RTL as of commit f9d28cb (rtl/ unchanged
 since): the runs of the top call for no RTL change that has been shown to
@@ -52,29 +60,29 @@ far broadcast registers) is the open candidate.
 | --- | --- | --- | --- |
 | Clock, lane | 1.0 GHz at SS, 5% OCV, 30 ps | setup +13.6 ps, routed and extracted | lane sign-off, runs/2026-12-20-lane-reroute.rst |
 | Hold, lane | all corners | +3.8 ps worst (scan_shift at FF) | lane sign-off |
-| Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | routed: -332.6 ps on 802 of 24,491 register endpoints, -325.0 ps on 694 of 5,426 output endpoints (walker, issue, broadcast registers, packer outputs); placement: internal paths met, lane inputs -212.0 ps | top sign-off run (unfinished), runs/2026-12-21-top-first-route.rst |
-| Hold, top | all corners | routed: -61.6 ps at FF on 384 endpoints | top sign-off run (unfinished) |
+| Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | placed (second pass): -22.6 ps on a scan input that stitching replaces, every functional path met; routed (second pass, flow extraction): -357.0 ps, TNS -126.8 ns, 1,234 endpoints (walker, issue, broadcast registers, packer outputs); first pass sign-off: -332.6 ps on 802 of 24,491 register endpoints, -325.0 ps on 694 of 5,426 outputs | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
+| Hold, top | all corners | routed: -67.6 ps at FF (second pass, flow extraction), -61.6 ps on 384 endpoints (first pass sign-off); no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
 | Latency, acceptance to first result | at most 16 cycles | 15 cycles | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.006 (8,761 cycles, 4,354 tiles), engine 3: 1.0056 | bench runs `full` and `walk` |
 | Outline | 1.5:1, long sides east and west | 482.1 x 723.1 um, 1.4998 (0.349 mm2) | top floorplan, runs/2026-12-20-top-route.rst |
 | Lane utilization | 58% | 57.0% placed; 62.2% of the core routed, with the tree and repair | scripts/check_floorplan.tcl, lane sign-off |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
-| SLVT share | at most 35% | lane 1.0% routed (669 of 67,963 cells); top 0.9% routed (651 of 69,089); both levels 1.0% | scripts/check_shares.tcl on the final databases |
+| SLVT share | at most 35% | lane 1.0% routed (669 of 67,963 cells); top 1.0% routed (701 of 73,195, second pass); both levels 1.0% | scripts/check_shares.tcl on the final databases |
 | Flops behind clock gates | at least 90% | lane 99.9%, top 97.5%, both levels 99.7%, routed | scripts/check_shares.tcl on the final databases |
 | Clock pin slew, lane | 60 ps at TT | 44.0 ps | lane sign-off |
-| Skew | at most 100 ps over both levels | lane 53.9 ps, port skew 25.5 ps; top routed and extracted: the lanes' registers -6.7 ps (SS) and +34.2 ps (FF) from the top's on average, but the lane clock pins spread over 77 ps at SS (R21); flat timing over both levels not run | lane sign-off, scripts/clock_offsets.tcl, runs/2026-12-21-top-first-route.rst |
+| Skew | at most 100 ps over both levels | lane 53.9 ps, port skew 25.5 ps; flat over both levels (first pass): 283.2 ps at SS and 231.5 ps at FF over 129,838 register pins, from lane 5's broadcast registers to the lock-up latches; the top's port registers 135.7 ps (limit 50) | lane sign-off, `make flat-timing`, runs/2026-12-21-top-signoff.rst |
 | Cells, lane | sign-off bar 66,000 | 55,975 logic cells | lane sign-off |
-| Cells, top | sign-off bar 42,000 | 37,042 logic cells | top synthesis |
+| Cells, top | sign-off bar 42,000 | 36,998 logic cells (38,645 synthesized) | top sign-off, runs/2026-12-21-top-signoff.rst |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, lane sign-off |
-| Power, IR drop | idle 15% and partial 40% of full; drop 1% lane, 2% top | lane at TT: 18.6 mW on run `full`, 0.311 mW idle (1.7%), 2.147 mW partial (11.5%); lane drop 0.30% on run `full`; the top's power and drop not judged yet (its sign-off run had not reached them) | lane sign-off, signoff/rast_lane.idle.toml and .partial.toml, scripts/power_ratios.py |
-| DRC, LVS | no error beyond a stock block's | lane: pass (LVS by tracing metal to cell pins, ASAP7 has no LVS deck); top: LVS pass, DRC not finished (544 of 716 windows checked), detailed router 0 violations | lane sign-off, top sign-off run (unfinished) |
+| Power, IR drop | idle 15% and partial 40% of full; drop 1% lane, 2% top | lane at TT: 18.6 mW on run `full`, idle 1.7%, partial 11.5%, drop 0.30%; top (first pass) 320.2 mW on run `full`, idle 4.2% and partial 17.4% with the lanes from their own runs; top drop 7.30% (VDD) and 7.59% (VSS), failing (R23) | lane sign-off, runs/2026-12-21-top-signoff.rst, `make power-ratios` |
+| DRC, LVS | no error beyond a stock block's | lane and top (first pass): pass (LVS by tracing metal to cell pins, ASAP7 has no LVS deck; DRC on the deck's sample of windows); detailed router 0 violations on both passes | lane sign-off, runs/2026-12-21-top-signoff.rst |
 
 The lane figures come from its full sign-off run on the layout of commit
-7919584 (later commits change only what the top does); the top's routed
-figures from the flow of commit b1229eb (routed database from fe1eeac),
-built on the signed-off lane's views, and its earlier figures from the
-commits named in its run records. Run records are in runs/, with the table of runs in
-runs/runs.rst.
+7919584 (later commits change only what the top does). The top's first
+pass was built by the flow of commit b1229eb (routed database from
+fe1eeac) and signed off with the configuration of d580fd8; its second pass
+by the flow of this commit. Both are built on the signed-off lane's views.
+Run records are in runs/, with the table of runs in runs/runs.rst.
 
 ## Building and testing
 
@@ -109,7 +117,7 @@ The project's own checks beside `signoff` (flow/checks.mk):
 | flat-timing | scripts/flat_timing.tcl | both netlists flat with each lane's parasitics, both modes at SS and FF, skew over every register at most 100 ps |
 | check-shares | scripts/check_shares.tcl | SLVT share at most 35% and flops behind gates at least 90%, by level and in all |
 | check-toggles | scripts/lane_toggles.py | in run `partial`, no lane input or register toggles while the lane is quiet |
-| power-ratios | scripts/power_ratios.py | idle and partial power against full load, from three `signoff` power runs |
+| power-ratios | scripts/power_ratios.py | idle and partial power against full load, from three `signoff` power runs; at the top the lanes count with the lane's own run of each workload |
 
 ## Repository
 
