@@ -43,10 +43,13 @@ The second pass, whose flow this commit holds
 insertion twice before the tree (R22) and buffers the west lanes' packer
 outputs in the channels (R19). Placed, the top is within 22.6 ps of the
 period, on a scan connection that stitching replaces. Routed, it halves the
-failing packer outputs, while the walker, the issue unit and the far
-broadcast registers (R20) set a worst slack of -357.0 ps at SS. Its
-sign-off so far covers SECOND_PASS_CHECKS; the full run, the supply grid
-of R23 and the hold repair of the routed top are the next steps. **The
+failing outputs (205 instead of 694, worst -217.2 ps) and the pins over
+the slew limit (909 instead of 2,464), while the walker, the issue unit and
+the far broadcast registers (R20) set a worst slack of -357.0 ps at SS;
+hold misses by 72.0 ps at FF. Of its sign-off only slack, electrical
+rules, clocks, structure and equivalence were run (the last two pass); the
+full run, the supply grid of R23, repeaters for the scan outputs (R17) and
+the hold repair of the routed top are the next steps. **The
 top is not signed off**; its misses stand in signoff/pending.
 
 RTL freeze is declared for the RTL as of commit f9d28cb (rtl/ unchanged
