@@ -42,9 +42,9 @@ The second pass, whose flow this commit holds
 (runs/2026-12-21-top-second-route.rst), no longer counts the lanes'
 insertion twice before the tree (R22) and buffers the west lanes' packer
 outputs in the channels (R19). Placed, the top is within 22.6 ps of the
-period, on a scan connection that stitching replaces. Routed, it halves the
-failing outputs (205 instead of 694, worst -217.2 ps) and the pins over
-the slew limit (909 instead of 2,464), while the walker, the issue unit and
+period, on a scan connection that stitching replaces. Routed, it has 205
+failing outputs instead of 694 (worst -217.2 ps) and 909 pins over the
+slew limit instead of 2,464, while the walker, the issue unit and
 the far broadcast registers (R20) set a worst slack of -357.0 ps at SS;
 hold misses by 72.0 ps at FF. Of its sign-off only slack, electrical
 rules, clocks, structure and equivalence were run (the last two pass); the
