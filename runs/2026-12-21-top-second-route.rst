@@ -177,6 +177,12 @@ on the final database (own output folder):
    * - slew, SS
      - 2,464 pins, worst 1.712 ns
      - 909 pins, worst 1.183 ns
+   * - port-register skew, SS
+     - 135.7 ps (limit 50)
+     - 126.4 ps
+   * - clock slew, TT
+     - 134.2 ps on 90 pins (limit 60)
+     - 121.0 ps on 90 pins
    * - structure, equiv
      - pass
      - pass
