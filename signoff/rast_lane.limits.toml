@@ -20,11 +20,16 @@ modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# the 3% static drop is shared: 1% inside the lane, 2% in the top grid
+# the 3% static drop is shared: 0.5% inside the lane, 2.5% in the top grid
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 # lanes route M1 to M5; M6 and above belong to the top
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# outline at RTL freeze: 58% utilization, 92.448 x 157.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 14578

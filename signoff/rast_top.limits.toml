@@ -61,9 +61,9 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# the 3% static drop is shared: 2% in the top grid, 1% inside each lane
+# the 3% static drop is shared: 2.5% in the top grid, 0.5% inside each lane
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 # signals up to M7; M8 and M9 carry power
 [routing]
@@ -91,3 +91,8 @@ figure = "outline_aspect"
 value = "die_height_um / die_width_um"
 min = 1.49
 max = 1.51
+
+# outline at RTL freeze: lanes at 58% utilization, 482.112 x 723.060 um
+[[goal]]
+figure = "die_area_um2"
+max = 348600
