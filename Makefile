@@ -191,7 +191,7 @@ $(TOP)/4_grid.odb: $(TOP)/stamps/grid.hash
 	$(call run,$(TOP),grid,LEVEL=rast_top $(call openroad,flow/rast_top/grid.tcl))
 
 $(TOP)/stamps/place.hash: $(TOP)/4_grid.odb $(LANE_VIEW_DIR)/rast_lane_ss.latency $(LANE_VIEW_DIR)/rast_lane_ff.latency FORCE
-	@flow/stamp.sh $@ flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/rast_top/place_setup.tcl flow/rast_top/repeaters.tcl flow/rast_top/pins.tcl $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS) \
+	@flow/stamp.sh $@ flow/place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/rast_top/place_setup.tcl flow/rast_top/repeaters.tcl flow/rast_top/pins.tcl flow/legalize.tcl $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS) \
 	  $(LANE_VIEW_DIR)/rast_lane_ss.latency $(LANE_VIEW_DIR)/rast_lane_ff.latency
 $(TOP)/5_place.odb: $(TOP)/stamps/place.hash
 	$(call run,$(TOP),place,LEVEL=rast_top $(call openroad,flow/place.tcl))
@@ -206,7 +206,7 @@ $(TOP)/reports/route.png: $(TOP)/10_final.def flow/image.py
 	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" -rd image=$@ -rd width=800)
 
 $(TOP)/stamps/stitch.hash: $(TOP)/5_place.odb FORCE
-	@flow/stamp.sh $@ flow/stitch.tcl flow/legalize.tcl flow/settings/scan.tcl flow/settings/place.tcl $(PLATFORM) $< $(LANE_VIEWS)
+	@flow/stamp.sh $@ flow/stitch.tcl flow/legalize.tcl flow/settings/scan.tcl flow/settings/place.tcl flow/rast_top/repeaters.tcl $(PLATFORM) $< $(LANE_VIEWS)
 $(TOP)/6_stitch.odb: $(TOP)/stamps/stitch.hash
 	$(call run,$(TOP),stitch,LEVEL=rast_top $(call openroad,flow/stitch.tcl))
 

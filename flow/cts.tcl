@@ -36,7 +36,7 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[dict get $tree_wire_args $level]
 if {[dict get $tree_setup_repair $level]} {
-  repair_timing -setup -setup_margin [dict get $tree_setup_margin $level]
+  repair_timing -setup -setup_margin [dict get $tree_setup_margin $level] {*}[dict get $tree_setup_moves $level]
 }
 repair_timing -hold -hold_margin [dict get $hold_margin $level]
 legalize

@@ -101,27 +101,50 @@ foreach adjustment [dict get $layer_adjustment $level] {
 }
 global_route -start_incremental
 
-# setup by threshold swaps and sizing, hold by delay cells
+# setup by threshold swaps and sizing
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
-repair_timing -hold -hold_margin $eco_hold_margin
 
-# endpoints that hold repair leaves (RSZ-0064) get a delay cell in front of
-# them where setup allows. insert_buffer crashes unless both names are given.
+# Hold by the resizer, or on the top by delay cells put in front of every
+# missing endpoint at once, as many as its slack needs and its setup slack
+# allows: the resizer's hold repair on the top found 8,414 endpoints and had
+# not finished a first iteration after 15 minutes. insert_buffer crashes
+# unless both names are given.
+set hold_mode [dict get $eco_hold_mode $level]
+if {$hold_mode eq "repair"} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+set hold_margin_ps [dict get $eco_batch_hold_margin $level]
 set added 0
 for {set pass 0} {$pass < $eco_delay_passes} {incr pass} {
-  set pins {}
-  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    lappend pins [$end pin]
+  set ends {}
+  set limit [expr {$hold_mode eq "repair" ? 0 : $hold_margin_ps}]
+  foreach end [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $limit] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
   }
-  foreach pin $pins {
-    if {[get_property $pin slack_max] > $eco_delay_setup_slack} {
+  set pass_added 0
+  foreach end $ends {
+    lassign $end pin slack
+    set setup [get_property $pin slack_max]
+    if {$hold_mode eq "repair"} {
+      set count [expr {$setup > $eco_delay_setup_slack ? 1 : 0}]
+    } else {
+      set count [expr {int(ceil(($limit - $slack) / $eco_delay_hold_step))}]
+      set count [expr {min($count, int(floor(($setup - $eco_setup_margin) / $eco_delay_setup_cost)))}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
       incr added
+      incr pass_added
       insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin \
         -buffer_name eco_delay_$added -net_name eco_delay_net_$added
     }
   }
+  puts $channel "hold pass $pass: [llength $ends] endpoints under $limit ps, $pass_added delay cells"
+  if {!$pass_added} {
+    break
+  }
 }
-puts $channel "delay cells added after hold repair: $added"
+puts $channel "delay cells added for hold: $added"
 
 # only new and changed cells move
 set locked {}

@@ -36,7 +36,7 @@ if {$incremental} {
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[dict get $tree_wire_args $level]
 if {[dict get $tree_setup_repair $level]} {
-  repair_timing -setup -setup_margin [dict get $tree_setup_margin $level]
+  repair_timing -setup -setup_margin [dict get $tree_setup_margin $level] {*}[dict get $tree_setup_moves $level]
 }
 if {[dict get $groute_hold_repair $level]} {
   repair_timing -hold -hold_margin [dict get $hold_margin $level]

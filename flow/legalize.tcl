@@ -49,32 +49,21 @@ proc move_off_macros {} {
 }
 
 # cells that buffering and repair add join no group, and the legalizer keeps
-# them out of every region; those that lie in the walker's band or in a part
-# of the west region, attribute bands included, join that region's group, and
-# those in a broadcast strip are left to be moved into the free part of the
-# channel
+# them out of every region; those that lie in the walker's band, a part of
+# the west region or an attribute stage's margin join that region's group,
+# and those in a broadcast strip are left to be moved into the free part of
+# the channel
 proc join_regions {} {
   set block [ord::get_db_block]
   set boxes {}
   foreach region [$block getRegions] {
     set name [$region getName]
-    if {$name ne "walker" && ![string match west* $name]} {
+    if {$name ne "walker" && ![string match west* $name] && ![string match attr_* $name]} {
       continue
     }
     set group [$block findGroup $name]
     foreach box [$region getBoundaries] {
-      set y0 [$box yMin]
-      set y1 [$box yMax]
-      foreach attr [$block getRegions] {
-        if {![string match attr_* [$attr getName]]} {
-          continue
-        }
-        set band [lindex [$attr getBoundaries] 0]
-        if {[$band yMin] == $y1} {
-          set y1 [$band yMax]
-        }
-      }
-      lappend boxes [list [$box xMin] $y0 [$box xMax] $y1 $group]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
     }
   }
   if {![llength $boxes]} {
@@ -97,7 +86,7 @@ proc join_regions {} {
       }
     }
   }
-  puts "$joined added cells joined the west region"
+  puts "$joined added cells joined the west region and the attribute stages"
 }
 
 # The placer lets other cells into the walker's band and walker cells out

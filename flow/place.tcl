@@ -62,7 +62,7 @@ legalize
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin [dict get $setup_margin $level]
 if {$level eq "rast_top"} {
   # repair may resize the port buffers, so they are legalized with the rest
   foreach inst [[ord::get_db_block] getInsts] {

@@ -151,7 +151,11 @@ proc link_chain {source flops} {
     set si [$flop findITerm SI]
     release [$si getNet]
     $si disconnect
+    # a repeated net (the attribute bus) keeps its setting once joined
+    set kept [$previous isDoNotTouch]
+    $previous setDoNotTouch 0
     $si connect $previous
+    $previous setDoNotTouch $kept
     set previous [[$flop findITerm QN] getNet]
   }
   return $previous
@@ -232,6 +236,8 @@ if {$level eq "rast_lane"} {
     error "found [dict size $lanes] lanes"
   }
 
+  source flow/rast_top/repeaters.tcl
+  set repeaters 0
   set targets {}
   for {set k 0} {$k < 16} {incr k} {
     set lane [dict get $lanes $k]
@@ -312,8 +318,13 @@ if {$level eq "rast_lane"} {
       [$port_buffer getGroup] removeInst $port_buffer
     }
     $port_buffer setLocation [expr {[$core xMax] - [[$port_buffer getMaster] getWidth]}] $row_y
+    incr repeaters [repeat_lane_output $lane $lane_so $port_buffer]
     dict set chains $chain [llength $order]
   }
+}
+
+if {$level eq "rast_top"} {
+  puts "inserted $repeaters scan output repeaters"
 }
 
 # supplies of the new cells, then legal places

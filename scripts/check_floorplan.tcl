@@ -226,7 +226,8 @@ foreach bterm [$block getBTerms] {
         lappend pack_outside_band $name
       }
     }
-    if {$level eq "rast_top" && [string match attr_* $name] && $x > $region_width} {
+    if {$level eq "rast_top" && [string match attr_* $name]
+        && ($x < $region_width + $channel_x || $x > $region_width + $channel_x + $lane_width)} {
       lappend attr_outside_region $name
     }
   }
@@ -392,16 +393,22 @@ if {$level eq "rast_lane"} {
   }
   judge [expr {$covered == 0}] "no standard cell over a macro ($covered)"
 
-  # broadcast registers at their lane's west edge; attribute stages in the west region
+  # broadcast registers at their lane's west edge; attribute stages in the
+  # south and north margins above the west lane column
   proc bcast_box_ok {k x0 y0 x1 y1} {
     global lanes
     lassign [dict get $lanes $k] orient lx0 ly0 lx1 ly1
     expr {$x1 <= $lx0 + 0.05 && $x0 >= $lx0 - 12.0 && $y0 >= $ly0 - 0.05 && $y1 <= $ly1 + 0.05}
   }
   proc attr_box_ok {stage x0 y0 x1 y1} {
-    global region_width height
-    set south [expr {($y0 + $y1) / 2 < $height / 2}]
-    expr {$x1 <= $region_width + 0.05 && ($stage == 1) == $south}
+    global region_width channel_x lane_width margin_y height
+    set column_x0 [expr {$region_width + $channel_x}]
+    set in_column [expr {$x0 >= $column_x0 - 0.05 && $x1 <= $column_x0 + $lane_width + 0.05}]
+    if {$stage == 1} {
+      expr {$in_column && $y1 <= $margin_y + 0.05}
+    } else {
+      expr {$in_column && $y0 >= $height - $margin_y - 0.05}
+    }
   }
   if {$placed} {
     set bcast_far 0
@@ -433,7 +440,7 @@ if {$level eq "rast_lane"} {
     judge [expr {$bcast_cells > 0 && $bcast_far == 0}] \
       "broadcast registers in the channel at their lane's west edge ($bcast_far of $bcast_cells elsewhere)"
     judge [expr {$attr_cells > 0 && $attr_far == 0}] \
-      "attribute stage 1 in the south and stage 2 in the north of the west region ($attr_far of $attr_cells elsewhere)"
+      "attribute stages in the margins above the west lane column ($attr_far of $attr_cells elsewhere)"
   } else {
     # before placement the regions that hold them are judged
     set bad_regions {}
@@ -464,7 +471,7 @@ if {$level eq "rast_lane"} {
   judge [expr {[llength $pack_outside_band] == 0}] \
     "pack_ pins of lane k in its row's band ([llength $pack_outside_band] outside)"
   judge [expr {[llength $attr_outside_region] == 0}] \
-    "attr_ pins above the west region ([llength $attr_outside_region] outside)"
+    "attr_ pins above the west lane column ([llength $attr_outside_region] outside)"
 }
 
 puts "$level: $checks checks, $failures failed"

@@ -9,25 +9,37 @@ set die [$block getDieArea]
 set lines {}
 foreach name {VDD VSS} {
   set points {}
+
+  # straps closer than the bump pitch get no feed point of their own
+  set straps {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
-        continue
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        set across [expr {[$wire getDX] >= [$wire getDY] ? [$wire yMin] : [$wire xMin]}]
+        lappend straps [list $across $wire]
       }
-      set x0 [expr {[$wire xMin] / double($dbu)}]
-      set x1 [expr {[$wire xMax] / double($dbu)}]
-      set y0 [expr {[$wire yMin] / double($dbu)}]
-      set y1 [expr {[$wire yMax] / double($dbu)}]
-      if {$x1 - $x0 >= $y1 - $y0} {
-        set y [expr {($y0 + $y1) / 2}]
-        for {set x [expr {$x0 + $pitch / 2}]} {$x < $x1} {set x [expr {$x + $pitch}]} {
-          lappend points [format {["M9", %.3f, %.3f]} $x $y]
-        }
-      } else {
-        set x [expr {($x0 + $x1) / 2}]
-        for {set y [expr {$y0 + $pitch / 2}]} {$y < $y1} {set y [expr {$y + $pitch}]} {
-          lappend points [format {["M9", %.3f, %.3f]} $x $y]
-        }
+    }
+  }
+  set last ""
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap across wire
+    if {$last ne "" && ($across - $last) / double($dbu) < $pitch - 0.01} {
+      continue
+    }
+    set last $across
+    set x0 [expr {[$wire xMin] / double($dbu)}]
+    set x1 [expr {[$wire xMax] / double($dbu)}]
+    set y0 [expr {[$wire yMin] / double($dbu)}]
+    set y1 [expr {[$wire yMax] / double($dbu)}]
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set y [expr {($y0 + $y1) / 2}]
+      for {set x [expr {$x0 + $pitch / 2}]} {$x < $x1} {set x [expr {$x + $pitch}]} {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    } else {
+      set x [expr {($x0 + $x1) / 2}]
+      for {set y [expr {$y0 + $pitch / 2}]} {$y < $y1} {set y [expr {$y + $pitch}]} {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
       }
     }
   }

@@ -255,6 +255,75 @@ for {set round 0} {$round < 4} {incr round} {
 }
 legalize
 
+# The tree builder balances neither the top's ungated registers nor its
+# gated branches against each other, and on the second routed pass the
+# registers at the ports spread over 126 ps (ungated ones earliest). Sinks
+# of a leaf net that are early against the top's mean get a chain of delay
+# buffers of their own, driven from that net.
+proc register_arrivals {} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    set pin_name [sta::get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^g_lane\[\d+\]\.u_bcast/} $pin_name] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set sum 0.0
+    dict for {corner time} $corners {
+      set sum [expr {$sum + [sta::time_sta_ui $time]}]
+    }
+    dict set arrivals $pin [expr {$sum / [dict size $corners]}]
+  }
+  return $arrivals
+}
+
+set arrivals [register_arrivals]
+set target [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set early {}
+dict for {pin arrival} $arrivals {
+  if {$arrival < $target - $bcast_step} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      error "no clock pin [sta::get_full_name $pin]"
+    }
+    dict lappend early [[$iterm getNet] getName] [list $iterm $arrival]
+  }
+}
+set leaf_delays 0
+set leaf_groups 0
+dict for {net_name members} $early {
+  set sum 0.0
+  set loads {}
+  foreach member $members {
+    lassign $member iterm arrival
+    set sum [expr {$sum + $arrival}]
+    lappend loads $iterm
+  }
+  set count [expr {round(($target - $sum / [llength $members]) / $bcast_step)}]
+  if {$count < 1} {
+    continue
+  }
+  set location [[[lindex $loads 0] getInst] getLocation]
+  set net [$block findNet $net_name]
+  for {set i 0} {$i < $count} {incr i} {
+    set name clk_leaf_delay_${leaf_groups}_$i
+    clock_buffer $name $delay_buffer $location $net $loads
+    set loads [list [[$block findInst $name] findITerm A]]
+  }
+  incr leaf_delays $count
+  incr leaf_groups
+}
+legalize
+set spread_before [expr {$target - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+set arrivals [register_arrivals]
+set spread_after [expr {$target - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+puts [format "leaf delays: %d buffers on %d groups, earliest register %.1f ps before the mean, then %.1f" \
+  $leaf_delays $leaf_groups $spread_before $spread_after]
+
 # lane registers' mean arrival minus the top registers' mean arrival, in ps
 proc tree_offset {} {
   global lane_delay
@@ -327,4 +396,6 @@ foreach lane_index [lsort -integer [dict keys $bcast]] {
   set count [expr {[dict exists $bcast_delays $lane_index] ? [dict get $bcast_delays $lane_index] : 0}]
   puts $channel [format "%4d  %8.1f %8.1f  %3d" $lane_index [dict get $lane_offset ss] [dict get $lane_offset ff] $count]
 }
+puts $channel [format "top registers: %d leaf delay buffers on %d groups, earliest %.1f ps before the mean, then %.1f" \
+  $leaf_delays $leaf_groups $spread_before $spread_after]
 close $channel

@@ -50,19 +50,20 @@ if {[dict size $lane_origin] != 16} {
 $sram setPlacementStatus FIRM
 
 # regions: each lane's broadcast register in the channel at its west edge,
-# attribute stage 1 in a band of the west region at a quarter of the height
-# and stage 2 at three quarters, so that the bus splits into even runs
+# attribute stage 1 in the south margin and stage 2 in the north margin,
+# both beside their pins above the west lane column. Through the west region
+# the bus took 257 of the 3,225 tracks that cross the top edge of the
+# walker's band, and its bands split the input and issue parts in two.
 lassign $macro_halo halo_x halo_y
 set region_boxes {}
 dict for {k origin} $lane_origin {
   lassign $origin x y
   dict set region_boxes bcast_$k [list [expr {$x - $halo_x - $bcast_region_width}] $y [expr {$x - $halo_x}] [expr {$y + $lane_height}]]
 }
-foreach stage {1 2} {
-  set middle [expr {$die_height * (2 * $stage - 1) / 4}]
-  dict set region_boxes attr_$stage [list $core_x [expr {$middle - $attr_band / 2}] \
-    $region_width [expr {$middle + $attr_band / 2}]]
-}
+lassign [dict get $lane_origin 0] attr_x0
+set attr_x1 [expr {$attr_x0 + $lane_width}]
+dict set region_boxes attr_1 [list $attr_x0 $core_y $attr_x1 [expr {$margin_y - $halo_y}]]
+dict set region_boxes attr_2 [list $attr_x0 [expr {$die_height - $margin_y + $halo_y}] $attr_x1 [expr {$die_height - $core_y}]]
 
 # the rest of the top's logic (input, prep, walker, rate table, issue) stays
 # in the west region, so that the broadcast fans out from one place
@@ -77,12 +78,9 @@ dict set region_boxes walker [list $core_x $walker_y0 $west_x1 $walker_y1]
 
 # The rest of the west region lies on either side of the band, the input
 # stage and prep, which feed the walker, to the south and the issue unit and
-# the rest to the north, each around its attribute band.
-set west_parts {}
-foreach {part stage y0 y1} [list west_south 1 $core_y $walker_y0 west_north 2 $walker_y1 [expr {$die_height - $core_y}]] {
-  lassign [dict get $region_boxes attr_$stage] x0 band_y0 x1 band_y1
-  dict set west_parts $part [list [list $core_x $y0 $west_x1 $band_y0] [list $core_x $band_y1 $west_x1 $y1]]
-}
+# the rest to the north.
+set west_parts [list west_south [list [list $core_x $core_y $west_x1 $walker_y0]] \
+  west_north [list [list $core_x $walker_y1 $west_x1 [expr {$die_height - $core_y}]]]]
 
 # logic cells have generated names, so a cell joins a unit's part when every
 # register that its output reaches belongs to the unit

@@ -10,16 +10,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and M5 straps for the top's own rows, sparse M6 over the lanes so that
-# their outputs find tracks east, M7 straps, and an M8/M9 mesh fed on M9 every 50 um
+# rails and M5 straps for the top's own rows, sparse M6 and M7 over the west
+# region so that the walker's band keeps its tracks, and a wide M8/M9 mesh
+# fed on M9
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 10.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -28,9 +29,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# lanes land on the M6 straps from their M5 supply pins
+# The lanes draw most of the current and take it from their M5 pins, so
+# over them M6 is dense and M7 wide. With the top's sparse straps the drop
+# was 7.3% at every lane.
 define_pdn_grid -name lanes -macro -cells rast_lane -voltage_domains CORE
+add_pdn_stripe -grid lanes -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid lanes -layer M7 -width 2.0 -spacing 0.4 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid lanes -layers {M5 M6}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 # the SRAM's M4 supply pins get M5 straps of their own
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
@@ -57,7 +64,7 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} {
         continue
       }
-      if {[$wire xMax] / double($dbu) < $lane_x1 || [$wire xMin] / double($dbu) > $lane_x0} {
+      if {[$wire xMax] / double($dbu) <= $lane_x0 || [$wire xMin] / double($dbu) >= $lane_x1} {
         continue
       }
       lappend straps [list [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]

@@ -65,9 +65,11 @@ for {set row 0} {$row < 4} {incr row} {
   }
 }
 
-# attribute bus across the block above the west region
-set_io_pin_constraint -region bottom:0-$region_width -pin_names [ports_matching {attr_in_*}]
-set_io_pin_constraint -region top:0-$region_width -pin_names [ports_matching {attr_out_*}]
+# attribute bus across the block above the west lane column
+set attr_x0 [expr {$region_width + $channel_x}]
+set attr_x1 [expr {$attr_x0 + $lane_width}]
+set_io_pin_constraint -region bottom:$attr_x0-$attr_x1 -pin_names [ports_matching {attr_in_*}]
+set_io_pin_constraint -region top:$attr_x0-$attr_x1 -pin_names [ports_matching {attr_out_*}]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks \
   -corner_avoidance 2 -exclude left:$sram_y0-$sram_y1

@@ -61,6 +61,31 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 source flow/rast_top/repeaters.tcl
+set inserted 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "rast_lane"} {
+    continue
+  }
+  foreach iterm [$lane getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match pack_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      incr inserted [repeat_lane_output $lane $iterm [port_buffer_of $lane [$iterm getNet]]]
+    }
+  }
+}
+puts "inserted $inserted packer output repeaters"
+
+# attribute bus from stage 1 to stage 2
+source $::env(OUTLINE)
+set inserted 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_attr_south/} [string map {\\ {}} [$inst getName]]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL"} {
+      incr inserted [repeat_across_rows $inst $net]
+    }
+  }
+}
+puts "inserted $inserted attribute bus repeaters"
 move_off_macros
 join_regions
 keep_walker_band

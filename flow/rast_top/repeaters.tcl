@@ -1,103 +1,138 @@
-# Repeaters on the lanes' packer outputs in the vertical channels.
+# Repeaters on the lanes' outputs in the vertical channels.
 #
-# A lane's packer outputs run east on M6 over the lanes of its row to the
-# port buffers on the east edge, up to 319 um from the west column. Left
-# unbuffered, the far end of such a wire saw up to 1,970 ps of slew after
-# the top's global route and the port buffer 577 ps of delay. Each output of
-# a lane gets a repeater in every channel east of the next lane that its
-# wire crosses before the east column: the west column's outputs two, the
-# second column's one, so that no piece is longer than about 110 um. The
-# repeaters stand in the channel's free part west of the broadcast strip,
-# on the straight line from their lane pin to their port buffer on the east
-# edge: the ports of a row are spread over its height, so the repeaters
+# A lane's packer and scan outputs run east on M6 over the lanes of its row
+# to their port buffers on the east edge, up to 319 um from the west column.
+# Left unbuffered, the far end of such a wire saw up to 1,970 ps of slew
+# after the top's global route and the port buffer 577 ps of delay. Each
+# such output gets a repeater in every channel east of the next lane that
+# its wire crosses before the east column, so that no piece is longer than
+# about 110 um. The repeaters stand in the channel's free part west of the
+# broadcast strip, on the straight line from their lane pin to their port
+# buffer: the ports of a row are spread over its height, so the repeaters
 # are too (standing at their lane pins' height, all in the lower third of
-# the row, they overflowed the channel at the global route by 258). The
-# new wires, like the lane's own, are left to this buffering.
+# the row, they overflowed the channel at the global route by 258).
 
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# lane columns by position, west to east, and the east edge of each
-set column_edges {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rast_lane"} {
-    continue
+# east edge of each lane column, by its west edge
+set ::lane_column_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "rast_lane"} {
+    set box [$inst getBBox]
+    dict set ::lane_column_edges [$box xMin] [$box xMax]
   }
-  set box [$inst getBBox]
-  dict set column_edges [$box xMin] [$box xMax]
 }
-set column_x0 [lsort -integer [dict keys $column_edges]]
-set columns [llength $column_x0]
 
-# the channel's free part begins just east of a lane
-set repeater_offset [expr {round(1.0 * $dbu)}]
+proc repeat_lane_output {lane iterm port_buffer} {
+  global repeater_cell
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set column_edges $::lane_column_edges
+  set column_x0 [lsort -integer [dict keys $column_edges]]
+  set columns [llength $column_x0]
+  set column [lsearch $column_x0 [[$lane getBBox] xMin]]
 
-set inserted 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rast_lane"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set column [lsearch $column_x0 [$box xMin]]
   # channels east of the lanes from the next column up to the last but one
   set channel_x {}
   for {set next [expr {$column + 1}]} {$next < $columns - 1} {incr next} {
-    lappend channel_x [expr {[dict get $column_edges [lindex $column_x0 $next]] + $repeater_offset}]
+    lappend channel_x [expr {[dict get $column_edges [lindex $column_x0 $next]] + round(1.0 * $dbu)}]
   }
-  if {![llength $channel_x]} {
-    continue
+
+  set net [$iterm getNet]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [$port_buffer getLocation] port_x port_y
+  set stem [string map {\\ {} / _ [ _ ] _ . _} "[$lane getName]_[[$iterm getMTerm] getName]"]
+  set inserted 0
+  foreach x $channel_x {
+    set y [expr {round($pin_y + double($port_y - $pin_y) * ($x - $pin_x) / ($port_x - $pin_x))}]
+    $net setDoNotTouch 0
+    set name rpt_${stem}_[lsearch $channel_x $x]
+
+    # the command appends a number to the names that it is given
+    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net]]
+
+    # the buffer now drives the old net's loads through a new net
+    foreach pin [$repeater getITerms] {
+      if {[$pin isOutputSignal]} {
+        set net [$pin getNet]
+      } elseif {[$pin isInputSignal]} {
+        [$pin getNet] setDoNotTouch 1
+      }
+    }
+    $net setDoNotTouch 1
+    incr inserted
   }
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] ne "OUTPUT" || ![string match pack_* [$mterm getName]]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    # the port buffer that the wire runs to
-    set port_buffer ""
-    foreach load [$net getITerms] {
-      set load_inst [$load getInst]
-      if {$load_inst eq $inst} {
-        continue
-      }
-      foreach out [$load_inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]] > 0} {
-          set port_buffer $load_inst
-        }
-      }
-    }
-    if {$port_buffer eq ""} {
-      error "no port buffer on [$net getName]"
-    }
-    lassign [$port_buffer getLocation] port_x port_y
-    foreach x $channel_x {
-      set y [expr {round($pin_y + double($port_y - $pin_y) * ($x - $pin_x) / ($port_x - $pin_x))}]
-      $net setDoNotTouch 0
-      set name rpt_[string map {/ _ [ _ ] _ . _} [$inst getName]]_[string map {[ _ ] _} [$mterm getName]]_[lsearch $channel_x $x]
-      # the command appends a number to the names that it is given
-      set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $name -net_name ${name}_net]]
-      # the buffer now drives the old net's loads through a new net
-      foreach out [$repeater getITerms] {
-        if {[$out isOutputSignal]} {
-          set net [$out getNet]
-        }
-      }
-      foreach in [$repeater getITerms] {
-        if {[$in isInputSignal]} {
-          [$in getNet] setDoNotTouch 1
-        }
-      }
-      $net setDoNotTouch 1
-      incr inserted
-    }
-  }
+  return $inserted
 }
-puts "inserted $inserted packer output repeaters"
+
+# the port buffer that a lane output's wire runs to
+proc port_buffer_of {lane net} {
+  foreach load [$net getITerms] {
+    set load_inst [$load getInst]
+    if {$load_inst eq $lane} {
+      continue
+    }
+    foreach out [$load_inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]] > 0} {
+        return $load_inst
+      }
+    }
+  }
+  error "no port buffer on [$net getName]"
+}
+
+# The attribute bus runs from stage 1 in the south margin to stage 2 in the
+# north margin over the west lane column, where no cell can stand. Each bit
+# gets a repeater beside its stage 1 flop and one in each channel between
+# lane rows, on the straight line north.
+proc repeat_across_rows {driver net} {
+  global repeater_cell margin_y lane_height channel_y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$driver getLocation] x y
+
+  # scan inputs on the net wait for stitching, which rewires every one
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+    }
+  }
+  set far $y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink_y [lindex [[$iterm getInst] getLocation] 1]
+      if {abs($sink_y - $y) > abs($far - $y)} {
+        set far $sink_y
+      }
+    }
+  }
+  set stops [list $y]
+  for {set row 0} {$row < 3} {incr row} {
+    set channel [expr {round(($margin_y + ($row + 1) * $lane_height + $row * $channel_y + $channel_y / 2) * $dbu)}]
+    if {($channel - $y) * ($channel - $far) < 0} {
+      lappend stops $channel
+    }
+  }
+  if {$far < $y} {
+    set stops [lsort -integer -decreasing $stops]
+  } else {
+    set stops [lsort -integer $stops]
+  }
+  set stem [string map {\\ {} / _ [ _ ] _ . _} [$driver getName]]
+  foreach stop $stops {
+    $net setDoNotTouch 0
+    set name rpt_${stem}_[lsearch $stops $stop]
+    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$stop / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net]]
+    foreach pin [$repeater getITerms] {
+      if {[$pin isOutputSignal]} {
+        set net [$pin getNet]
+      } elseif {[$pin isInputSignal]} {
+        [$pin getNet] setDoNotTouch 1
+      }
+    }
+    $net setDoNotTouch 1
+  }
+  return [llength $stops]
+}

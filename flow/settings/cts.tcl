@@ -2,25 +2,30 @@
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
-# The lane's leaves are kept small: at 20 sinks across 40 um, four leaf
-# buffers of its output stage reached 92 ps of slew at TT after routing,
-# against the 60 ps limit.
-set cts_cluster_size {rast_lane 14 rast_top 20}
-set cts_cluster_diameter {rast_lane 28 rast_top 40}
+# Leaves are kept small. At 20 sinks across 40 um, four leaf buffers of the
+# lane's output stage reached 92 ps of slew at TT after routing (limit 60),
+# and on the top's second routed pass a leaf of the register tap carried
+# 52.7 fF to five clock gates, with 90 clock pins over the limit.
+set cts_cluster_size {rast_lane 14 rast_top 16}
+set cts_cluster_diameter {rast_lane 28 rast_top 25}
 
 # clock wires are estimated on the layer they are routed on
 set clock_rc_layer {rast_lane M5 rast_top M6}
 
 # Margins over the routed result: the lane's setup lost 27 ps and its port
-# hold 15 ps between the tree and the extracted layout.
-set tree_setup_margin {rast_lane 25 rast_top 0}
-set hold_margin {rast_lane 20 rast_top 5}
+# hold 15 ps between the tree and the extracted layout, and the top's hold
+# up to 75 ps on its second pass.
+set tree_setup_margin {rast_lane 25 rast_top 60}
+set hold_margin {rast_lane 20 rast_top 15}
 
-# The top's setup repair after the tree had not finished its first pass over
-# 1,683 endpoints after 50 minutes, so the top keeps its placed repair and
-# only long wires, such as the scan outputs stitched from the lanes to the
-# east edge, are buffered.
-set tree_setup_repair {rast_lane 1 rast_top 0}
+# The top's full setup repair after the tree had not finished its first pass
+# over 1,683 endpoints after 50 minutes, so it only swaps thresholds and
+# sizes cells there, which needs no new net. Its routed walker step lost
+# 300 ps to detours and to stitching's scan wires after placement, where it
+# had been repaired, so the top repairs to a margin after the tree and again
+# on the global route.
+set tree_setup_repair {rast_lane 1 rast_top 1}
+set tree_setup_moves {rast_lane {} rast_top {-sequence vt_swap,sizeup}}
 set tree_wire_args {rast_lane {} rast_top {-max_wire_length 150}}
 
 # Hold buffers of the top's input stage crowd beside the setup pins, and

@@ -1,10 +1,8 @@
-# ECO on the routed database, with threshold swaps and sizing for setup.
-# The top's is not applied: on its second routed pass the setup repair took
-# the worst slack from -420.7 to -266.8 ps and the total from -204.5 to
-# -94.1 ns in 5,203 moves, but the hold repair then found 8,414 endpoints
-# under its margin and, with the incremental router open for each buffer,
-# had not finished a first iteration after 15 minutes.
-set eco_repair {rast_lane 1 rast_top 0}
+# ECO on the routed database: threshold swaps and sizing for setup, then
+# hold. The top's hold goes in as delay cells in one batch, routed in one
+# incremental pass (flow/eco.tcl).
+set eco_repair {rast_lane 1 rast_top 1}
+set eco_hold_mode {rast_lane repair rast_top batch}
 set eco_setup_margin 20
 set eco_hold_margin 20
 set eco_setup_moves vt_swap,sizeup
@@ -16,5 +14,11 @@ set eco_setup_moves vt_swap,sizeup
 set eco_delay_cell BUFx2_ASAP7_75t_L
 set eco_delay_passes 3
 set eco_delay_setup_slack 100
+
+# The batch's margin at FF, and a delay cell's delay at FF and cost at SS
+# (a BUFx2 with one flop behind it adds about 12 ps at FF and 22 ps at SS).
+set eco_batch_hold_margin {rast_lane 0 rast_top 5}
+set eco_delay_hold_step 12.0
+set eco_delay_setup_cost 22.0
 
 set eco_route_retries 3

@@ -7,7 +7,6 @@ set macro_halo {1.08 0.54}
 set lane_pattern {^g_lane\[(\d+)\]\.u_lane$}
 set bcast_pattern {^g_lane\[(\d+)\]\.u_bcast/}
 set attr_patterns {1 {^u_attr_south/} 2 {^u_attr_north/}}
-set attr_band 60.0
 
 # walker band across the SRAM, reach below and above it in um
 set walker_reach {20.0 40.0}

@@ -2,7 +2,9 @@ set place_density_margin 0.10
 set place_pad 1
 set slew_margin 20
 set cap_margin 20
-set setup_margin 0
+# The top repairs its placement to a margin, since its routed walker step
+# missed by 357 ps where the placed step had met.
+set setup_margin {rast_lane 0 rast_top 40}
 set slvt_share_limit 0.35
 
 # the lane's packer outputs run east on M6 over three lanes to the top's edge
