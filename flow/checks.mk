@@ -31,8 +31,10 @@ check-scan:
 	python3 scripts/check_scan.py --level rast_top --netlist $(CHECK_TOP_NETLIST) \
 	  --lane-netlist $(CHECK_LANE_NETLIST) --shift-cone --run-dir $(BUILD)/scan/rast_top
 
+# RTL bench runs traced by Verilator; the full run's dump is about 1 GB
+TOGGLE_TESTS ?= full idle partial
 check-toggles:
-	python3 scripts/lane_toggles.py --build $(BUILD)/toggles --test partial
+	python3 scripts/lane_toggles.py --build $(BUILD)/toggles --tests $(TOGGLE_TESTS)
 
 # each workload's power comes from its own signoff run: signoff/NAME.toml (test=full),
 # signoff/NAME.idle.toml and signoff/NAME.partial.toml. Sign-off counts every lane

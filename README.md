@@ -119,7 +119,7 @@ The project's own checks beside `signoff` (flow/checks.mk):
 | check-xprop | scripts/check_xprop.sh | no control output unknown after reset, four-state, from unknown registers |
 | flat-timing | scripts/flat_timing.tcl | both netlists flat with each lane's parasitics, both modes at SS and FF, skew over every register at most 100 ps |
 | check-shares | scripts/check_shares.tcl | SLVT share at most 35% and flops behind gates at least 90%, by level and in all |
-| check-toggles | scripts/lane_toggles.py | in run `partial`, no lane input or register toggles while the lane is quiet |
+| check-toggles | scripts/lane_toggles.py | in runs `full`, `idle` and `partial`, no net of a lane, broadcast register, attribute stage, rate table, walker, prep or issue unit changes while it holds no valid data |
 | power-ratios | scripts/power_ratios.py | idle and partial power against full load, from three `signoff` power runs; at the top the lanes count with the lane's own run of each workload |
 
 ## Repository
