@@ -263,19 +263,25 @@ signoff: CHECK_STAGE = 10_final
 signoff: signoff-lane signoff-top signoff-power
 	$(MAKE) CHECK_STAGE=10_final power-ratios flat-timing check-shares check-xprop check-toggles
 
-# hand-off views: the top's GDS, LEF, netlist, parasitics and constraints, the lane's abstract and timing
+# hand-off views from the final databases: the top's GDS, LEF, netlist, parasitics,
+# Liberty at each corner and constraints of each mode, the lane's LEF, Liberty, GDS
+# and netlist, and a manifest of the commit and the databases they were written from
 HANDOFF := $(BUILD)/handoff
-handoff: $(TOP)/rast_top.gds $(LANE)/rast_lane.gds $(LANE_VIEWS)
-	mkdir -p $(HANDOFF)/rast_top $(HANDOFF)/rast_lane
+handoff_view = VIEW=$(1) VIEW_DB=$(TOP)/10_final.odb VIEW_SPEF=$(TOP)/10_final.spef HANDOFF_DIR=$(HANDOFF)/rast_top \
+  LEVEL=rast_top LEVEL_DIR=$(TOP) $(call openroad,flow/handoff.tcl) > $(TOP)/logs/handoff_$(1).log 2>&1
+handoff: $(TOP)/rast_top.gds $(TOP)/10_final.spef $(LANE)/rast_lane.gds $(LANE_VIEWS)
+	@test "$(VIEWS_FROM)" = final || { echo "handoff: the views come from the routed lane only (VIEWS_FROM=final)"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rast_top $(HANDOFF)/rast_lane $(TOP)/logs
 	cp $(TOP)/rast_top.gds $(HANDOFF)/rast_top/rast_top.gds
 	cp $(TOP)/10_final.v $(HANDOFF)/rast_top/rast_top.v
 	cp $(TOP)/10_final.spef $(HANDOFF)/rast_top/rast_top.spef
-	cp constraints/rast_top.func.sdc constraints/rast_top.scan_shift.sdc $(HANDOFF)/rast_top/
-	VIEW_DIR=$(HANDOFF)/rast_top VIEW_DB=$(TOP)/10_final.odb VIEW_SPEF= LEVEL=rast_top LEVEL_DIR=$(TOP) VIEW=lef \
-	  $(call openroad,flow/views.tcl) > $(TOP)/logs/handoff_lef.log
-	cp $(LANE_VIEW_DIR)/rast_lane.lef $(LANE_VIEW_DIR)/rast_lane_ss.lib $(LANE_VIEW_DIR)/rast_lane_ff.lib \
-	  $(LANE)/rast_lane.gds $(HANDOFF)/rast_lane/
-	ls -l $(HANDOFF)/rast_top $(HANDOFF)/rast_lane
+	for view in lef ss tt ff func scan_shift; do \
+	  echo "rast_top handoff $$view"; $(call handoff_view,$$view) || { tail -n 20 $(TOP)/logs/handoff_$$view.log; exit 1; }; \
+	done
+	cp $(LANE_VIEWS) $(LANE)/rast_lane.gds $(HANDOFF)/rast_lane/
+	cp $(LANE)/10_final.v $(HANDOFF)/rast_lane/rast_lane.v
+	python3 scripts/handoff_manifest.py --top $(TOP) --lane $(LANE) --lane-views $(LANE_VIEW_DIR) --out $(HANDOFF)
 
 # feed points for static IR, committed with this generator
 signoff/rast_top.sources.toml: $(TOP)/4_grid.odb scripts/power_sources.tcl

@@ -92,7 +92,7 @@ Run records are in runs/, with the table of runs in runs/runs.rst.
     make lane          # lane: synthesis to GDS, and its LEF and Liberty views
     make top           # top to GDS, on the routed lane's views
     make signoff       # both levels, signoff run in full, and the project's own checks
-    make handoff       # the top's GDS, LEF, netlist, SPEF and SDC; the lane's LEF, Liberty and GDS
+    make handoff       # the top's GDS, LEF, Liberty, netlist, SPEF and SDC; the lane's LEF, Liberty, GDS and netlist; MANIFEST
     make -j 3 check    # the test command that CI runs
 
 Each stage is one script in flow/ and leaves a database in build/LEVEL/:
