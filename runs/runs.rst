@@ -471,3 +471,13 @@ Function runs
      - idle 4.2%, partial 17.4% of 320.2 mW, with the lanes from their
        own runs
      - 2026-12-21-top-signoff
+   * - toggle check, RTL, runs ``full``, ``idle`` and ``partial``, every
+       lane and the top's stages
+     - ``idle`` and ``partial`` pass; ``full`` fails on the SRAM's
+       address, 107 bits in cycles without a read; fails as it should
+       with the broadcast and attribute gates held open
+     - 2026-12-21-toggles
+   * - hand-off views, second routed pass (on a copy of the databases)
+     - 15 views in 10 min 23 s; read back in sta: setup -357.0 ps, TNS
+       -126.8 ns, hold -67.6 ps at SS, as the flow's final stage
+     - 2026-12-21-handoff
