@@ -185,6 +185,93 @@ R8 (an undefined rate table at power up) is covered where the gate-level runs
 start from random and all-ones states, since every case writes the table words
 that it reads before using a combiner other than keep.
 
+Reset
+-----
+
+The block has one clock and one reset. The lanes' reset is registered from
+``rst_n`` in the top, so a lane is never reset alone, and the lane is
+tested where it stands, with its sign-off bench taking lane 0 of these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Case
+     - Run
+     - What is checked
+   * - top
+     - reset in mid-traffic
+     - ``reset``
+     - ``rst_n`` falls while results are leaving and attribute transfers
+       are made in every cycle. Beats taken before the reset are a prefix of
+       segment A, segment B's beats match exactly, and the reset window and
+       attribute rules hold.
+   * - top
+     - access in the first cycle after reset ends
+     - ``reset``, and every run with packets after its initial reset
+     - A setup packet is offered in the first cycle with ``rst_n`` high and
+       must wait for ``setup_ready``. In ``reset`` an attribute transfer is
+       made in that cycle and must pass. ``pack_ready`` is high throughout
+       and ``pack_valid`` must stay low through the second edge after
+       ``rst_n`` rises.
+   * - lane
+     - reset in mid-traffic
+     - ``reset``
+     - Every lane takes tiles in the last cycles before its own reset
+       arrives, two cycles after the top's, so each lane is reset with tiles
+       in flight. Segment B's beats on every lane match exactly.
+   * - lane
+     - access in the first cycle after reset ends
+     - none
+     - Miss. No run gives a lane a broadcast beat in the first cycle after
+       the lane's reset ends. In the top this cannot happen, because
+       ``setup_ready`` rises only after the lanes' reset has ended and a
+       packet takes eight cycles to reach a lane (in run ``reset`` the first
+       beat arrives eleven cycles after the lanes' reset ends, run record
+       *Toggle check over the three workloads*), and the lane has no bench
+       of its own that drives its ports directly.
+
+Toggles
+-------
+
+``make check-toggles`` (scripts/lane_toggles.py) runs ``full``, ``idle``
+and ``partial`` on the RTL with a Verilator trace and holds every lane and
+the top's stages still while they have no valid data. A lane is quiet once
+its wake, valid, credit and result nets have been low for six cycles. Each
+broadcast register, attribute stage and the rate table is quiet one cycle
+after its valids fall, prep one cycle after, the walker two cycles after,
+since its depth runs one step behind, and the issue unit three cycles
+after, since it counts each lane's recent tiles down for three cycles.
+While an owner is quiet none of its nets may change, the input ports of a
+top stage excepted, since the stage before it drives them. The lane inputs
+count. Each lane must also take exactly the broadcast beats that the model
+gives for it, a lane outside every box may not toggle at all, and in a run
+without packets every lane and stage must stay quiet throughout. The input
+stage is not held, since ``setup_ready`` follows the acceptance rule
+whenever the core empties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``idle``
+     - pass, every lane and stage quiet in all 4,060 cycles
+   * - ``partial``
+     - pass, each lane quiet in 1,324 of 2,764 cycles
+   * - ``full``
+     - fail: the rate table's SRAM address changes 107 bits in cycles
+       without a read, because the walker loads its output register on every
+       step of a span search and ``read_addr`` follows it. The SRAM is not
+       enabled in those cycles. No other net of a quiet lane or stage
+       changes.
+
+The figures are from the run record *Toggle check over the three
+workloads*. The miss in ``full`` stands in the sign-off pending list. With the clock
+gates of the broadcast registers and the attribute stages held open in a
+copy of the RTL, the check fails in ``partial`` and ``idle`` on every
+lane's broadcast inputs and on the gated clocks of those stages.
+
 Coverage
 --------
 
@@ -203,4 +290,5 @@ only, so such a mismatch is reported at the end of the run without its beat
 index. In the ``reset`` run, segment A's beats taken before the reset are
 checked beat by beat, which needs them to fall within the stored 256. The
 bench fails the run when they do not. ``attr_out_data`` is not checked while
-``attr_out_valid`` is low.
+``attr_out_valid`` is low. No run tests a lane's broadcast port in the first
+cycle after the lane's reset ends (section Reset).
