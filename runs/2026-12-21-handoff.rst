@@ -55,6 +55,14 @@ The lane's SPEF written by the flow and the one that sign-off extracted
 from the same database differ only in their header date, so one SPEF
 serves every corner: the kit's extraction rules hold a single RC model.
 
+The final DEF's supply pins, read for the manifest's notes, show nine
+``VDD`` and ten ``VSS`` straps on M9, at x = 35.54 + 50 i um and
+x = 10.54 + 50 i um. The feed points in the top's sign-off configuration
+give ``VSS`` only the nine from 10.54 to 410.54 um. They were generated
+from the grid before the die grew to 482.112 um, and the first pass's
+static drop was solved with the strap at 460.54 um fed only through the
+mesh.
+
 The manifest writer failed on a copy of the hand-off folder without
 ``rast_top_ff.lib`` and on one with a stray file, as it should.
 
