@@ -15,8 +15,9 @@ register stages.
 The block is built for ASAP7 at 1.0 GHz. The coverage lane ``rast_lane`` is
 hardened once and placed sixteen times in the top ``rast_top``, which also
 holds the walker, the rate-table SRAM and the attribute stages. Formats and
-the behaviour at the ports are specified in the interface specification
-(doc/interface.rst). The edge functions and the tile traversal follow Lloyd,
+the behaviour at the ports are specified in the Lemnos-RAST interface
+specification, and what the chip needs around the block in the Lemnos-RAST
+integration notes. The edge functions and the tile traversal follow Lloyd,
 Govindaraju, Molnar and Manocha, "Practical logarithmic rasterization for
 low-error shadow maps" (Graphics Hardware 2007), section 4.1 and the first
 part of section 4.3, on a uniform grid without its depth compression.
@@ -185,14 +186,29 @@ table is not cleared.
 
 The top's clock tree feeds the sixteen lane clock pins at matched delay and
 clocks its own registers at the lanes' insertion delay, so that skew over the
-registers of both levels stays within 100 ps. The clock port feeds two taps.
-One drives an H-tree in the channels to a buffer beside each lane clock pin.
-Each lane's broadcast register hangs on that lane's quarter of the H-tree
-through a chain of delay buffers as long as the lane's own insertion delay.
-The other tap drives the tree of the west region's registers, delayed in the
-same way to the lanes' registers. Each lane has two scan chains
-and the top 32; top chain 2k + j runs through a slice of the top's registers
-and then lane k's chain j, with a lock-up latch on the top's side of each
+registers of both levels stays within 100 ps. The clock pin sits on the west
+edge just above the SRAM, and two ``BUFx12f`` taps beside it split the
+clock. The lane tap drives an H-tree of ``BUFx16f`` buffers in the
+channels, symmetric about the array's centre, and a ``BUFx12f`` 6 um west of
+each lane clock pin. Each lane's broadcast register hangs on that lane's
+quarter of the H-tree through ``BUFx4`` delay buffers, added one for each
+20 ps by which the lane's registers follow it. The register tap drives the
+tree builder's tree of the west region's registers and gated nets (leaves
+of at most 20 sinks within 40 um), and ``BUFx4`` delay buffers on the
+earlier tap bring the mean offset between the two sides, over SS and FF,
+within half a buffer.
+
+As built in the first routed pass, the lanes' registers follow the top's by
+-6.7 ps at SS and +34.2 ps at FF on average, but the lane clock pins spread
+over 77 ps at SS (run record *Top: global route to convergence and the
+first routed pass*, design review row R21). Flat timing over both levels
+measured 283.2 ps of skew, from the broadcast registers of lane 5 to the
+lock-up latches of the scan joins (run record *Top sign-off, first routed
+pass*). The 100 ps limit is not met.
+
+Each lane has two scan chains and the top 32. Top chain 2k + j runs through
+a slice of the top's registers and half of lane k's broadcast register, and
+then lane k's chain j, with a lock-up latch on the top's side of each
 join. The flow times ``scan_shift`` with ``scan_en`` free of case analysis,
 so that shift hold is repaired; sign-off holds it at 1 by case analysis.
 
@@ -202,75 +218,108 @@ Floorplan
 Lane outline
 ~~~~~~~~~~~~
 
-The lane outline is set so that the cells of its first synthesis fill 58% of
-it. With lane width w, lane height h, channel width c, west region width s
-and margin m, the die is
+The lane outline is set so that the cells of the lane's synthesis fill 58%
+of it. With lane width w, lane height h, channel width c, west region width
+s and margin m, the die is
 
     W = s + 4w + 4c + m,    H = 4h + 3c + 2m,
 
 and the 1.5:1 outline (H = 1.5 W) fixes the lane's aspect ratio. With
-s = 30 um, c = 10 um and m = 5 um, h = 18.125 + 1.5 w. At the plan's 6,500
-um2 the lane is about 60 x 108 um and the die about 315 x 473 um.
+s = 30 um, c = 10 um and m = 5 um, h = 18.125 + 1.5 w. The restructured
+lane's synthesized cell area of 8,312 um2 gives an outline of 14,331 um2,
+which snapped to the top's placement and track grid (0.432 um in x, 2.16 um
+in y) is 92.448 x 157.680 um. ``make lane-outline`` derives it again from a
+synthesis report. The outline was kept when the lane's adders moved to
+Han-Carlson (7,278 um2), so its placed cells fill 57% of the core before the
+clock tree and hold repair (run record *Lane adders*).
 
-The lane came out far larger than planned (runs/, first synthesis), so the
-outline follows its synthesized cell area of 8,312 um2 with the rule above
-(s = 30 um). Snapped to the top's placement and track grid (0.432 um in x,
-2.16 um in y) the lane is 92.448 x 157.680 um.
-
-The west region is then built 60.48 um wide rather than 30 um. At 30 um the
-top's global route overflowed in the region, which holds all of the top's
-logic and carries its traffic up and down the die (review R18). The die is
-482.112 x 723.060 um (0.349 mm2, aspect 1.4998), with margins of 10.368 um
-on the east and 29.97 um on the north and south. The flow's settings hold
-these numbers, and make lane-outline derives them again from a synthesis
-report.
-
-Lanes route M1 to M5. Their supply pins are M5 straps, and the top reaches
-them from M6. The clock pin sits at the middle of the west edge, with the
-broadcast, wake, reset and scan inputs and the credit outputs on the west
-edge, and the packer port and scan outputs on the east edge.
+The lane routes M2 to M5. Its supply pins are M5 straps. The clock pin sits
+on M4 at the middle of the west edge, with the broadcast, wake, reset, lane
+number, scan and credit pins on the west edge, and the packer port and scan
+outputs on the east edge, all on M4.
 
 Top
 ~~~
 
-A west region 60 um wide spans the full height. The rate-table SRAM
-(16.7 x 42 um) sits against the west edge at mid-height, mirrored so that its
-pins face east, with the input stage beside the setup pins and prep, walker
-and issue just east of it. Attribute stage 1 sits in the south half of the
-region and stage 2 in the north half, with the ``attr_in`` pins on the south
-edge and the ``attr_out`` pins on the north edge above the region, so the
-bus needs no track in the lane channels.
+The die is 482.112 x 723.060 um (0.3486 mm2, aspect 1.4998). The west region
+was built 60.48 um wide rather than the 30 um of the lane rule, because at
+30 um the top's global route overflowed there (design review row R18). The
+extra width adds to the die's height through the aspect ratio, and that
+height went to the north and south margins, so the lane outline still
+follows the rule above.
 
-East of the region the lanes form a 4x4 array in orientation R0, lane k in
-column k mod 4 and row k div 4 (row 0 south), with 10 um channels. Each
-lane's broadcast register is placed in the channel at that lane's west edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - As built
+   * - west region
+     - x 0 to 60.48 um, full height
+   * - channels
+     - 10.368 um between the region and column 0 and between columns,
+       10.8 um between rows
+   * - margins
+     - 10.368 um east, 29.97 um north and south
+   * - lane k
+     - column k mod 4, row k div 4 (row 0 south), orientation R0, at
+       x = 70.848 + 102.816 (k mod 4) um, y = 29.97 + 168.48 (k div 4) um
+   * - SRAM
+     - against the west edge at mid-height, mirrored (MY) so that its pins
+       face east
+   * - walker
+     - a band of the west region across the SRAM, from 20 um below it to
+       40 um above it
+   * - input stage and prep
+     - the west region south of the walker's band
+   * - issue unit and the rest
+     - the west region north of the walker's band
+   * - attribute stages
+     - 60 um bands of the west region centred at a quarter (stage 1) and
+       three quarters (stage 2) of the die's height
+   * - broadcast registers
+     - a strip 3.024 um wide in the channel at each lane's west edge
+
 The broadcast runs from the issue register east along the middle horizontal
 channel and then north and south in the channel west of each column. Lane
 outputs leave each lane's east edge and run east on M6 over the lanes of
 their own row to the ``pack_`` pins of that row's band on the east edge. The
 pins of a row's four lanes, scan outputs included, are interleaved in the
-order of the lane pins and spread evenly over the band, so that each wire
-runs nearly straight.
+order of the lane pins and spread evenly over the band. The packer outputs
+of the two west columns get a ``BUFx4`` repeater in each channel that they
+cross before the east column, on the line from the lane pin to the port
+buffer (design review row R19). The attribute pins lie on the south and
+north edges above the west region, so the bus needs no track in the lane
+channels. Pin sides, layers and bands are given in the integration notes.
 
 Track budget
 ~~~~~~~~~~~~
 
 Over the last lane of a row run the outputs of the three lanes west of it
-(3 x 321 wires) and about ten others. M6 has a 64 nm pitch, so a 108 um lane
-would offer about 1,690 tracks; the 157.7 um lane offers about 2,460. The top's M6 straps over the lanes are kept
-sparse enough that at most 75% of the remaining tracks carry these wires.
-A 10 um channel offers about 156 tracks on each of M6 and M7 and more on the
-lower layers, for the 230-bit broadcast, the wake and valid bits and the
-credits.
+(3 x 321 wires) and about ten others. M6 has a 64 nm pitch, so the 157.7 um
+lane offers about 2,460 tracks, of which the top's M6 straps over the lanes
+must leave enough that these wires use at most 75% of the rest. A 10 um
+channel offers about 156 tracks on each of M6 and M7 and more on the lower
+layers, for the 230-bit broadcast, the wake and valid bits and the credits.
 
 Power grid
 ~~~~~~~~~~
 
-Lanes carry M1 rails and M4 and M5 straps, with their supply pins on M5. The
-top has an M8 and M9 mesh with M6 and M7 straps, sparse over the lanes, and
-reaches the lanes' M5 pins and its own rows from M6. The static drop is
-shared: at most 1% inside a lane and 2% in the top, with the top fed at points
-on M9 on a 50 um grid for each rail. The SRAM is taken at 3 mW.
+The lane has M1 rails with M2 twins, an M4 and M5 ring and M5 straps, and
+its supply pins are its M5 straps. The top has M1 and M2 rails and M5 straps
+over its own rows, M6, M7 and M8 straps over the whole core and an M9 mesh
+whose straps are the block's supply pins. The top reaches the lanes' M5
+pins from its M6 straps and the SRAM's M4 pins through M5 straps of their
+own. The straps of this revision are listed in one table in the integration
+notes, section Power grid. The upper grid is being made denser over the
+lanes (design review row R23), and that table is replaced as a whole when it
+changes.
+
+The static drop of 3% is shared, since the drops of the levels add: at
+most 0.5% inside a lane and 2.5% in the top, both at the power check's
+corner. The share was first 1% and 2%, and moved once the signed-off lane
+measured 0.30%, because the top's grid over the lanes carries sixteen
+lanes' current. The top is fed at points on its M9 straps every 50 um,
+standing for the package bumps. The SRAM is taken at 3 mW.
 
 Port budgets
 ------------
@@ -291,9 +340,39 @@ and credits leave within 350 ps of the clock.
 Sizes
 -----
 
-The plan's estimates are 22,000 cells for a lane at ``SAMPLE_TESTS`` = 32 and
-14,000 for the top plus the SRAM, about 366,000 in all. The lane's output
-buffer (12 x 320 flops) and the sixteen broadcast registers (16 x 230 flops)
-are part of these estimates. ``SAMPLE_TESTS`` stays at 32, because at 16 a
-tile takes four cycles and the throughput goal could not be met. Cell counts
-of the first synthesis are recorded in runs/.
+The plan's estimates were 22,000 cells for a lane at ``SAMPLE_TESTS`` = 32
+and 14,000 for the top plus the SRAM, about 366,000 in all. The first
+synthesis counted far more, and after the RTL was restructured the sizes
+are those measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Measured
+     - Record
+   * - lane
+     - 22,000 cells
+     - about 56,000 logic cells (55,975)
+     - Lane sign-off, first full run
+   * - top
+     - 14,000 cells and the SRAM
+     - about 39,000 cells (38,645 synthesized)
+     - Top sign-off, first routed pass
+   * - die
+     - about 315 x 473 um
+     - 482.112 x 723.060 um, 0.3486 mm2
+     - Top floorplan for routing
+
+The lane's output buffer (12 x 320 flops) and the sixteen broadcast
+registers (16 x 230 flops) are part of these counts. In the lane the output
+buffer and its read multiplexer take about a third of the cells, and the 96
+sample tests a cycle, the depth corners and the two passes over the block
+most of the rest (run record *First synthesis of both levels*).
+
+``SAMPLE_TESTS`` stays at 32. The only smaller value in range, 16, doubles
+the edge-test cycles of a tile from two to four, which halves the tile
+rate, and it moves a triangle's first result two cycles later: the worst
+latency measured by the bench is 15 cycles (the table of runs, section
+Function runs), so it would be 17 against the limit of 16.

@@ -35,6 +35,8 @@ mapping (45,807 cells for the same lane).
 
 ``SAMPLE_TESTS`` stays at 32. At 16 a tile would take four cycles, which the
 locked throughput goal does not allow (design review R9).
+The plan now gives the reason as the 16-cycle latency limit and the halved
+tile rate instead of the throughput goal (implementation plan, section Sizes).
 
 Fixes that followed
 -------------------
