@@ -140,11 +140,13 @@ Findings of the first review
      - serious
      - One broadcast register per lane at its west edge, loaded only for
        that lane.
-     - run ``partial`` with the per-lane toggle report
+     - runs ``full``, ``idle`` and ``partial`` with the toggle check
        (scripts/lane_toggles.py)
      - closed in RTL simulation: every lane of run ``partial`` is inside
-       some box, so the report holds each lane still while it is quiet
-       (no toggle in 1,324 quiet cycles of each lane); power not run
+       some box, so the check holds each lane still while it is quiet
+       (no toggle in 1,324 quiet cycles of each lane), and no lane or
+       broadcast register toggles while quiet in any of the three runs
+       (run record *Toggle check over the three workloads*)
    * - R13
      - A 5,000 um2 lane cannot hold the logic at 58% utilization.
      - minor

@@ -31,7 +31,7 @@ check-scan:
 	python3 scripts/check_scan.py --level rast_top --netlist $(CHECK_TOP_NETLIST) \
 	  --lane-netlist $(CHECK_LANE_NETLIST) --shift-cone --run-dir $(BUILD)/scan/rast_top
 
-# RTL bench runs traced by Verilator; the full run's dump is about 1 GB
+# the traced run full writes a dump of about 1 GB
 TOGGLE_TESTS ?= full idle partial
 check-toggles:
 	python3 scripts/lane_toggles.py --build $(BUILD)/toggles --tests $(TOGGLE_TESTS)

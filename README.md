@@ -77,7 +77,7 @@ far broadcast registers) is the open candidate.
 | Cells, lane | sign-off bar 66,000 | 55,975 logic cells | lane sign-off |
 | Cells, top | sign-off bar 42,000 | 36,998 logic cells (38,645 synthesized) | top sign-off, runs/2026-12-21-top-signoff.rst |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, lane sign-off |
-| Power, IR drop | idle 15% and partial 40% of full; drop 1% lane, 2% top | lane at TT: 18.6 mW on run `full`, idle 1.7%, partial 11.5%, drop 0.30%; top (first pass) 320.2 mW on run `full`, idle 4.2% and partial 17.4% with the lanes from their own runs; top drop 7.30% (VDD) and 7.59% (VSS), failing (R23) | lane sign-off, runs/2026-12-21-top-signoff.rst, `make power-ratios` |
+| Power, IR drop | idle 15% and partial 40% of full; drop 0.5% lane, 2.5% top | lane at TT: 18.6 mW on run `full`, idle 1.7%, partial 11.5%, drop 0.30%; top (first pass) 320.2 mW on run `full`, idle 4.2% and partial 17.4% with the lanes from their own runs; top drop 7.30% (VDD) and 7.59% (VSS), failing (R23) | lane sign-off, runs/2026-12-21-top-signoff.rst, `make power-ratios` |
 | DRC, LVS | no error beyond a stock block's | lane and top (first pass): pass (LVS by tracing metal to cell pins, ASAP7 has no LVS deck; DRC on the deck's sample of windows); detailed router 0 violations on both passes | lane sign-off, runs/2026-12-21-top-signoff.rst |
 
 The lane figures come from its full sign-off run on the layout of commit
@@ -134,7 +134,7 @@ The project's own checks beside `signoff` (flow/checks.mk):
 | flow/ | Yosys and OpenROAD scripts, one a stage, and their settings |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | plan, interface specification, verification plan, design review |
+| doc/ | plan, interface specification, integration notes, verification plan, design review |
 | runs/ | table of runs, run records, layout pictures |
 
 ## Tools
