@@ -332,3 +332,23 @@ Findings of the second review
        vertical tracks, so the grid needs another global route.
      - top sign-off (runs/2026-12-21-top-signoff.rst)
      - open
+   * - R24
+     - On the second routed pass the walker's value step, met at placement,
+       missed by 357 ps. Nets near the top edge of the walker's band were
+       routed at three to nine times their pins' half-perimeter (14.7 um to
+       138.5 um on the step's second net, mostly M2 and M4), since the
+       vertical tracks across that edge are full, and a 44 um scan wire,
+       added by stitching after placement, loaded the step's first register.
+       The attribute bus took 257 of the 3,225 nets that cross the edge,
+       and its two bands split the input and issue parts of the west
+       region in two.
+     - serious
+     - The attribute stages move to the south and north margins above the
+       west lane column, beside their pins, and the bus runs north over
+       that column on M7 with a repeater beside each stage 1 flop and in
+       each channel between lane rows, so it no longer crosses the west
+       region. The top repairs its placement to a 40 ps margin and, with
+       threshold swaps and sizing, to 60 ps after the tree and again at
+       the global route.
+     - third routed pass (runs/2026-12-21-top-third-pass.rst)
+     - open

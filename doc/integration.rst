@@ -155,8 +155,8 @@ runs east nearly straight on M6 over the lanes.
      - 12 to 15
      - 536.41 to 692.09
 
-The attribute pins lie between x = 0 and 60.48 um, above the west region,
-on the south edge for ``attr_in_*`` and on the north edge for ``attr_out_*``.
+The attribute pins lie between x = 70.848 and 163.296 um, above the west
+lane column, on the south edge for ``attr_in_*`` and on the north edge for ``attr_out_*``.
 The exact pin shapes are those of the hand-off LEF.
 
 The lane's own ports are inside the block. They lie on M4, the clock at the
@@ -173,9 +173,10 @@ Attribute bus
 
 ``attr_out_valid`` and ``attr_out_data`` repeat ``attr_in_valid`` and
 ``attr_in_data`` exactly two cycles later. The bus has no ready. Stage 1
-sits in a band of the west region at a quarter of the die's height and
-stage 2 at three quarters, so that the bus is split into runs of even length
-and needs no track in the lane channels.
+sits in the south margin beside the ``attr_in`` pins and stage 2 in the north
+margin beside the ``attr_out`` pins, both above the west lane column, and the
+bus between them runs over that column on M7 with a repeater in each
+channel between lane rows.
 
 .. list-table::
    :header-rows: 1

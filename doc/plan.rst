@@ -274,8 +274,8 @@ follows the rule above.
    * - issue unit and the rest
      - the west region north of the walker's band
    * - attribute stages
-     - 60 um bands of the west region centred at a quarter (stage 1) and
-       three quarters (stage 2) of the die's height
+     - the south (stage 1) and north (stage 2) margins above the west lane
+       column, x 70.848 to 163.296 um
    * - broadcast registers
      - a strip 3.024 um wide in the channel at each lane's west edge
 
@@ -288,8 +288,11 @@ order of the lane pins and spread evenly over the band. The packer outputs
 of the two west columns get a ``BUFx4`` repeater in each channel that they
 cross before the east column, on the line from the lane pin to the port
 buffer (design review row R19). The attribute pins lie on the south and
-north edges above the west region, so the bus needs no track in the lane
-channels. Pin sides, layers and bands are given in the integration notes.
+north edges above the west lane column, beside their stages, and the bus
+runs north from stage 1 to stage 2 on M7 over that column, with a repeater
+beside each stage 1 flop and one in each channel between lane rows
+(design review row R24). Pin sides, layers and bands are given in the
+integration notes.
 
 Track budget
 ~~~~~~~~~~~~
