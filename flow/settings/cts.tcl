@@ -18,13 +18,11 @@ set clock_rc_layer {rast_lane M5 rast_top M6}
 set tree_setup_margin {rast_lane 25 rast_top 60}
 set hold_margin {rast_lane 20 rast_top 15}
 
-# The top's full setup repair after the tree had not finished its first pass
-# over 1,683 endpoints after 50 minutes, so it only swaps thresholds and
-# sizes cells there, which needs no new net. Its routed walker step lost
-# 300 ps to detours and to stitching's scan wires after placement, where it
-# had been repaired, so the top repairs to a margin after the tree and again
-# on the global route.
-set tree_setup_repair {rast_lane 1 rast_top 1}
+# The top's setup repair after the tree had not finished its first pass
+# over 1,683 endpoints after 50 minutes with every move, nor over 996 after
+# 30 minutes with threshold swaps and sizing alone, so the top keeps its
+# placed repair and is repaired again on the routed database (ECO stage).
+set tree_setup_repair {rast_lane 1 rast_top 0}
 set tree_setup_moves {rast_lane {} rast_top {-sequence vt_swap,sizeup}}
 set tree_wire_args {rast_lane {} rast_top {-max_wire_length 150}}
 
