@@ -307,10 +307,10 @@ check-model:
 	python3 model/gen_cases.py --check
 
 check-lane-function:
-	signoff run signoff/rast_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK)/lane-function
+	signoff run signoff/rast_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK)/lane-function
 
 check-top-function:
-	signoff run signoff/rast_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK)/top-function
+	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK)/top-function
 
 check-reset-gates:
 	python3 scripts/check_reset_gates.py designs/rast_lane.json

@@ -104,7 +104,8 @@ clock tree, before the lane is routed. build/ holds every result and may be
 a link to a cache folder.
 
 `make check` runs the model's own tests and the case check, `signoff run
---only lock,design,bench,mutants` at both levels, the lane's flow through
+--only lock,design,bench,mutants,coverage` at both levels (coverage since
+RTL freeze), the lane's flow through
 placement and its views, the top through its power grid, `signoff run
 --early` on the placed lane and on the top's synthesized netlist, the formal
 check that clock gates open during reset (scripts/check_reset_gates.py) and
