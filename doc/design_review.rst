@@ -314,7 +314,7 @@ Findings of the second review
      - closed
    * - R23
      - The top's supply grid drops 7.30% on VDD and 7.59% on VSS (limit
-       2%) at the lanes, 37.7 to 51.1 mV at every lane's centre. Each lane
+       2%, now 2.5%) at the lanes, 37.7 to 51.1 mV at every lane's centre. Each lane
        draws about 26.6 mA through its M5 supply pins, which reach the
        top only where they cross its M6 straps (0.288 um every 10.8 um),
        and above them the M7 (0.544 um every 21.6 um), M8 (1.6 um every
@@ -329,9 +329,16 @@ Findings of the second review
        every 5.4 um 2.17%; that with M7 2.0 um every 10.8 um 1.85%. The
        denser M6 takes about 700 of each lane row's 2,463 tracks from the
        packer outputs (R18), and the wider M7 a share of the west region's
-       vertical tracks, so the grid needs another global route.
-     - top sign-off (runs/2026-12-21-top-signoff.rst)
-     - open
+       vertical tracks, so the grid needs another global route. Built: an
+       instance grid over each lane with M6 0.288 um every 5.4 um and M7
+       2.0 um every 10.8 um in place of the top's straps there, and M8 and
+       M9 2.0 um wide every 12.5 and 25 um; the west region keeps its
+       sparse M6 and M7. Solved the same way: 1.51% (0.576 um M6 straps
+       1.44%, for 348 instead of 180 blocked M6 tracks over a row). The
+       locked share of the top is now 2.5%.
+     - top sign-off (runs/2026-12-21-top-signoff.rst); grid variants and
+       the third pass (runs/2026-12-21-top-third-pass.rst)
+     - open: sign-off's drop on a routed third pass
    * - R24
      - On the second routed pass the walker's value step, met at placement,
        missed by 357 ps. Nets near the top edge of the walker's band were
