@@ -175,9 +175,13 @@ Runs
        have been quiet for 64 cycles and ``setup_ready`` is high, so each
        large triangle starts alone. Every other packet follows at once, which
        puts the small triangle right behind a large one, the three one-tile
-       triangles in one block and the triangle behind a full queue.
+       triangles in one block and the triangle behind a full queue. Two more
+       large triangles end in tiles that drain the issue work two cycles at
+       a time, then three and two, so that the small triangle behind each is
+       taken with the work at the acceptance limit or one below, and with a
+       rate change on its first tile.
      - Every triangle with an issued tile has a counted latency, at most 16.
-     - R1, R2, R3, R5
+     - R1, R2, R3, R5, R15
 
 Finding R11 (scan shift hold at the chain joins) is covered by the timing
 sign-off in ``scan_shift`` and the scan shift simulation, not by this bench.

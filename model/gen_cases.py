@@ -690,6 +690,17 @@ def run_latency():
     case.config(combiner=rm.COMB_REPLACE)
     case.triangle(pixels(((0, 0), (1023, 0), (0, 511))), random_depths(rng))
     small_triangle(case, rng, 12, 6)
+
+    # The large triangle's last tiles are 1x1 and drain the issue work two
+    # cycles at a time, or three and then two, so the small triangle behind
+    # it is taken with the work at the acceptance limit or one below. Its
+    # tile is 2x2, which adds a rate bubble to its first tile.
+    case.config(write=(4 * 50 + 3, table_word([rm.RATE_2X2] * 16)))
+    for rows in ((rm.RATE_1X1,) * 16, (rm.RATE_2X2,) * 14 + (rm.RATE_1X1,) * 2):
+        for v, rate in enumerate(rows):
+            case.config(write=(4 * v, table_word([rate] * 16)))
+        case.triangle(pixels(((0, 0), (1023, 0), (0, 511))), random_depths(rng))
+        small_triangle(case, rng, 200, 100)
     return case
 
 
