@@ -112,7 +112,7 @@ package rast_pkg;
   // top pipeline sizing
   parameter int TILE_QUEUE_DEPTH = 6;
   parameter int TRIANGLE_QUEUE_DEPTH = 2;
-  parameter int ISSUE_WORK_LIMIT = 8;
+  parameter int ISSUE_WORK_LIMIT = 7;
 
   // decoded triangle, input to prep
   typedef struct packed {
