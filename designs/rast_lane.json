@@ -32,6 +32,7 @@
       "rtl/rast_rate_ram.sv",
       "rtl/rast_rate_table.sv",
       "rtl/rast_issue.sv",
+      "rtl/rast_bcast_copy.sv",
       "rtl/rast_bcast_stage.sv",
       "rtl/rast_attr_stage.sv",
       "rtl/rast_top.sv",

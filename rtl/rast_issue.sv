@@ -21,7 +21,7 @@ module rast_issue
   output logic                  work_low,
 
   output logic [LANES-1:0]      issue_valid,
-  output logic [BCAST_W-1:0]    issue_data_n
+  output logic [BCAST_W-1:0]    issue_data
 );
 
   localparam int QUEUE_INDEX_W = $clog2(TILE_QUEUE_DEPTH);
@@ -67,7 +67,7 @@ module rast_issue
   logic                       triangle_next;
   logic [BCAST_W-1:0]         tile_beat;
   logic                       issue_clk;
-  logic [BCAST_W-1:0]         issue_data;
+  logic [BCAST_W-1:0]         issue_data_n;
 
   // tile queue entries
   for (genvar n = 0; n < TILE_QUEUE_DEPTH; n++) begin : g_queue
@@ -266,14 +266,15 @@ module rast_issue
     .gated_clk  (issue_clk)
   );
 
+  // The beat is held inverted, so that the copies take it true, straight
+  // from the flops. The kit's flops have only an inverting output, so
+  // registers that data only passes through alternate in polarity to need
+  // no inverters.
   always_ff @(posedge issue_clk) begin
-    issue_data <= triangle_next ? triangle_beat[triangle_read] : tile_beat;
+    issue_data_n <= ~(triangle_next ? triangle_beat[triangle_read] : tile_beat);
   end
 
-  // The broadcast stages take the beat inverted, straight from the flops.
-  // The kit's flops have only an inverting output, so registers that data
-  // only passes through alternate in polarity to need no inverters.
-  assign issue_data_n = ~issue_data;
+  assign issue_data = ~issue_data_n;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin

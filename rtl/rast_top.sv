@@ -60,7 +60,9 @@ module rast_top
   logic                  triangle_space;
   logic                  work_low;
   logic [LANES-1:0]      issue_valid;
-  logic [BCAST_W-1:0]    issue_data_n;
+  logic [BCAST_W-1:0]    issue_data;
+  logic [LANES-1:0]      copy_valid;
+  logic [BCAST_COPIES-1:0][BCAST_W-1:0] copy_data_n;
   logic [LANES-1:0][1:0] credit;
 
   logic                  attr_mid_valid;
@@ -188,8 +190,23 @@ module rast_top
     .triangle_space(triangle_space),
     .work_low      (work_low),
     .issue_valid   (issue_valid),
-    .issue_data_n  (issue_data_n)
+    .issue_data    (issue_data)
   );
+
+  // Each copy is placed near the middle of the array and feeds one half of
+  // it, copy g rows 2g and 2g + 1 (lanes 8g to 8g + 7), so that no broadcast
+  // wire runs all the way from the west region to a far lane.
+  for (genvar g = 0; g < BCAST_COPIES; g++) begin : g_bcast_copy
+    rast_bcast_copy u_copy (
+      .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .in_valid  (issue_valid[COPY_LANES*g +: COPY_LANES]),
+      .in_data   (issue_data),
+      .out_valid (copy_valid[COPY_LANES*g +: COPY_LANES]),
+      .out_data_n(copy_data_n[g])
+    );
+  end
 
   // lanes, each behind its own broadcast register
   for (genvar k = 0; k < LANES; k++) begin : g_lane
@@ -204,8 +221,8 @@ module rast_top
       .clk      (clk),
       .reset    (reset),
       .scan_en  (scan_en),
-      .in_valid (issue_valid[k]),
-      .in_data_n(issue_data_n),
+      .in_valid (copy_valid[k]),
+      .in_data_n(copy_data_n[k / COPY_LANES]),
       .out_valid(bcast_valid),
       .out_data (bcast_data),
       .lane_rst_n(lane_rst_n)
@@ -215,7 +232,7 @@ module rast_top
       .clk         (clk),
       .rst_n       (lane_rst_n),
       .lane_id     (4'(k)),
-      .bcast_wake  (issue_valid[k]),
+      .bcast_wake  (copy_valid[k]),
       .bcast_valid (bcast_valid),
       .bcast_data  (bcast_data),
       .bcast_credit(credit[k]),

@@ -50,4 +50,4 @@ reason = "no input makes the skid hold a packet. setup_ready is registered from 
 
 [[retimed]]
 registers = ["u_issue.g_triangle*.entry_beat_n*"]
-reason = "a triangle beat's fields end at bit 225, so synthesis replaced the three triangle slots' registers of bits 226 to 228, whose next state is constant, by constants; what they feed (the issue register's bits 226 to 228 and the broadcast registers' bit 229) is compared over random runs"
+reason = "a triangle beat's fields end at bit 225, so synthesis replaced the three triangle slots' registers of bits 226 to 228, whose next state is constant, by constants; what they feed (the issue register's bits 226 to 228, and bit 229 of the broadcast copies and the broadcast registers) is compared over random runs"

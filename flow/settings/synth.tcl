@@ -10,4 +10,4 @@ set adder_maps [list \
   rast_top $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 # modules that keep their hierarchy, so that the floorplan finds their cells
-set kept_modules {rast_bcast_stage* rast_attr_stage*}
+set kept_modules {rast_bcast_copy* rast_bcast_stage* rast_attr_stage*}
