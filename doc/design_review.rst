@@ -33,7 +33,7 @@ Findings of the first review
      - bench runs ``full`` (engine 0) and ``walk`` (engine 3) with that
        triangle, its mirror image and (1024,0), (1024,1024), (0,1024);
        run ``latency`` with each alone
-     - closed: ``full`` 1.006, ``walk`` 1.0056, latency 15
+     - closed: ``full`` 1.0067, ``walk`` 1.0062, latency 16
    * - R2
      - A triangle accepted into the prep queue during a long walk waits for
        the whole walk, so its first result leaves hundreds of cycles after
@@ -43,7 +43,9 @@ Findings of the first review
        issue on time (see R15).
      - every run reports ``latency_cycles``; run ``latency`` sends a small
        triangle right behind a large one
-     - closed: worst latency 15 in every run
+     - closed: worst latency 16, the limit, in every run since the
+       broadcast copy of R20 (15, and 16 in ``malformed`` and
+       ``stall_one``, before)
    * - R3
      - The latency table left out the triangle beat's slot and a rate
        bubble on the first tile: 14 cycles, not 12.
@@ -187,7 +189,9 @@ Findings of the second review
        still meets the latency limit.
      - run ``latency``: a large triangle with a full queue and a rate change
        at every tile, then a small triangle right behind it
-     - closed: run ``latency`` passes at 15 cycles and fails at 24 on a copy with the plan's first rule
+     - closed: run ``latency`` passes at 16 cycles (15 before the
+       broadcast copy of R20) and failed at 24 on a copy with the plan's
+       first rule
    * - R16
      - Clock gates whose enables are low at power-up stay shut during
        reset, so registers behind them with a synchronous reset never see
@@ -266,17 +270,37 @@ Findings of the second review
        from the issue register in the west region to the broadcast
        register of the farthest lane (about 420 um) misses by 110 ps after
        the tree; on the register tap it had been hidden by a capture clock
-       up to 110 ps late, which failed hold instead.
+       up to 110 ps late, which failed hold instead. On the routed and
+       extracted top the broadcast registers miss by up to 190.9 ps
+       (162 endpoints), and by 237.3 ps (183) in the second pass, about
+       1,060 ps of data path through some 25 buffers at SS, where they
+       also held the ECO trial's worst path.
      - serious
-     - open: a copy of the issue output register for each half of the
-       array near the middle channel, or one more broadcast stage, which
-       the 16-cycle latency bound (15 cycles now) allows only once. On the
-       routed and extracted top the broadcast registers miss by up to
-       190.9 ps (162 endpoints), and by 237.3 ps (183) in the second
-       pass, where they also held the ECO trial's worst path.
+     - A copy of the issue register for each half of the array,
+       ``g_bcast_copy[0].u_copy`` for lanes 0 to 7 (rows 0 and 1) and
+       ``g_bcast_copy[1].u_copy`` for lanes 8 to 15 (rows 2 and 3), in the
+       channel between the second and third columns. It takes the beat and
+       its lanes' valids a cycle after the issue register, and the
+       broadcast registers and the lanes' wake take them from it, so that
+       no wire is much longer than about 450 um, where the path was up to
+       about 750 um. A copy per row would not shorten the longest wire, which the
+       spread of the columns sets, and would double the copies' 476 flops
+       and the broadcast wires that leave the west region. The stage takes
+       the last free cycle of latency, so the issue work limit falls from
+       8 to 7. The worst latency over all bench runs is 16 before and
+       after. Before, runs ``malformed`` and ``stall_one`` and the new
+       ``latency`` case reached 16 and the others 15, and after, every run
+       gives 16. ``full`` takes 8,766 cycles instead of 8,761 (ratio
+       1.0067 instead of 1.0061) and ``walk`` 1.0062 instead of 1.0056.
+       The credit loop grows by a cycle, which the 12 credits still
+       cover.
      - top after its tree (runs/2026-12-20-top-route.rst); top routed
-       (runs/2026-12-21-top-first-route.rst)
-     - open
+       (runs/2026-12-21-top-first-route.rst); every bench run, run
+       ``latency`` with a triangle taken at the work limit and a rate
+       bubble (17 cycles with the copy and the old limit),
+       runs/2026-12-21-broadcast-copy.rst
+     - open: the RTL and bench pass; the copies' floorplan fence, their
+       clock taps and a routed top are still to come
    * - R21
      - The top's tree balances the lanes' registers to its own on an
        estimate of its clock wires. The mean offset came out at -20.3 ps

@@ -47,7 +47,11 @@ Units
        combine, rate-change detect
    * - ``rast_issue``
      - top
-     - tile queue, credits, triangle and tile beats, lane masks, wake bits
+     - tile queue, credits, triangle and tile beats, lane masks and valids
+   * - ``rast_bcast_copy``
+     - top, two
+     - copy of the issue register near the middle of the lane array, one for
+       each half, loaded only when a lane of its half takes the beat
    * - ``rast_bcast_stage``
      - top, one a lane
      - broadcast register at the lane's west edge, loaded only for its lane
@@ -99,37 +103,49 @@ Pipeline and latency
      - table word captured, nibble select, combine, rate change
    * - 6
      - ``rast_issue``
-     - credit check; triangle beat, then tile beats, into the issue register
+     - tile queue entry written
    * - 7
+     - ``rast_issue``
+     - credit check; triangle beat into the issue register
+   * - 8
+     - ``rast_issue``
+     - first tile beat into the issue register
+   * - 9
+     - ``rast_bcast_copy``
+     - one register for each half of the lane array, near its middle
+   * - 10
      - ``rast_bcast_stage``
      - one register a lane, at the lane's west edge
-   * - 8
+   * - 11
      - ``rast_lane_input``
      - lane input register
-   * - 9 to 12
+   * - 12 to 15
      - lane
      - edge tests over two cycles, depth and fold, beat format
-   * - 13
+   * - 16
      - ``rast_lane_out``
      - ``pack_valid`` sampled by the packer
 
-The nominal path takes 12 cycles from the triangle beat's slot to the
-packer, plus one for the triangle beat and one for a rate bubble on the
-first tile, so the first result leaves 14 cycles after acceptance. The
-limit is 16. The top must deliver a triangle's first tile to the lane input
-by edge 11 in every case without backpressure, and the lane must present its
-first beat at most five edges after its input samples the tile.
+The edges are those of a triangle accepted at edge 0 with nothing ahead of
+it, and the first result is sampled at edge 16, the limit. A rate bubble on
+its first tile costs nothing there, because no tile was issued in the three
+cycles before. The lane must present its first beat at most five edges
+after its input samples the tile. The copy stage (review R20) takes the last
+free cycle, and without it the first result came at edge 15.
 
 A triangle that arrives during a long walk would wait for the tiles ahead of
 it. ``setup_ready`` is therefore registered and high only when a triangle
 accepted in that cycle meets the limit: the walker is done with earlier
 triangles, no earlier packet is waiting before it, no table write is pending,
-and the issue cycles still ahead (two for each walked tile not yet issued,
-one for each rate change among them, one for the triangle beat) leave its
-first tile within edge 11. Configuration packets wait under the same rule.
-Large triangles back to back still lose almost nothing, because the next
-triangle is accepted while the last queued tiles of the one before drain,
-and its input and preparation overlap them.
+and the issue cycles still ahead (two for each walked tile not yet issued, one
+for each rate change among them, one for each triangle beat) are at most
+``ISSUE_WORK_LIMIT`` = 7. The new triangle's own input, preparation and walk
+hide that much work, so its first tile still enters the issue register at edge
+8, including a rate bubble. With a limit of 8, eight cycles ahead and a bubble
+bring the first result to edge 17 (run ``latency``). Configuration packets
+wait under the same rule. Large triangles back to back still lose almost
+nothing, because the next triangle is accepted while the last queued tiles of
+the one before drain, and its input and preparation overlap them.
 
 Throughput
 ----------
@@ -151,32 +167,35 @@ cycles, which the queue covers when the row before held four tiles or more.
 
 At 1x1 every tile gives two result beats in two cycles, so each lane's output
 port runs at one beat a cycle. With an always-ready packer the credits must
-not throttle issue. The credit round trip runs from the issue register
-(edge 6) through the lane to the first beat leaving (edge 13), the lane's
-credit register (edge 14) and the issue unit's credit register (edge 15),
-and the counter is usable for the issue decision at edge 16. That is ten
-cycles, eleven beats at one beat a cycle with the second beat of a tile, so
-the lane's output buffer holds ``LANE_BUFFER_BEATS`` = 12 beats and the
-credit counters start at 12.
+not throttle issue. The credit round trip runs from a tile's issue decision
+through the issue register, the copy, the broadcast register and the lane to
+its first beat leaving, then through the lane's credit register and the
+issue unit's, until the counter is usable for the next issue decision. That
+is eleven cycles, twelve beats at one beat a cycle with the second beat of a
+tile, so the lane's output buffer holds ``LANE_BUFFER_BEATS`` = 12 beats and
+the credit counters start at 12. The copy stage added a cycle to the loop
+and used the one beat of margin that it had, so on run ``full`` a counter
+falls to one beat at the least (two before) and no tile waits for a credit.
 
 Clocking, reset and test
 ------------------------
 
 There is one clock, ``clk``, at 1.0 GHz in mode ``func`` and at 100 MHz in
 mode ``scan_shift`` with ``scan_en`` high. Every clock gate is ``rast_icg``
-with its test enable on ``scan_en``. Flops are scan flops without
-asynchronous reset.
+with its test enable on ``scan_en``. Flops are scan flops without asynchronous
+reset.
 
-Each lane has one gate at its clock root, open while the lane holds a tile,
-a result or a credit to return, in the cycle after its registered wake bit,
-and while its registered reset is active. Stage gates below it are enabled
-by the valid of the data that the stage loads. The valids, the credit count,
-the wake and the reset register run on a small ungated branch. A lane
-outside every box gets no wake and no beat, and its clock stays stopped. The
-top gates each broadcast register by its lane's valid, and the walker, queue
-and issue registers by their loads. Every gate of a register that is reset
-is open during reset, so its reset takes effect whatever the gate's state at
-power-up. At least 90% of all flops are behind a gate.
+Each lane has one gate at its clock root, open while the lane holds a tile, a
+result or a credit to return, in the cycle after its registered wake bit, and
+while its registered reset is active. Stage gates below it are enabled by the
+valid of the data that the stage loads. The valids, the credit count, the wake
+and the reset register run on a small ungated branch. A lane outside every box
+gets no wake and no beat, and its clock stays stopped. The top gates each
+broadcast register by its lane's valid, each broadcast copy by the valids of
+its eight lanes, and the walker, queue and issue registers by their loads.
+Every gate of a register that is reset is open during reset, so its reset
+takes effect whatever the gate's state at power-up. At least 90% of all flops
+are behind a gate.
 
 ``rst_n`` is registered once in the top, again in each lane's broadcast
 strip, and once more in each lane. Reset is at least four cycles long. The
@@ -242,15 +261,22 @@ edge and the ``attr_out`` pins on the north edge above the region, so the
 bus needs no track in the lane channels.
 
 East of the region the lanes form a 4x4 array in orientation R0, lane k in
-column k mod 4 and row k div 4 (row 0 south), with 10 um channels. Each
-lane's broadcast register is placed in the channel at that lane's west edge.
-The broadcast runs from the issue register east along the middle horizontal
-channel and then north and south in the channel west of each column. Lane
-outputs leave each lane's east edge and run east on M6 over the lanes of
-their own row to the ``pack_`` pins of that row's band on the east edge. The
-pins of a row's four lanes, scan outputs included, are interleaved in the
-order of the lane pins and spread evenly over the band, so that each wire
-runs nearly straight.
+column k mod 4 and row k div 4 (row 0 south), with 10 um channels. Each lane's
+broadcast register is placed in the channel at that lane's west edge. The
+broadcast runs from the issue register to two copies in the channel between
+the second and third columns, ``g_bcast_copy[0].u_copy`` for lanes 0 to 7
+(rows 0 and 1) and ``g_bcast_copy[1].u_copy`` for lanes 8 to 15 (rows 2 and
+3). Each copy sits at the height where its wire from the issue register and
+its longest wire to a broadcast register are about equal, near the middle of
+row 1 for the first and near the channel between rows 2 and 3 for the second.
+From each copy the broadcast runs along the channel between the rows of its
+half and then north and south in the channel west of each column. No wire is
+then much longer than about 450 um, where the path from the issue register to
+the far broadcast registers was up to about 750 um (review R20). Lane outputs
+leave each lane's east edge and run east on M6 over the lanes of their own row
+to the ``pack_`` pins of that row's band on the east edge. The pins of a row's
+four lanes, scan outputs included, are interleaved in the order of the lane
+pins and spread evenly over the band, so that each wire runs nearly straight.
 
 Track budget
 ~~~~~~~~~~~~
@@ -284,8 +310,9 @@ The lane's own budgets follow from the top's floorplan and stand in the
 lane's sign-off configuration. The broadcast comes from the lane's own
 register a few microns away, so it arrives early (at most 250 ps) and hold
 binds there. The reset comes from a register in the same strip. The wake
-comes from the west region across the die (at most 500 ps) and is registered
-at once. ``pack_ready`` arrives about 600 ps after the clock. Lane outputs
+comes from the broadcast copy of the lane's half of the array and is
+registered at once. The lane keeps its budget of 500 ps for it, which is
+now loose. ``pack_ready`` arrives about 600 ps after the clock. Lane outputs
 and credits leave within 350 ps of the clock.
 
 Sizes
@@ -294,6 +321,7 @@ Sizes
 The plan's estimates are 22,000 cells for a lane at ``SAMPLE_TESTS`` = 32 and
 14,000 for the top plus the SRAM, about 366,000 in all. The lane's output
 buffer (12 x 320 flops) and the sixteen broadcast registers (16 x 230 flops)
-are part of these estimates. ``SAMPLE_TESTS`` stays at 32, because at 16 a
-tile takes four cycles and the throughput goal could not be met. Cell counts
-of the first synthesis are recorded in runs/.
+are part of these estimates. The two broadcast copies add 2 x 238 flops to the
+top. ``SAMPLE_TESTS`` stays at 32, because at 16 a tile takes four cycles and
+the throughput goal could not be met. Cell counts of the first synthesis are
+recorded in runs/.

@@ -471,3 +471,10 @@ Function runs
      - idle 4.2%, partial 17.4% of 320.2 mW, with the lanes from their
        own runs
      - 2026-12-21-top-signoff
+   * - broadcast copy stage (R20) and issue work limit 7
+     - bench passes at both levels, worst latency 16 in every run (15
+       before, 16 in two runs), ``full`` 8,766 cycles (ratio 1.0067);
+       coverage 100% of lines and branches at both levels; mutants top 29
+       of 30 (20 of 20 control), lane 30 of 30 (18 of 20 control), the same
+       survivors as before
+     - 2026-12-21-broadcast-copy

@@ -1,6 +1,6 @@
 name,figure,value
-rast_lane,bench_latency_cycles,15
-rast_lane,bench_sustained_cycles,8761
+rast_lane,bench_latency_cycles,16
+rast_lane,bench_sustained_cycles,8766
 rast_lane,bench_sustained_rate_changes,0
 rast_lane,bench_sustained_tiles,4354
 rast_lane,cell_area_um2,8730.3
@@ -15,8 +15,8 @@ rast_lane,setup_slack_ns,0.013588
 rast_lane,synth_cells,58525
 rast_lane,timed_endpoints,30576
 rast_lane,wire_length_um,335718
-rast_top,bench_latency_cycles,15
-rast_top,bench_sustained_cycles,8761
+rast_top,bench_latency_cycles,16
+rast_top,bench_sustained_cycles,8766
 rast_top,bench_sustained_rate_changes,0
 rast_top,bench_sustained_tiles,4354
 rast_top,cell_area_um2,10357.7

@@ -56,8 +56,12 @@ RTL freeze is declared for the RTL as of commit f9d28cb (rtl/ unchanged
 since): the runs of the top call for no RTL change that has been shown to
 help (a restructured walker step was tried and left out,
 runs/2026-12-20-top-route.rst). From here an RTL change needs a reason from
-a report, a review row or a failing test; review row R20 (issue to the
-far broadcast registers) is the open candidate.
+a report, a review row or a failing test. One has been made since, for
+review row R20 (issue to the far broadcast registers): a copy of the issue
+register for each half of the lane array and an issue work limit of 7
+(runs/2026-12-21-broadcast-copy.rst). The bench, coverage and mutant figures
+below are of that RTL, and the layout and timing figures of the RTL before
+it, since the top has not been laid out with the copies yet.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -65,8 +69,8 @@ far broadcast registers) is the open candidate.
 | Hold, lane | all corners | +3.8 ps worst (scan_shift at FF) | lane sign-off |
 | Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | placed (second pass): -22.6 ps on a scan input that stitching replaces, every functional path met; routed (second pass, flow extraction): -357.0 ps, TNS -126.8 ns, 1,234 endpoints (walker, issue, broadcast registers, packer outputs); first pass sign-off: -332.6 ps on 802 of 24,491 register endpoints, -325.0 ps on 694 of 5,426 outputs | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
 | Hold, top | all corners | routed: -67.6 ps at FF (second pass, flow extraction), -61.6 ps on 384 endpoints (first pass sign-off); no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
-| Latency, acceptance to first result | at most 16 cycles | 15 cycles | bench, `make check` |
-| Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.006 (8,761 cycles, 4,354 tiles), engine 3: 1.0056 | bench runs `full` and `walk` |
+| Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run (before the broadcast copies 15, and 16 in two runs) | bench, `make check` |
+| Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.0067 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
 | Outline | 1.5:1, long sides east and west | 482.1 x 723.1 um, 1.4998 (0.349 mm2) | top floorplan, runs/2026-12-20-top-route.rst |
 | Lane utilization | 58% | 57.0% placed; 62.2% of the core routed, with the tree and repair | scripts/check_floorplan.tcl, lane sign-off |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
