@@ -15,8 +15,9 @@ name = "scan_shift"
 sdc = ["constraints/rast_lane.scan_shift.sdc"]
 
 # port budgets from the top's floorplan: the broadcast register sits a few
-# microns west of the lane, the wake comes from the issue register across the
-# die, pack_ready comes from the packer late, outputs run east over one row
+# microns west of the lane, the wake comes from the broadcast copy of the
+# lane's half of the array, pack_ready comes from the packer late, outputs run
+# east over one row
 [[timing.port]]
 name = ["bcast_valid", "bcast_data*"]
 modes = ["func"]
