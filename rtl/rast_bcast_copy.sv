@@ -5,6 +5,7 @@ module rast_bcast_copy
   input  logic                  reset,
   input  logic                  scan_en,
   input  logic [COPY_LANES-1:0] in_valid,
+  input  logic                  in_any_valid,
   input  logic [BCAST_W-1:0]    in_data,
   output logic [COPY_LANES-1:0] out_valid,
   output logic [BCAST_W-1:0]    out_data_n
@@ -24,7 +25,7 @@ module rast_bcast_copy
   // a half of the array outside the box sees no change
   rast_icg u_data_icg (
     .clk        (clk),
-    .enable     (|in_valid),
+    .enable     (in_any_valid),
     .test_enable(scan_en),
     .gated_clk  (data_clk)
   );

@@ -21,6 +21,7 @@ module rast_issue
   output logic                  work_low,
 
   output logic [LANES-1:0]      issue_valid,
+  output logic [BCAST_COPIES-1:0] issue_any_valid,
   output logic [BCAST_W-1:0]    issue_data
 );
 
@@ -282,6 +283,20 @@ module rast_issue
         issue_valid[k] <= 1'b0;
       end else begin
         issue_valid[k] <= (tile_fire && head.lanes[k]) || (triangle_fire && triangle_lanes[triangle_read][k]);
+      end
+    end
+  end
+
+  // The OR over each half's lanes is taken before the flop, so that each
+  // copy's gate enable is one registered bit and not a late OR of eight
+  // valids that arrive from across the die.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < BCAST_COPIES; g++) begin
+      if (reset) begin
+        issue_any_valid[g] <= 1'b0;
+      end else begin
+        issue_any_valid[g] <= (tile_fire && |head.lanes[COPY_LANES*g +: COPY_LANES]) ||
+                              (triangle_fire && |triangle_lanes[triangle_read][COPY_LANES*g +: COPY_LANES]);
       end
     end
   end

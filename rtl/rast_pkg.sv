@@ -112,8 +112,9 @@ package rast_pkg;
   // top pipeline sizing
   parameter int TILE_QUEUE_DEPTH = 6;
   parameter int TRIANGLE_QUEUE_DEPTH = 2;
-  // Each issue cycle still ahead of a new triangle delays its first result
-  // by one, and seven keep it within 16 cycles through the broadcast copies.
+  // The new triangle's own input, preparation and walk hide seven issue
+  // cycles ahead of it. An eighth, with a rate change on its first tile,
+  // would put its first result at cycle 17.
   parameter int ISSUE_WORK_LIMIT = 7;
   parameter int BCAST_COPIES = 2;
   parameter int COPY_LANES = LANES / BCAST_COPIES;

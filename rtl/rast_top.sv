@@ -60,6 +60,7 @@ module rast_top
   logic                  triangle_space;
   logic                  work_low;
   logic [LANES-1:0]      issue_valid;
+  logic [BCAST_COPIES-1:0] issue_any_valid;
   logic [BCAST_W-1:0]    issue_data;
   logic [LANES-1:0]      copy_valid;
   logic [BCAST_COPIES-1:0][BCAST_W-1:0] copy_data_n;
@@ -190,6 +191,7 @@ module rast_top
     .triangle_space(triangle_space),
     .work_low      (work_low),
     .issue_valid   (issue_valid),
+    .issue_any_valid(issue_any_valid),
     .issue_data    (issue_data)
   );
 
@@ -202,6 +204,7 @@ module rast_top
       .reset     (reset),
       .scan_en   (scan_en),
       .in_valid  (issue_valid[COPY_LANES*g +: COPY_LANES]),
+      .in_any_valid(issue_any_valid[g]),
       .in_data   (issue_data),
       .out_valid (copy_valid[COPY_LANES*g +: COPY_LANES]),
       .out_data_n(copy_data_n[g])
