@@ -6,11 +6,13 @@ module rast_tb;
   localparam int ATTR_W = 256;
   localparam int STORED_BEATS = 256;
   localparam int PACKET_MAX = 16384;
-  localparam int META_WORDS = 73;
+  localparam int META_WORDS = 74;
   localparam int TAGS = 65536;
 
   localparam int RESET_CYCLES = 8;
   localparam int LATENCY_LIMIT = 16;
+  localparam int LANE_CREDITS = 12;
+  localparam int STREAM_MIN_BEATS = 4 * LANE_CREDITS;
   localparam int READY_HISTORY = 64;
   localparam int READY_RISE_LIMIT = 32;
   localparam int DRAIN_QUIET = 64;
@@ -46,6 +48,7 @@ module rast_tb;
   localparam int META_HASH_B = 54;
   localparam int META_CHANGES_B = 71;
   localparam int META_HOLDS = 72;
+  localparam int META_STREAM = 73;
 
   // hold words: lane, first packet, beats of each lane before it
   localparam int HOLD_WORDS = 2 + LANES;
@@ -126,6 +129,7 @@ module rast_tb;
   int packets_a;
   int packets_b;
   int holds;
+  logic [15:0] stream_tag;
 
   // run options
   bit idle_run;
@@ -167,6 +171,12 @@ module rast_tb;
   logic [LANES-1:0] previous_ready;
   logic [BEAT_W-1:0] previous_data [LANES];
   int prefix_count [LANES];
+
+  // beats of the stream triangle on each lane
+  logic [15:0] lane_tag [LANES];
+  int stream_beats [LANES];
+  longint stream_first [LANES];
+  longint stream_last [LANES];
 
   byte unsigned tag_state [TAGS];
   longint tag_accept [TAGS];
@@ -319,6 +329,7 @@ module rast_tb;
     packets_a = int'(meta[META_PACKETS_A]);
     packets_b = int'(meta[META_PACKETS_B]);
     holds = int'(meta[META_HOLDS]);
+    stream_tag = meta[META_STREAM][15:0];
 
     if (holds > 0) begin
       name = {directory, "holds.hex"};
@@ -503,6 +514,14 @@ module rast_tb;
                            k, segment == 0 ? "A" : "B", index, expected_beats[k][STORED_BEATS * segment + index], beat));
           beat_hash[k] = hash_beat(beat_hash[k], beat);
           beat_count[k]++;
+          if (!second_beat[k])
+            lane_tag[k] = beat[RESULT_TAG_LSB +: 16];
+          if (stream_tag != '0 && lane_tag[k] == stream_tag) begin
+            if (stream_beats[k] == 0)
+              stream_first[k] = cycle;
+            stream_last[k] = cycle;
+            stream_beats[k]++;
+          end
           second_beat[k] = second_beat[k] ? 1'b0 : beat[RESULT_TWO_BEATS];
           last_progress_cycle = cycle;
           if (complete_cycle < 0 && all_complete())
@@ -804,6 +823,21 @@ module rast_tb;
     drive();
   endtask
 
+  // At 1x1 a lane that gets every tile of the stream triangle takes a beat
+  // in every cycle, so a gap means that a tile waited for credits.
+  task automatic check_stream();
+    longint span;
+    for (int k = 0; k < LANES; k++) begin
+      span = stream_last[k] - stream_first[k] + 1;
+      if (stream_beats[k] < STREAM_MIN_BEATS)
+        fail($sformatf("lane %0d took %0d beats of tag %h, fewer than %0d", k, stream_beats[k], stream_tag, STREAM_MIN_BEATS));
+      if (span != longint'(stream_beats[k]))
+        fail($sformatf("lane %0d: %0d beats of tag %h took %0d cycles with every pack_ready high, so a tile waited for credits",
+                       k, stream_beats[k], stream_tag, span));
+    end
+    $display("tag %h: %0d beats on each lane in as many cycles", stream_tag, stream_beats[0]);
+  endtask
+
   task automatic report_end();
     real ratio;
     longint sustained;
@@ -834,6 +868,8 @@ module rast_tb;
       fail("the long stall after reset did not run");
     if (hold_index != holds)
       fail($sformatf("%0d of %0d lane holds ran", hold_index, holds));
+    if (stream_tag != '0)
+      check_stream();
 
     $display("packets %0d, beats %0d, first results %0d, latencies counted %0d, lane holds %0d, attribute transfers %0d passed and %0d dropped",
              packet_index, beats_taken(), first_results, latency_counted, hold_index, attr_passed, attr_dropped);
@@ -917,6 +953,10 @@ module rast_tb;
     for (int k = 0; k < LANES; k++) begin
       previous_data[k] = '0;
       prefix_count[k] = 0;
+      lane_tag[k] = '0;
+      stream_beats[k] = 0;
+      stream_first[k] = 0;
+      stream_last[k] = 0;
     end
     for (int t = 0; t < TAGS; t++) begin
       tag_state[t] = TAG_FREE;
@@ -977,6 +1017,8 @@ module rast_tb;
       fail("the reset case needs packets in segment A and at least two in segment B");
     if (!reset_run && packets_b != 0)
       fail("segment B is only used by the reset run");
+    if (stream_tag != '0 && (ready_mode != READY_ALWAYS || holds > 0))
+      fail("the stream check needs every pack_ready high");
 
     // the stalled lane is the busiest one of its segment before any hold
     for (int k = 1; k < LANES; k++)
