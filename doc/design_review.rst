@@ -300,7 +300,7 @@ Findings of the second review
        bubble (17 cycles with the copy and the old limit),
        runs/2026-12-21-broadcast-copy.rst
      - open: the RTL and bench pass; the copies' floorplan fence, their
-       clock taps and a routed top are still to come
+       clock taps (R26, R27) and a routed top are still to come
    * - R21
      - The top's tree balances the lanes' registers to its own on an
        estimate of its clock wires. The mean offset came out at -20.3 ps
@@ -354,3 +354,132 @@ Findings of the second review
        vertical tracks, so the grid needs another global route.
      - top sign-off (runs/2026-12-21-top-signoff.rst)
      - open
+
+Findings of the review of the broadcast copy
+--------------------------------------------
+
+The broadcast copy of R20 changes the pipeline, so it was reviewed in the
+same way, by reviewers given the requirements, the interface specification,
+the plan and the change. No functional error was found. Rows R26 and R27
+are physical and are taken up by the flow when the top is laid out with the
+copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 25 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R24
+     - With no rate changes the issue work is two cycles for each queued
+       tile, so a limit of 7 takes the next triangle with three tiles
+       queued, not four. A queue of six 1x1 tiles issues at the odd edges
+       from 1 to 11. With a limit of 8 the next triangle is accepted at edge 5 and
+       its first tile issues at 13, with no gap. With a limit of 7 it is
+       accepted at edge 7 and issues at 15, so two issue cycles are lost at
+       every triangle boundary. For the loss alone to stay within the 1.02
+       rate goal, a triangle needs at least 50 tiles in one engine.
+     - moderate
+     - None. The goal's runs meet it with room: ``full`` takes 8,766
+       cycles (ratio 1.0067) and ``walk`` 1.0062, of which the two
+       boundaries cost 4 cycles. Counting one more cycle of work while a
+       tile was issued in the cycle before, with a limit of 8, was built
+       and measured. It takes back one of the two cycles (8,764 cycles,
+       1.0064; ``walk`` 1.0059) with the worst latency still 16, too
+       little for a rule that would depend on issue timing as well as on
+       the queue's counts. A limit of 8 alone gives 8,762 cycles and a
+       latency of 17.
+     - runs ``full`` and ``walk`` (tile rate ratio), run ``latency``
+       (runs/2026-12-21-broadcast-copy.rst)
+     - closed: limit stays 7; latency 16, ``full`` 1.0067 before and
+       after
+   * - R25
+     - Each copy's gate enable was the OR of the eight ``issue_valid``
+       flops of its half, which sit in the west region 315 to 400 um
+       away, into a gate whose clock pin is early by the insertion delay
+       of its 230 gated flops. Gate enables that arrive late are a known
+       risk of the requirements.
+     - moderate
+     - ``rast_issue`` registers one bit for each half,
+       ``issue_any_valid``, the OR of that half's next lane valids, and the
+       copy's gate takes that bit alone.
+     - every bench run (each copy's beat reaches the lanes' results);
+       timing on the first top laid out with the copies
+     - closed in RTL; timing open with R20
+   * - R26
+     - The plan gives the copies no clock or scan plan: it does not say
+       which branch of the tree clocks them, or which scan chains hold
+       their flops.
+     - not rated
+     - Each copy hangs on the H-tree branch of its half through a chain of
+       delay buffers, as the broadcast registers do, and the flow states
+       the copies' scan slices.
+     - top clock tree and scan check with the copies
+     - open: taken up by the flow
+   * - R27
+     - With copy 0 near the middle of row 1 and copy 1 near the channel
+       between rows 2 and 3, one channel carries the broadcast buses of
+       both copies.
+     - not rated
+     - Copy 1 is placed in the middle of row 2, mirroring copy 0, so that
+       no channel carries two broadcast buses.
+     - top floorplan and global route with the copies
+     - open: taken up by the flow
+   * - R28
+     - Latency and the credit loop have no margin. The credit round trip
+       is 11 cycles against 12 credits at one beat a cycle, so one more
+       cycle in the loop makes 1x1 tiles wait for credits with the packer
+       always ready, and no test looks for such a wait.
+     - minor
+     - The plan states that the credit return stays one register in the
+       lane and one in the issue unit, or that ``LANE_BUFFER_BEATS`` goes
+       to 13. Run ``latency`` ends with a band of 40 tiles at 1x1 whose
+       beats must leave every lane on consecutive cycles.
+     - run ``latency``: fails with one more cycle of credit return (80
+       beats in 86 cycles) and with 11 credits, passes with one more cycle
+       and 13 credits
+     - closed: lowest credit count on ``full`` 1 beat, no wait
+   * - R29
+     - The comment on ``ISSUE_WORK_LIMIT`` in ``rast_pkg`` said that each
+       issue cycle ahead of a new triangle delays its first result. Seven
+       are hidden by the new triangle's own input, preparation and walk,
+       and only an eighth delays it, to edge 17.
+     - minor
+     - Comment reworded.
+     - none
+     - closed
+   * - R30
+     - The interface specification counted two cycles for each tile and
+       one for each rate change, while the RTL and the plan also count one
+       for each triangle beat waiting. It gave no limit and did not say
+       that the count is taken a cycle before the registered
+       ``setup_ready``.
+     - minor
+     - The interface specification gives the three terms, the limit of 7
+       and the cycle in which the count is taken.
+     - run ``latency``
+     - closed
+   * - R31
+     - The change named no directed test for a triangle taken at work 7
+       (three tiles and a rate change, a tile issued in the cycle in which
+       the ready is computed, a rate change on its own first tile), for one
+       held back at work 8, or for a reset in mid-traffic while a beat is
+       in a copy.
+     - minor
+     - Run ``latency`` names its two cases behind a large triangle, one
+       held back at work 8 and one taken at work 7, each with a rate
+       bubble on its first tile and a first result at cycle 16. Run
+       ``reset`` ends segment A with a band of 21 tiles at 1x1, so that
+       tiles wait in the queue and both copies hold a beat for all sixteen
+       lanes when the reset takes effect.
+     - run ``latency`` fails at 17 with a limit of 8 (work 8 case) and
+       with a triangle beat that waits for the tile spacing (work 7 case);
+       run ``reset`` fails with the tile queue or the outstanding count
+       out of reset, which it passed before. No fault of the copy alone
+       shows at the ports, because the broadcast registers and the lanes
+       stay in reset longer than the copy holds a beat.
+     - closed

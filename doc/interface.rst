@@ -408,16 +408,27 @@ Order and hazards
 Acceptance and latency
 ----------------------
 
-``setup_ready`` is registered. It is high only when a triangle accepted in
-that cycle would reach the issue unit without waiting behind earlier work:
-no earlier packet is waiting to enter the walker, no table write is pending,
-the walker is free, and the issue cycles still ahead of the new triangle
-(two for each tile already walked and not yet issued, one more for each rate
-change among them) are few enough that its first tile is issued on time.
-Configuration packets wait under the same rule. With every ``pack_ready``
-high, the first result beat of every triangle that has a tile is offered on
-``pack_valid`` at most 16 cycles after the cycle in which the triangle was
-accepted.
+``setup_ready`` is registered. It is high in a cycle only when all of the
+following held in the cycle before:
+
+- ``rst_n`` was high and neither the top nor a lane was in reset (see Reset);
+- no packet was accepted;
+- no earlier packet was held in the input stage, where a table write waits
+  until the table reads of the triangles before it are done;
+- the preparation stages and the walker were free;
+- the issue work was at most ``ISSUE_WORK_LIMIT`` (7) cycles.
+
+The issue work is two cycles for each tile walked and not yet issued, one
+more for each rate change among them, and one for each triangle beat not yet
+broadcast. A walked tile counts as a rate change until a cycle after it is
+written into the tile queue, when its rate is known. The work is taken two
+cycles before the packet transfers, and a tile issued in between still
+counts. Seven cycles of work are hidden by the new triangle's own input,
+preparation and walk. Configuration packets wait under the same rule.
+
+With every ``pack_ready`` high, the first result beat of every triangle that
+has a tile is offered on ``pack_valid`` at most 16 cycles after the cycle in
+which the triangle was accepted.
 
 Latency is counted from the rising edge at which ``setup_valid`` and
 ``setup_ready`` are both sampled high (cycle 0) to the first rising edge at

@@ -139,13 +139,18 @@ accepted in that cycle meets the limit: the walker is done with earlier
 triangles, no earlier packet is waiting before it, no table write is pending,
 and the issue cycles still ahead (two for each walked tile not yet issued, one
 for each rate change among them, one for each triangle beat) are at most
-``ISSUE_WORK_LIMIT`` = 7. The new triangle's own input, preparation and walk
-hide that much work, so its first tile still enters the issue register at edge
-8, including a rate bubble. With a limit of 8, eight cycles ahead and a bubble
-bring the first result to edge 17 (run ``latency``). Configuration packets
-wait under the same rule. Large triangles back to back still lose almost
-nothing, because the next triangle is accepted while the last queued tiles of
-the one before drain, and its input and preparation overlap them.
+``ISSUE_WORK_LIMIT`` = 7. The work is counted in the cycle before
+``setup_ready`` is registered, two cycles before the acceptance. The new
+triangle's own input, preparation and walk hide that much work, so its first
+tile still enters the issue register at edge 8, including a rate bubble. The
+tightest case is three tiles and one rate change ahead, counted in the cycle
+that begins as a tile enters the issue register, so that the first of the
+three waits a cycle for its spacing. With a limit of 8, four tiles in that
+state and a bubble bring the first result to edge 17 (run ``latency``).
+Configuration packets wait under the same rule. Large triangles back to back
+still lose little, because the next triangle is accepted while the last
+queued tiles of the one before drain, and its input and preparation overlap
+them.
 
 Throughput
 ----------
@@ -155,6 +160,15 @@ A tile takes 64 / ``SAMPLE_TESTS`` cycles of edge tests in a lane, two at
 bubble cycle before a tile whose combined rate differs from the tile before
 it. The locked throughput goal is the ratio of sustained cycles to
 2 tiles + rate changes, at most 1.02 on large triangles at 1x1.
+
+The acceptance rule costs two issue cycles at each triangle boundary. With no
+rate changes the next triangle is accepted with three 1x1 tiles queued rather
+than four, so its first tile issues two cycles after the tiles ahead would
+allow. On run ``full`` this is 4 of 8,766 cycles. For this loss alone to stay
+within the goal a triangle needs at least 50 tiles. Counting one more cycle
+while a tile was issued in the cycle before, with a limit of 8, takes one of
+the two cycles back. On run ``full`` that is 2 cycles, so it is not done
+(review R24).
 
 A large triangle fills about half of its box. The walker therefore tests
 eight owned tiles of the current row a cycle, jumps to the first that passes
@@ -176,6 +190,9 @@ tile, so the lane's output buffer holds ``LANE_BUFFER_BEATS`` = 12 beats and
 the credit counters start at 12. The copy stage added a cycle to the loop
 and used the one beat of margin that it had, so on run ``full`` a counter
 falls to one beat at the least (two before) and no tile waits for a credit.
+The loop has no cycle to spare. The credit return must stay one register in
+the lane and one in the issue unit, and any further cycle in the loop needs
+``LANE_BUFFER_BEATS`` = 13.
 
 Clocking, reset and test
 ------------------------
@@ -191,8 +208,11 @@ while its registered reset is active. Stage gates below it are enabled by the
 valid of the data that the stage loads. The valids, the credit count, the wake
 and the reset register run on a small ungated branch. A lane outside every box
 gets no wake and no beat, and its clock stays stopped. The top gates each
-broadcast register by its lane's valid, each broadcast copy by the valids of
-its eight lanes, and the walker, queue and issue registers by their loads.
+broadcast register by its lane's valid, and the walker, queue and issue
+registers by their loads. Each broadcast copy is gated by a bit that the issue
+unit registers for its half, the OR of the next valids of its eight lanes, so
+that the gate's enable is one registered wire from the west region and not an
+OR of eight (review R25).
 Every gate of a register that is reset is open during reset, so its reset
 takes effect whatever the gate's state at power-up. At least 90% of all flops
 are behind a gate.

@@ -5,9 +5,10 @@ The top-level testbench ``rast_tb`` (tb/rast_tb.sv) places ``rast_top`` once,
 as ``dut``, and checks it at its ports against the reference model. The model's
 case generator (model/gen_cases.py) writes one case for each run in
 tests/cases/NAME/: the packets to send, and for every lane the expected beat
-count, the hash of the beat stream and the first 256 beats. The bench knows
-nothing of the RTL beyond the ports given in the interface specification, and
-it is built with Verilator (``--binary --timing``).
+count, the hash of the beat stream and the first 256 beats. A case may also
+name one triangle whose beats must leave every lane without a gap. The bench
+knows nothing of the RTL beyond the ports given in the interface
+specification, and it is built with Verilator (``--binary --timing``).
 
 Running
 -------
@@ -164,11 +165,13 @@ Runs
        made in every cycle from the offer of segment A's last packet to the
        third cycle after the reset. Segment B is offered from the first cycle
        after ``rst_n`` rises. Once half of it is accepted, the busiest lane of
-       segment B is stalled for 200 cycles.
+       segment B is stalled for 200 cycles. Segment A ends with a band of 21
+       tiles at 1x1, so that the reset meets tiles waiting in the queue and
+       a beat in both broadcast copies.
      - Beats taken before the reset are a prefix of segment A on every lane.
        Segment B's beats, counts and hashes match exactly. The reset window
        and attribute checks above.
-     - R10
+     - R10, R31
    * - ``latency``
      - Directed cases on engine 0, every lane ready. A triangle whose box
        spans more than 16 screen tiles is offered only after the lane ports
@@ -179,9 +182,14 @@ Runs
        large triangles end in tiles that drain the issue work two cycles at
        a time, then three and two, so that the small triangle behind each is
        taken with the work at the acceptance limit or one below, and with a
-       rate change on its first tile.
+       rate change on its first tile. The first is held back at a work of
+       8, four tiles with one just issued, and the second is taken at a
+       work of 7, three tiles and a rate change with one just issued. The
+       run ends with a band of 40 tiles at 1x1 that covers every block.
      - Every triangle with an issued tile has a counted latency, at most 16.
-     - R1, R2, R3, R5, R15
+       Each lane takes at least 48 beats of the band, in as many
+       consecutive cycles, so that no tile of it waited for credits.
+     - R1, R2, R3, R5, R15, R24, R28, R31
 
 Finding R11 (scan shift hold at the chain joins) is covered by the timing
 sign-off in ``scan_shift`` and the scan shift simulation, not by this bench.
