@@ -395,8 +395,8 @@ copies.
        latency of 17.
      - runs ``full`` and ``walk`` (tile rate ratio), run ``latency``
        (runs/2026-12-21-broadcast-copy.rst)
-     - closed: limit stays 7; latency 16, ``full`` 1.0067 before and
-       after
+     - closed: the limit stays 7, with latency 16 and ``full`` 1.0067
+       before and after
    * - R25
      - Each copy's gate enable was the OR of the eight ``issue_valid``
        flops of its half, which sit in the west region 315 to 400 um
@@ -407,9 +407,9 @@ copies.
      - ``rast_issue`` registers one bit for each half,
        ``issue_any_valid``, the OR of that half's next lane valids, and the
        copy's gate takes that bit alone.
-     - every bench run (each copy's beat reaches the lanes' results);
-       timing on the first top laid out with the copies
-     - closed in RTL; timing open with R20
+     - every bench run, through the lanes' results; timing on the first
+       top laid out with the copies
+     - closed in RTL, timing open with R20
    * - R26
      - The plan gives the copies no clock or scan plan: it does not say
        which branch of the tree clocks them, or which scan chains hold
@@ -442,7 +442,7 @@ copies.
      - run ``latency``: fails with one more cycle of credit return (80
        beats in 86 cycles) and with 11 credits, passes with one more cycle
        and 13 credits
-     - closed: lowest credit count on ``full`` 1 beat, no wait
+     - closed: lowest credit count on ``full`` 1 beat, and no tile waits
    * - R29
      - The comment on ``ISSUE_WORK_LIMIT`` in ``rast_pkg`` said that each
        issue cycle ahead of a new triangle delays its first result. Seven

@@ -121,6 +121,142 @@ copy module added to the modules that keep their hierarchy. The lock check
 had nothing to compare where these runs were made, and the two locked limits
 files are equal to their locked copies.
 
+Review of the change
+--------------------
+
+A review of the change found no functional error and eight findings, rows
+R24 to R31 of the design review. R26 and R27 (the copies' clock taps, scan
+slices and place in the floorplan) are left to the flow.
+
+The limit of 7 costs two issue cycles at every triangle boundary (R24). The
+full run was repeated, and a rule that counts one more cycle of work while a
+tile was issued in the cycle before, with a limit of 8, was built in a
+scratch copy and run through the whole bench:
+
+.. list-table:: Acceptance rule, measured
+   :header-rows: 1
+
+   * - Rule
+     - ``full``, cycles (ratio)
+     - ``walk``, ratio
+     - Worst latency
+   * - limit 7 (kept)
+     - 8,766 (1.0067)
+     - 1.0062
+     - 16 in every run
+   * - limit 8, one more cycle after a tile
+     - 8,764 (1.0064)
+     - 1.0059
+     - 16 in every run
+   * - limit 8
+     - 8,762 (1.0062)
+     - 1.0057
+     - 17 in ``latency``, ``malformed`` and ``stall_one``
+
+The goal of 1.02 is met with a margin of 0.013, and the other rule wins 2
+cycles of 8,766, so the limit stays 7 and the rule keeps to the queue's
+counts. The copies' gate now takes one bit a half, ``issue_any_valid``,
+registered in ``rast_issue`` from the OR of the half's next lane valids
+(R25). It changes no cycle of any run.
+
+Two tests were added and two cases named (R28, R31). Run ``latency`` ends
+with a band of 40 tiles at 1x1, whose 80 beats on each lane must leave in 80
+consecutive cycles. Its two cases behind a large triangle are the small
+triangle held back at a work of 8 (tag 0010) and the one taken at a work of
+7, three tiles and a rate change with a tile just issued (tag 0012). Run
+``reset`` ends segment A with a band of 21 tiles at 1x1. A probe in a scratch
+build showed both copies holding a beat for all sixteen lanes in the first
+cycle of the reset (``copy_valid`` ffff), where before they were empty, and
+on run ``full`` no tile waiting for credits with every lane ready and a least
+credit count of 1, as before. Scratch faults outside the repository gave:
+
+.. list-table:: Faults against the bench
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Cases before
+     - Cases after
+   * - limit 8
+     - ``latency``
+     - fails, tag 0010 at 17 cycles
+     - fails, the same
+   * - triangle beat waits for the tile spacing
+     - ``latency``
+     - fails, tag 0012 at 17 cycles
+     - fails, the same
+   * - one more cycle of credit return
+     - ``latency``
+     - passes (``walk`` fails, ratio 1.0888)
+     - fails, 80 beats in 86 cycles
+   * - 11 credits
+     - ``latency``
+     - passes (``walk`` fails, ratio 1.1054)
+     - fails, 80 beats in 87 cycles
+   * - one more cycle of credit return, 13 credits
+     - ``latency``, ``walk``, ``full``
+     - passes
+     - passes
+   * - tile queue pointers and count out of reset
+     - ``reset``
+     - passes
+     - fails, segment B beat 0
+   * - outstanding tile count out of reset
+     - ``reset``
+     - passes
+     - fails, ``setup_ready`` does not rise
+   * - copy valid out of reset, or held in reset, alone or with the
+       broadcast valid held too
+     - ``reset``
+     - passes
+     - passes
+
+A fault in the copy's reset does not show at the ports. The copy holds a
+stale valid for at most a cycle after the top leaves reset, and the lanes
+leave it two register stages later, so the broadcast registers pass it to a
+lane that still discards it.
+
+.. list-table:: Figures before and after the review's fixes
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after
+   * - worst counted latency, every run
+     - 16
+     - 16
+   * - ``full``, cycles (ratio)
+     - 8,766 (1.0067)
+     - 8,766 (1.0067)
+   * - ``walk``, ratio
+     - 1.0062
+     - 1.0062
+   * - least credit count on ``full`` (probe)
+     - 1
+     - 1
+
+.. list-table:: Sign-off runs after the review's fixes
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/rast_top.toml --only lock,design,bench,mutants``
+     - bench 15 of 15 items in 42 s; mutants 29 of 30 and 20 of 20 in
+       control logic, 615 s, the walker survivor 6 as before; 617 s in all
+   * - ``signoff run signoff/rast_top.toml --only coverage``
+     - 835 of 835 lines and 245 of 245 branches, 57 s
+   * - ``signoff run signoff/rast_lane.toml --only lock,design,bench,mutants``
+     - bench 15 of 15 items in 52 s; mutants 30 of 30 and 18 of 20 in
+       control logic, survivors 108 and 109 as before; 156 s in all
+   * - ``signoff run signoff/rast_lane.toml --only coverage``
+     - 354 of 354 lines and 97 of 97 branches, 50 s
+   * - ``make check-model``
+     - 18 model tests pass, cases up to date, 5 s
+   * - scripts/check_reset_gates.py design.json rast_lane
+     - pass, 108 reset registers and no gate in front of them, 8 s
+
+The lock check again had nothing to compare.
+
 Not run
 -------
 
@@ -128,6 +264,7 @@ Equivalence (``equiv`` and ``rtl``) compares a routed top's netlist, and the
 top has not been laid out with the copies, so neither was run. The copies
 have no floorplan fence and no clock tap yet. Until they do, the flow places
 them with the rest of the top's logic in the west region and the wire is not
-shortened. No timing was run on the change. The four-state reset simulation
+shortened. No timing was run on the change, so the gate enable of R25 is not yet
+measured. The four-state reset simulation
 of the synthesized top was started and stopped, because Icarus needed more
 than 10 GB to compile the top with sixteen lane netlists.

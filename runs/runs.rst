@@ -478,3 +478,10 @@ Function runs
        of 30 (20 of 20 control), lane 30 of 30 (18 of 20 control), the same
        survivors as before
      - 2026-12-21-broadcast-copy
+   * - review of the broadcast copy (R24 to R31): registered copy gate
+       enable, credit and reset tests, limit kept at 7
+     - bench passes at both levels, latency 16, ``full`` 8,766 cycles
+       (ratio 1.0067), no credit wait in the 40-tile band; coverage 100% at
+       both levels (top 835 lines, 245 branches); mutants top 29 of 30 (20
+       of 20 control), lane 30 of 30 (18 of 20 control)
+     - 2026-12-21-broadcast-copy

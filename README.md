@@ -59,7 +59,10 @@ runs/2026-12-20-top-route.rst). From here an RTL change needs a reason from
 a report, a review row or a failing test. One has been made since, for
 review row R20 (issue to the far broadcast registers): a copy of the issue
 register for each half of the lane array and an issue work limit of 7
-(runs/2026-12-21-broadcast-copy.rst). The bench, coverage and mutant figures
+(runs/2026-12-21-broadcast-copy.rst). A review of that change (rows R24 to
+R31) found no functional error. Each copy's gate now takes one registered
+bit for its half, the limit stays 7, and the bench gained a credit check and
+a reset that meets beats in the copies. The bench, coverage and mutant figures
 below are of that RTL, and the layout and timing figures of the RTL before
 it, since the top has not been laid out with the copies yet.
 
