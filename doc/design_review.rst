@@ -142,11 +142,13 @@ Findings of the first review
      - serious
      - One broadcast register per lane at its west edge, loaded only for
        that lane.
-     - run ``partial`` with the per-lane toggle report
+     - runs ``full``, ``idle`` and ``partial`` with the toggle check
        (scripts/lane_toggles.py)
      - closed in RTL simulation: every lane of run ``partial`` is inside
-       some box, so the report holds each lane still while it is quiet
-       (no toggle in 1,324 quiet cycles of each lane); power not run
+       some box, so the check holds each lane still while it is quiet
+       (no toggle in 1,324 quiet cycles of each lane), and no lane or
+       broadcast register toggles while quiet in any of the three runs
+       (run record *Toggle check over the three workloads*)
    * - R13
      - A 5,000 um2 lane cannot hold the logic at 58% utilization.
      - minor
@@ -300,7 +302,7 @@ Findings of the second review
        bubble (17 cycles with the copy and the old limit),
        runs/2026-12-21-broadcast-copy.rst
      - open: the RTL and bench pass; the copies' floorplan fence, their
-       clock taps (R26, R27) and a routed top are still to come
+       clock taps (R27, R28) and a routed top are still to come
    * - R21
      - The top's tree balances the lanes' registers to its own on an
        estimate of its clock wires. The mean offset came out at -20.3 ps
@@ -354,13 +356,33 @@ Findings of the second review
        vertical tracks, so the grid needs another global route.
      - top sign-off (runs/2026-12-21-top-signoff.rst)
      - open
+   * - R24
+     - On the second routed pass the walker's value step, met at placement,
+       missed by 357 ps. Nets near the top edge of the walker's band were
+       routed at three to nine times their pins' half-perimeter (14.7 um to
+       138.5 um on the step's second net, mostly M2 and M4), since the
+       vertical tracks across that edge are full, and a 44 um scan wire,
+       added by stitching after placement, loaded the step's first register.
+       The attribute bus took 257 of the 3,225 nets that cross the edge,
+       and its two bands split the input and issue parts of the west
+       region in two.
+     - serious
+     - The attribute stages move to the south and north margins above the
+       west lane column, beside their pins, and the bus runs north over
+       that column on M7 with a repeater beside each stage 1 flop and in
+       each channel between lane rows, so it no longer crosses the west
+       region. The top repairs its placement to a 40 ps margin and, with
+       threshold swaps and sizing, to 60 ps after the tree and again at
+       the global route.
+     - third routed pass (runs/2026-12-21-top-third-pass.rst)
+     - open
 
 Findings of the review of the broadcast copy
 --------------------------------------------
 
 The broadcast copy of R20 changes the pipeline, so it was reviewed in the
 same way, by reviewers given the requirements, the interface specification,
-the plan and the change. No functional error was found. Rows R26 and R27
+the plan and the change. No functional error was found. Rows R27 and R28
 are physical and are taken up by the flow when the top is laid out with the
 copies.
 
@@ -374,7 +396,7 @@ copies.
      - Fix
      - Test or run
      - State
-   * - R24
+   * - R25
      - With no rate changes the issue work is two cycles for each queued
        tile, so a limit of 7 takes the next triangle with three tiles
        queued, not four. A queue of six 1x1 tiles issues at the odd edges
@@ -397,7 +419,7 @@ copies.
        (runs/2026-12-21-broadcast-copy.rst)
      - closed: the limit stays 7, with latency 16 and ``full`` 1.0067
        before and after
-   * - R25
+   * - R26
      - Each copy's gate enable was the OR of the eight ``issue_valid``
        flops of its half, which sit in the west region 315 to 400 um
        away, into a gate whose clock pin is early by the insertion delay
@@ -410,7 +432,7 @@ copies.
      - every bench run, through the lanes' results; timing on the first
        top laid out with the copies
      - closed in RTL, timing open with R20
-   * - R26
+   * - R27
      - The plan gives the copies no clock or scan plan: it does not say
        which branch of the tree clocks them, or which scan chains hold
        their flops.
@@ -420,7 +442,7 @@ copies.
        the copies' scan slices.
      - top clock tree and scan check with the copies
      - open: taken up by the flow
-   * - R27
+   * - R28
      - With copy 0 near the middle of row 1 and copy 1 near the channel
        between rows 2 and 3, one channel carries the broadcast buses of
        both copies.
@@ -429,7 +451,7 @@ copies.
        no channel carries two broadcast buses.
      - top floorplan and global route with the copies
      - open: taken up by the flow
-   * - R28
+   * - R29
      - Latency and the credit loop have no margin. The credit round trip
        is 11 cycles against 12 credits at one beat a cycle, so one more
        cycle in the loop makes 1x1 tiles wait for credits with the packer
@@ -443,7 +465,7 @@ copies.
        beats in 86 cycles) and with 11 credits, passes with one more cycle
        and 13 credits
      - closed: lowest credit count on ``full`` 1 beat, and no tile waits
-   * - R29
+   * - R30
      - The comment on ``ISSUE_WORK_LIMIT`` in ``rast_pkg`` said that each
        issue cycle ahead of a new triangle delays its first result. Seven
        are hidden by the new triangle's own input, preparation and walk,
@@ -452,7 +474,7 @@ copies.
      - Comment reworded.
      - none
      - closed
-   * - R30
+   * - R31
      - The interface specification counted two cycles for each tile and
        one for each rate change, while the RTL and the plan also count one
        for each triangle beat waiting. It gave no limit and did not say
@@ -463,7 +485,7 @@ copies.
        and the cycle in which the count is taken.
      - run ``latency``
      - closed
-   * - R31
+   * - R32
      - The change named no directed test for a triangle taken at work 7
        (three tiles and a rate change, a tile issued in the cycle in which
        the ready is computed, a rate change on its own first tile), for one

@@ -125,10 +125,10 @@ Review of the change
 --------------------
 
 A review of the change found no functional error and eight findings, rows
-R24 to R31 of the design review. R26 and R27 (the copies' clock taps, scan
+R25 to R32 of the design review. R27 and R28 (the copies' clock taps, scan
 slices and place in the floorplan) are left to the flow.
 
-The limit of 7 costs two issue cycles at every triangle boundary (R24). The
+The limit of 7 costs two issue cycles at every triangle boundary (R25). The
 full run was repeated, and a rule that counts one more cycle of work while a
 tile was issued in the cycle before, with a limit of 8, was built in a
 scratch copy and run through the whole bench:
@@ -157,9 +157,9 @@ The goal of 1.02 is met with a margin of 0.013, and the other rule wins 2
 cycles of 8,766, so the limit stays 7 and the rule keeps to the queue's
 counts. The copies' gate now takes one bit a half, ``issue_any_valid``,
 registered in ``rast_issue`` from the OR of the half's next lane valids
-(R25). It changes no cycle of any run.
+(R26). It changes no cycle of any run.
 
-Two tests were added and two cases named (R28, R31). Run ``latency`` ends
+Two tests were added and two cases named (R29, R32). Run ``latency`` ends
 with a band of 40 tiles at 1x1, whose 80 beats on each lane must leave in 80
 consecutive cycles. Its two cases behind a large triangle are the small
 triangle held back at a work of 8 (tag 0010) and the one taken at a work of
@@ -264,7 +264,7 @@ Equivalence (``equiv`` and ``rtl``) compares a routed top's netlist, and the
 top has not been laid out with the copies, so neither was run. The copies
 have no floorplan fence and no clock tap yet. Until they do, the flow places
 them with the rest of the top's logic in the west region and the wire is not
-shortened. No timing was run on the change, so the gate enable of R25 is not yet
+shortened. No timing was run on the change, so the gate enable of R26 is not yet
 measured. The four-state reset simulation
 of the synthesized top was started and stopped, because Icarus needed more
 than 10 GB to compile the top with sixteen lane netlists.

@@ -471,6 +471,16 @@ Function runs
      - idle 4.2%, partial 17.4% of 320.2 mW, with the lanes from their
        own runs
      - 2026-12-21-top-signoff
+   * - toggle check, RTL, runs ``full``, ``idle`` and ``partial``, every
+       lane and the top's stages
+     - ``idle`` and ``partial`` pass; ``full`` fails on the SRAM's
+       address, 107 bits in cycles without a read; fails as it should
+       with the broadcast and attribute gates held open
+     - 2026-12-21-toggles
+   * - hand-off views, second routed pass (on a copy of the databases)
+     - 15 views in 10 min 23 s; read back in sta: setup -357.0 ps, TNS
+       -126.8 ns, hold -67.6 ps at SS, as the flow's final stage
+     - 2026-12-21-handoff
    * - broadcast copy stage (R20) and issue work limit 7
      - bench passes at both levels, worst latency 16 in every run (15
        before, 16 in two runs), ``full`` 8,766 cycles (ratio 1.0067);
@@ -478,7 +488,7 @@ Function runs
        of 30 (20 of 20 control), lane 30 of 30 (18 of 20 control), the same
        survivors as before
      - 2026-12-21-broadcast-copy
-   * - review of the broadcast copy (R24 to R31): registered copy gate
+   * - review of the broadcast copy (R25 to R32): registered copy gate
        enable, credit and reset tests, limit kept at 7
      - bench passes at both levels, latency 16, ``full`` 8,766 cycles
        (ratio 1.0067), no credit wait in the 40-tile band; coverage 100% at
