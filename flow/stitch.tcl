@@ -219,8 +219,12 @@ if {$level eq "rast_lane"} {
   set west {}
   set bcast {}
   foreach flop $flops {
-    if {[regexp $bcast_pattern [string map {\\ {}} [$flop getName]] -> k]} {
+    set name [string map {\\ {}} [$flop getName]]
+    if {[regexp $bcast_pattern $name -> k]} {
       dict lappend bcast $k $flop
+    } elseif {[regexp $copy_pattern $name -> copy]} {
+      # a copy joins the broadcast register beside it
+      dict lappend bcast [expr {4 * [lindex $copy_rows [expr {2 * $copy + 1}]] + 2}] $flop
     } else {
       lappend west $flop
     }

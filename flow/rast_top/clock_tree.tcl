@@ -130,6 +130,25 @@ dict for {lane_index loads} $bcast_loads {
   clock_buffer clk_bcast_tap_$lane_index $cts_root_buffer [list $x $y] [$block findNet $quarter] $loads
 }
 
+# Each broadcast copy is clocked from the quarter of the lanes' tree east of
+# it, through a tap of its own beside it, and delayed below like the
+# broadcast registers.
+set copy_loads {}
+foreach iterm $register_loads {
+  if {[regexp $copy_pattern [string map {\\ {}} [[$iterm getInst] getName]] -> copy]} {
+    dict lappend copy_loads $copy $iterm
+  }
+}
+if {[dict size $copy_loads] != 2} {
+  error "expected registers of 2 broadcast copies, found [dict size $copy_loads]"
+}
+dict for {copy loads} $copy_loads {
+  set box [lindex [[$block findRegion copy_$copy] getBoundaries] 0]
+  clock_buffer clk_copy_tap_$copy $cts_root_buffer \
+    [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
+    [$block findNet clk_lane_quarter_1_$copy] $loads
+}
+
 # the taps and the lanes' tree stay where they are put
 legalize
 foreach inst [$block getInsts] {
@@ -144,6 +163,10 @@ set pending [list [$block findNet clk_register_tap]]
 foreach lane_index [dict keys $bcast_loads] {
   lappend tree_nets clk_bcast_tap_$lane_index
   lappend pending [$block findNet clk_bcast_tap_$lane_index]
+}
+foreach copy [dict keys $copy_loads] {
+  lappend tree_nets clk_copy_tap_$copy
+  lappend pending [$block findNet clk_copy_tap_$copy]
 }
 while {[llength $pending]} {
   set pending [lassign $pending net]
@@ -253,6 +276,76 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set bcast [bcast_offsets]
 }
+
+# the same for the copies, against the mean of their half's lane registers
+proc copy_offsets {} {
+  global lane_delay copy_pattern
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    if {[regexp $copy_pattern [sta::get_full_name $pin] -> copy]} {
+      dict for {corner time} $corners {
+        dict lappend arrivals $copy $corner [sta::time_sta_ui $time]
+      }
+    }
+  }
+  set lanes {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rast_lane" *]] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      continue
+    }
+    regexp {^g_lane\[(\d+)\]} [sta::get_full_name $pin] -> lane_index
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    foreach corner {ss ff} {
+      dict lappend lanes [expr {$lane_index / 8}] $corner \
+        [expr {[sta::time_sta_ui [dict get $arrival clk $corner]] + [dict get $lane_delay $corner]}]
+    }
+  }
+  set offsets {}
+  foreach copy {0 1} {
+    foreach corner {ss ff} {
+      set sums {}
+      foreach source [list $arrivals $lanes] {
+        set times {}
+        foreach {key time} [dict get $source $copy] {
+          if {$key eq $corner} {
+            lappend times $time
+          }
+        }
+        lappend sums [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      }
+      dict set offsets $copy $corner [expr {[lindex $sums 1] - [lindex $sums 0]}]
+    }
+  }
+  return $offsets
+}
+set copy_delays {}
+set copies [copy_offsets]
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  dict for {copy offset} $copies {
+    set late [mean_offset $offset]
+    if {$late <= max(5.0, $bcast_step / 2)} {
+      continue
+    }
+    set tap [$block findInst clk_copy_tap_$copy]
+    set input [$tap findITerm A]
+    for {set i 0} {$i < max(1, round($late / $bcast_step))} {incr i} {
+      set count [expr {[dict exists $copy_delays $copy] ? [dict get $copy_delays $copy] : 0}]
+      set name clk_copy_delay_${copy}_$count
+      clock_buffer $name $delay_buffer [$tap getLocation] [$input getNet] [list $input]
+      set input [[$block findInst $name] findITerm A]
+      dict set copy_delays $copy [incr count]
+    }
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  set copies [copy_offsets]
+}
 legalize
 
 # The tree builder balances neither the top's ungated registers nor its
@@ -269,7 +362,8 @@ proc register_arrivals {} {
     set pin_name [sta::get_full_name $pin]
     set iterm [sta::sta_to_db_pin $pin]
     set master [[$iterm getInst] getMaster]
-    if {[regexp {^g_lane\[\d+\]\.u_bcast/} $pin_name] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    if {[regexp {^g_lane\[\d+\]\.u_bcast/} $pin_name] || [regexp $::copy_pattern $pin_name]
+        || [$master isBlock] || [string match ICG* [$master getName]]} {
       continue
     }
     set sum 0.0
@@ -395,6 +489,11 @@ foreach lane_index [lsort -integer [dict keys $bcast]] {
   set lane_offset [dict get $bcast $lane_index]
   set count [expr {[dict exists $bcast_delays $lane_index] ? [dict get $bcast_delays $lane_index] : 0}]
   puts $channel [format "%4d  %8.1f %8.1f  %3d" $lane_index [dict get $lane_offset ss] [dict get $lane_offset ff] $count]
+}
+dict for {copy offset} [copy_offsets] {
+  set count [expr {[dict exists $copy_delays $copy] ? [dict get $copy_delays $copy] : 0}]
+  puts $channel [format "copy %d: half's lane registers after the copy by ss %.1f ff %.1f ps with %d delay buffers" \
+    $copy [dict get $offset ss] [dict get $offset ff] $count]
 }
 puts $channel [format "top registers: %d leaf delay buffers on %d groups, earliest %.1f ps before the mean, then %.1f" \
   $leaf_delays $leaf_groups $spread_before $spread_after]

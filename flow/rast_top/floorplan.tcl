@@ -60,6 +60,13 @@ dict for {k origin} $lane_origin {
   lassign $origin x y
   dict set region_boxes bcast_$k [list [expr {$x - $halo_x - $bcast_region_width}] $y [expr {$x - $halo_x}] [expr {$y + $lane_height}]]
 }
+foreach {copy row} $copy_rows {
+  lassign [dict get $lane_origin [expr {4 * $row + 2}]] x y
+  set middle [expr {$y + $lane_height / 2}]
+  set x1 [expr {$x - $halo_x - $bcast_region_width}]
+  dict set region_boxes copy_$copy [list [expr {$x1 - $bcast_region_width}] [expr {$middle - $copy_region_height / 2}] \
+    $x1 [expr {$middle + $copy_region_height / 2}]]
+}
 lassign [dict get $lane_origin 0] attr_x0
 set attr_x1 [expr {$attr_x0 + $lane_width}]
 dict set region_boxes attr_1 [list $attr_x0 $core_y $attr_x1 [expr {$margin_y - $halo_y}]]
@@ -146,6 +153,9 @@ foreach inst [$block getInsts] {
   }
   if {[regexp $bcast_pattern $name -> k]} {
     set region bcast_$k
+  }
+  if {[regexp $copy_pattern $name -> copy]} {
+    set region copy_$copy
   }
   dict for {stage pattern} $attr_patterns {
     if {[regexp $pattern $name]} {
