@@ -6,6 +6,9 @@ read_corners {ss ff}
 read_db $level_dir/6_stitch.odb
 read_flow_constraints
 source $platform_dir/setRC.tcl
+if {[dict get $signal_rc_layer $level] ne ""} {
+  set_wire_rc -signal -layer [dict get $signal_rc_layer $level]
+}
 set_wire_rc -clock -layer [dict get $clock_rc_layer $level]
 
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]

@@ -5,6 +5,9 @@ read_libraries ss
 read_db $level_dir/4_grid.odb
 read_flow_constraints
 source $platform_dir/setRC.tcl
+if {[dict get $signal_rc_layer $level] ne ""} {
+  set_wire_rc -signal -layer [dict get $signal_rc_layer $level]
+}
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
 
 # LVT first; SLVT is freed only for setup repair after legalization

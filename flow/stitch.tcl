@@ -273,7 +273,7 @@ if {$level eq "rast_lane"} {
     foreach group [by_clock [lrange $west $from $to] 1] {
       lappend order {*}[serpentine_rows $group [expr {2 * $row_height}]]
     }
-    lappend order {*}[dict get $bcast_half $chain]
+    set strip [dict get $bcast_half $chain]
 
     set lane_net [$lane_si getNet]
     release $lane_net
@@ -282,6 +282,21 @@ if {$level eq "rast_lane"} {
     set source [chain_source $lane_net scan_in_buffer_$chain \
       [list [[$first getBBox] xMin] [[$first getBBox] yMin]]]
     set last_net [link_chain $source $order]
+
+    # The wire from the band's last flop to the lane's broadcast strip runs
+    # up to 600 um. Without a buffer of its own it hung on a functional
+    # output (an input stage register that feeds prep, 93 fF).
+    set band_last [lindex $order end]
+    set jump [new_cell $buffer_cell scan_jump_$chain \
+      [list [[$band_last getBBox] xMin] [[$band_last getBBox] yMin]]]
+    set kept [$last_net isDoNotTouch]
+    $last_net setDoNotTouch 0
+    [$jump findITerm A] connect $last_net
+    $last_net setDoNotTouch $kept
+    set jump_net [new_net scan_jump_${chain}_y]
+    [$jump findITerm Y] connect $jump_net
+    set last_net [link_chain $jump_net $strip]
+    lappend order {*}$strip
 
     # lock-up latch beside the last flop, on its clock, open while the clock is low
     set last [lindex $order end]
@@ -349,6 +364,9 @@ check_placement -verbose
 # stitching replaces
 read_flow_constraints
 source $platform_dir/setRC.tcl
+if {[dict get $signal_rc_layer $level] ne ""} {
+  set_wire_rc -signal -layer [dict get $signal_rc_layer $level]
+}
 estimate_parasitics -placement
 tee -file $reports/stitch_timing.txt {report_worst_slack -max -digits 1}
 tee -file $reports/stitch_timing.txt -append {report_tns -max -digits 1}
