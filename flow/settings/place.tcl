@@ -19,3 +19,9 @@ set top_place_density 0.5
 
 # repeaters on the lanes' packer outputs in the top's channels
 set repeater_cell BUFx4_ASAP7_75t_L
+
+# Signal wires are estimated on one layer before the global route. The
+# platform's average (32 ohm/um, between M2 and M3) made repair buffer the
+# top's long nets, which route on M5 to M7, every 30 um or so, so that a
+# 750 um wire took about 25 stages; the top takes M5 (19 ohm/um).
+set signal_rc_layer {rast_lane {} rast_top M5}

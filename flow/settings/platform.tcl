@@ -29,9 +29,3 @@ set buffer_cell BUFx2_ASAP7_75t_L
 # routing layers by level
 set signal_layers {rast_lane M2-M5 rast_top M2-M7}
 set clock_layers {rast_lane M4-M5 rast_top M4-M7}
-
-# Signal wires are estimated on one layer before the global route. The
-# platform's average (32 ohm/um, between M2 and M3) made repair buffer the
-# top's long nets, which route on M5 to M7, every 30 um or so, so that a
-# 750 um wire took about 25 stages; the top takes M5 (19 ohm/um).
-set signal_rc_layer {rast_lane {} rast_top M5}
