@@ -33,7 +33,7 @@ Findings of the first review
      - bench runs ``full`` (engine 0) and ``walk`` (engine 3) with that
        triangle, its mirror image and (1024,0), (1024,1024), (0,1024);
        run ``latency`` with each alone
-     - closed: ``full`` 1.006, ``walk`` 1.0056, latency 15
+     - closed: ``full`` 1.0067, ``walk`` 1.0062, latency 16
    * - R2
      - A triangle accepted into the prep queue during a long walk waits for
        the whole walk, so its first result leaves hundreds of cycles after
@@ -43,7 +43,9 @@ Findings of the first review
        issue on time (see R15).
      - every run reports ``latency_cycles``; run ``latency`` sends a small
        triangle right behind a large one
-     - closed: worst latency 15 in every run
+     - closed: worst latency 16, the limit, in every run since the
+       broadcast copy of R20 (15, and 16 in ``malformed`` and
+       ``stall_one``, before)
    * - R3
      - The latency table left out the triangle beat's slot and a rate
        bubble on the first tile: 14 cycles, not 12.
@@ -189,7 +191,9 @@ Findings of the second review
        still meets the latency limit.
      - run ``latency``: a large triangle with a full queue and a rate change
        at every tile, then a small triangle right behind it
-     - closed: run ``latency`` passes at 15 cycles and fails at 24 on a copy with the plan's first rule
+     - closed: run ``latency`` passes at 16 cycles (15 before the
+       broadcast copy of R20) and failed at 24 on a copy with the plan's
+       first rule
    * - R16
      - Clock gates whose enables are low at power-up stay shut during
        reset, so registers behind them with a synchronous reset never see
@@ -268,17 +272,37 @@ Findings of the second review
        from the issue register in the west region to the broadcast
        register of the farthest lane (about 420 um) misses by 110 ps after
        the tree; on the register tap it had been hidden by a capture clock
-       up to 110 ps late, which failed hold instead.
+       up to 110 ps late, which failed hold instead. On the routed and
+       extracted top the broadcast registers miss by up to 190.9 ps
+       (162 endpoints), and by 237.3 ps (183) in the second pass, about
+       1,060 ps of data path through some 25 buffers at SS, where they
+       also held the ECO trial's worst path.
      - serious
-     - open: a copy of the issue output register for each half of the
-       array near the middle channel, or one more broadcast stage, which
-       the 16-cycle latency bound (15 cycles now) allows only once. On the
-       routed and extracted top the broadcast registers miss by up to
-       190.9 ps (162 endpoints), and by 237.3 ps (183) in the second
-       pass, where they also held the ECO trial's worst path.
+     - A copy of the issue register for each half of the array,
+       ``g_bcast_copy[0].u_copy`` for lanes 0 to 7 (rows 0 and 1) and
+       ``g_bcast_copy[1].u_copy`` for lanes 8 to 15 (rows 2 and 3), in the
+       channel between the second and third columns. It takes the beat and
+       its lanes' valids a cycle after the issue register, and the
+       broadcast registers and the lanes' wake take them from it, so that
+       no wire is much longer than about 450 um, where the path was up to
+       about 750 um. A copy per row would not shorten the longest wire, which the
+       spread of the columns sets, and would double the copies' 476 flops
+       and the broadcast wires that leave the west region. The stage takes
+       the last free cycle of latency, so the issue work limit falls from
+       8 to 7. The worst latency over all bench runs is 16 before and
+       after. Before, runs ``malformed`` and ``stall_one`` and the new
+       ``latency`` case reached 16 and the others 15, and after, every run
+       gives 16. ``full`` takes 8,766 cycles instead of 8,761 (ratio
+       1.0067 instead of 1.0061) and ``walk`` 1.0062 instead of 1.0056.
+       The credit loop grows by a cycle, which the 12 credits still
+       cover.
      - top after its tree (runs/2026-12-20-top-route.rst); top routed
-       (runs/2026-12-21-top-first-route.rst)
-     - open
+       (runs/2026-12-21-top-first-route.rst); every bench run, run
+       ``latency`` with a triangle taken at the work limit and a rate
+       bubble (17 cycles with the copy and the old limit),
+       runs/2026-12-21-broadcast-copy.rst
+     - open: the RTL and bench pass; the copies' floorplan fence, their
+       clock taps (R27, R28) and a routed top are still to come
    * - R21
      - The top's tree balances the lanes' registers to its own on an
        estimate of its clock wires. The mean offset came out at -20.3 ps
@@ -359,3 +383,132 @@ Findings of the second review
        the global route.
      - third routed pass (runs/2026-12-21-top-third-pass.rst)
      - open
+
+Findings of the review of the broadcast copy
+--------------------------------------------
+
+The broadcast copy of R20 changes the pipeline, so it was reviewed in the
+same way, by reviewers given the requirements, the interface specification,
+the plan and the change. No functional error was found. Rows R27 and R28
+are physical and are taken up by the flow when the top is laid out with the
+copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 25 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R25
+     - With no rate changes the issue work is two cycles for each queued
+       tile, so a limit of 7 takes the next triangle with three tiles
+       queued, not four. A queue of six 1x1 tiles issues at the odd edges
+       from 1 to 11. With a limit of 8 the next triangle is accepted at edge 5 and
+       its first tile issues at 13, with no gap. With a limit of 7 it is
+       accepted at edge 7 and issues at 15, so two issue cycles are lost at
+       every triangle boundary. For the loss alone to stay within the 1.02
+       rate goal, a triangle needs at least 50 tiles in one engine.
+     - moderate
+     - None. The goal's runs meet it with room: ``full`` takes 8,766
+       cycles (ratio 1.0067) and ``walk`` 1.0062, of which the two
+       boundaries cost 4 cycles. Counting one more cycle of work while a
+       tile was issued in the cycle before, with a limit of 8, was built
+       and measured. It takes back one of the two cycles (8,764 cycles,
+       1.0064; ``walk`` 1.0059) with the worst latency still 16, too
+       little for a rule that would depend on issue timing as well as on
+       the queue's counts. A limit of 8 alone gives 8,762 cycles and a
+       latency of 17.
+     - runs ``full`` and ``walk`` (tile rate ratio), run ``latency``
+       (runs/2026-12-21-broadcast-copy.rst)
+     - closed: the limit stays 7, with latency 16 and ``full`` 1.0067
+       before and after
+   * - R26
+     - Each copy's gate enable was the OR of the eight ``issue_valid``
+       flops of its half, which sit in the west region 315 to 400 um
+       away, into a gate whose clock pin is early by the insertion delay
+       of its 230 gated flops. Gate enables that arrive late are a known
+       risk of the requirements.
+     - moderate
+     - ``rast_issue`` registers one bit for each half,
+       ``issue_any_valid``, the OR of that half's next lane valids, and the
+       copy's gate takes that bit alone.
+     - every bench run, through the lanes' results; timing on the first
+       top laid out with the copies
+     - closed in RTL, timing open with R20
+   * - R27
+     - The plan gives the copies no clock or scan plan: it does not say
+       which branch of the tree clocks them, or which scan chains hold
+       their flops.
+     - not rated
+     - Each copy hangs on the H-tree branch of its half through a chain of
+       delay buffers, as the broadcast registers do, and the flow states
+       the copies' scan slices.
+     - top clock tree and scan check with the copies
+     - open: taken up by the flow
+   * - R28
+     - With copy 0 near the middle of row 1 and copy 1 near the channel
+       between rows 2 and 3, one channel carries the broadcast buses of
+       both copies.
+     - not rated
+     - Copy 1 is placed in the middle of row 2, mirroring copy 0, so that
+       no channel carries two broadcast buses.
+     - top floorplan and global route with the copies
+     - open: taken up by the flow
+   * - R29
+     - Latency and the credit loop have no margin. The credit round trip
+       is 11 cycles against 12 credits at one beat a cycle, so one more
+       cycle in the loop makes 1x1 tiles wait for credits with the packer
+       always ready, and no test looks for such a wait.
+     - minor
+     - The plan states that the credit return stays one register in the
+       lane and one in the issue unit, or that ``LANE_BUFFER_BEATS`` goes
+       to 13. Run ``latency`` ends with a band of 40 tiles at 1x1 whose
+       beats must leave every lane on consecutive cycles.
+     - run ``latency``: fails with one more cycle of credit return (80
+       beats in 86 cycles) and with 11 credits, passes with one more cycle
+       and 13 credits
+     - closed: lowest credit count on ``full`` 1 beat, and no tile waits
+   * - R30
+     - The comment on ``ISSUE_WORK_LIMIT`` in ``rast_pkg`` said that each
+       issue cycle ahead of a new triangle delays its first result. Seven
+       are hidden by the new triangle's own input, preparation and walk,
+       and only an eighth delays it, to edge 17.
+     - minor
+     - Comment reworded.
+     - none
+     - closed
+   * - R31
+     - The interface specification counted two cycles for each tile and
+       one for each rate change, while the RTL and the plan also count one
+       for each triangle beat waiting. It gave no limit and did not say
+       that the count is taken a cycle before the registered
+       ``setup_ready``.
+     - minor
+     - The interface specification gives the three terms, the limit of 7
+       and the cycle in which the count is taken.
+     - run ``latency``
+     - closed
+   * - R32
+     - The change named no directed test for a triangle taken at work 7
+       (three tiles and a rate change, a tile issued in the cycle in which
+       the ready is computed, a rate change on its own first tile), for one
+       held back at work 8, or for a reset in mid-traffic while a beat is
+       in a copy.
+     - minor
+     - Run ``latency`` names its two cases behind a large triangle, one
+       held back at work 8 and one taken at work 7, each with a rate
+       bubble on its first tile and a first result at cycle 16. Run
+       ``reset`` ends segment A with a band of 21 tiles at 1x1, so that
+       tiles wait in the queue and both copies hold a beat for all sixteen
+       lanes when the reset takes effect.
+     - run ``latency`` fails at 17 with a limit of 8 (work 8 case) and
+       with a triangle beat that waits for the tile spacing (work 7 case);
+       run ``reset`` fails with the tile queue or the outstanding count
+       out of reset, which it passed before. No fault of the copy alone
+       shows at the ports, because the broadcast registers and the lanes
+       stay in reset longer than the copy holds a beat.
+     - closed

@@ -21,7 +21,8 @@ module rast_issue
   output logic                  work_low,
 
   output logic [LANES-1:0]      issue_valid,
-  output logic [BCAST_W-1:0]    issue_data_n
+  output logic [BCAST_COPIES-1:0] issue_any_valid,
+  output logic [BCAST_W-1:0]    issue_data
 );
 
   localparam int QUEUE_INDEX_W = $clog2(TILE_QUEUE_DEPTH);
@@ -67,7 +68,7 @@ module rast_issue
   logic                       triangle_next;
   logic [BCAST_W-1:0]         tile_beat;
   logic                       issue_clk;
-  logic [BCAST_W-1:0]         issue_data;
+  logic [BCAST_W-1:0]         issue_data_n;
 
   // tile queue entries
   for (genvar n = 0; n < TILE_QUEUE_DEPTH; n++) begin : g_queue
@@ -266,14 +267,15 @@ module rast_issue
     .gated_clk  (issue_clk)
   );
 
+  // The beat is held inverted, so that the copies take it true, straight
+  // from the flops. The kit's flops have only an inverting output, so
+  // registers that data only passes through alternate in polarity to need
+  // no inverters.
   always_ff @(posedge issue_clk) begin
-    issue_data <= triangle_next ? triangle_beat[triangle_read] : tile_beat;
+    issue_data_n <= ~(triangle_next ? triangle_beat[triangle_read] : tile_beat);
   end
 
-  // The broadcast stages take the beat inverted, straight from the flops.
-  // The kit's flops have only an inverting output, so registers that data
-  // only passes through alternate in polarity to need no inverters.
-  assign issue_data_n = ~issue_data;
+  assign issue_data = ~issue_data_n;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
@@ -281,6 +283,20 @@ module rast_issue
         issue_valid[k] <= 1'b0;
       end else begin
         issue_valid[k] <= (tile_fire && head.lanes[k]) || (triangle_fire && triangle_lanes[triangle_read][k]);
+      end
+    end
+  end
+
+  // The OR over each half's lanes is taken before the flop, so that each
+  // copy's gate enable is one registered bit and not a late OR of eight
+  // valids that arrive from across the die.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < BCAST_COPIES; g++) begin
+      if (reset) begin
+        issue_any_valid[g] <= 1'b0;
+      end else begin
+        issue_any_valid[g] <= (tile_fire && |head.lanes[COPY_LANES*g +: COPY_LANES]) ||
+                              (triangle_fire && |triangle_lanes[triangle_read][COPY_LANES*g +: COPY_LANES]);
       end
     end
   end

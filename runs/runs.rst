@@ -481,3 +481,17 @@ Function runs
      - 15 views in 10 min 23 s; read back in sta: setup -357.0 ps, TNS
        -126.8 ns, hold -67.6 ps at SS, as the flow's final stage
      - 2026-12-21-handoff
+   * - broadcast copy stage (R20) and issue work limit 7
+     - bench passes at both levels, worst latency 16 in every run (15
+       before, 16 in two runs), ``full`` 8,766 cycles (ratio 1.0067);
+       coverage 100% of lines and branches at both levels; mutants top 29
+       of 30 (20 of 20 control), lane 30 of 30 (18 of 20 control), the same
+       survivors as before
+     - 2026-12-21-broadcast-copy
+   * - review of the broadcast copy (R25 to R32): registered copy gate
+       enable, credit and reset tests, limit kept at 7
+     - bench passes at both levels, latency 16, ``full`` 8,766 cycles
+       (ratio 1.0067), no credit wait in the 40-tile band; coverage 100% at
+       both levels (top 835 lines, 245 branches); mutants top 29 of 30 (20
+       of 20 control), lane 30 of 30 (18 of 20 control)
+     - 2026-12-21-broadcast-copy
