@@ -14,10 +14,10 @@ top (`rast_top`) with one SRAM and sixteen copies of a hardened lane
 
 <img src="runs/route_lane.png" alt="routed lane" width="200">
 
-The routed lane (92.4 x 157.7 um, M2 to M5), from the lane run of
-2026-12-20 (runs/2026-12-20-lane-route.rst); the lane signed off below has
-the same floorplan and placement. The routed top is in runs/route_top.png
-(runs/2026-12-21-top-first-route.rst).
+The picture shows the routed lane (92.4 x 157.7 um, M2 to M5) from the lane
+run of 2026-12-20 (runs/2026-12-20-lane-route.rst). The lane signed off below
+has the same floorplan and placement. The routed top is in
+runs/route_top.png (runs/2026-12-21-top-first-route.rst).
 
 ## Status
 
@@ -25,37 +25,37 @@ The RTL of both levels is complete at full size and passes the twelve-run
 testbench against the bit-exact reference model, with 100% line and branch
 coverage and mutants caught at both levels.
 
-The lane is signed off: a full `signoff run signoff/rast_lane.toml` on its
-routed layout gave SIGNOFF PASS with 26 checks (runs/2026-12-20-lane-reroute.rst,
-figures in runs/signoff.csv).
+The lane is signed off. A full `signoff run signoff/rast_lane.toml` on its
+routed layout gave SIGNOFF PASS with 26 checks
+(runs/2026-12-20-lane-reroute.rst, figures in runs/signoff.csv).
 
 The top has been routed and streamed to GDS twice. The first pass
 (runs/2026-12-21-top-first-route.rst) had a full sign-off run
-(runs/2026-12-21-top-signoff.rst): SIGNOFF FAIL with 25 checks passed,
-among them LVS, DRC on the deck's 716 windows, routing, gate simulation,
-mutants, equivalence and power (320.2 mW at TT); the supply drop failed
-(7.30% against 2%, R23); setup (-332.6 ps at SS), hold (-61.6 ps at FF),
-clock skew and slew at the top's ports, and the slew of the packer
-outputs stay open in signoff/pending.
+(runs/2026-12-21-top-signoff.rst) with the verdict SIGNOFF FAIL. Of its
+checks, 25 passed, among them LVS, DRC on the deck's 716 windows, routing,
+gate simulation, mutants, equivalence and power (320.2 mW at TT). The supply
+drop failed (7.30% against 2%, R23). Setup (-332.6 ps at SS), hold
+(-61.6 ps at FF), clock skew and slew at the ports of the top, and the slew
+of the packer outputs stay open in signoff/pending.
 
 The second pass, whose flow this commit holds
-(runs/2026-12-21-top-second-route.rst), no longer counts the lanes'
-insertion twice before the tree (R22) and buffers the west lanes' packer
-outputs in the channels (R19). Placed, the top is within 22.6 ps of the
+(runs/2026-12-21-top-second-route.rst), no longer counts the insertion of
+the lanes twice before the tree (R22) and buffers the packer outputs of the
+west lanes in the channels (R19). Placed, the top is within 22.6 ps of the
 period, on a scan connection that stitching replaces. Routed, it has 205
-failing outputs instead of 694 (worst -217.2 ps) and 909 pins over the
-slew limit instead of 2,464, while the walker, the issue unit and
-the far broadcast registers (R20) set a worst slack of -357.0 ps at SS;
-hold misses by 72.0 ps at FF. Of its sign-off only slack, electrical
-rules, clocks, structure and equivalence were run (the last two pass); the
-full run, the supply grid of R23, repeaters for the scan outputs (R17) and
-the hold repair of the routed top are the next steps. **The
-top is not signed off**; its misses stand in signoff/pending.
+failing outputs instead of 694 (worst -217.2 ps) and 909 pins over the slew
+limit instead of 2,464. The walker, the issue unit and the far broadcast
+registers (R20) set a worst slack of -357.0 ps at SS, and hold misses by
+72.0 ps at FF. Of its sign-off, only slack, electrical rules, clocks,
+structure and equivalence were run, and the last two pass. The next steps
+are the full run, the supply grid of R23, repeaters for the scan outputs
+(R17) and the hold repair of the routed top. **The top is not signed
+off.** Its misses stand in signoff/pending.
 
 RTL freeze is declared for the RTL as of commit f9d28cb (rtl/ unchanged
-since): the runs of the top call for no RTL change that has been shown to
-help (a restructured walker step was tried and left out,
-runs/2026-12-20-top-route.rst). From here an RTL change needs a reason from
+since), because the runs of the top call for no RTL change that has been
+shown to help. A restructured walker step was tried and left out
+(runs/2026-12-20-top-route.rst). From here an RTL change needs a reason from
 a report, a review row or a failing test. One has been made since, for
 review row R20 (issue to the far broadcast registers): a copy of the issue
 register for each half of the lane array and an issue work limit of 7
@@ -70,22 +70,29 @@ it, since the top has not been laid out with the copies yet.
 | --- | --- | --- | --- |
 | Clock, lane | 1.0 GHz at SS, 5% OCV, 30 ps | setup +13.6 ps, routed and extracted | lane sign-off, runs/2026-12-20-lane-reroute.rst |
 | Hold, lane | all corners | +3.8 ps worst (scan_shift at FF) | lane sign-off |
-| Clock, top | 1.0 GHz at SS, 5% OCV, 30 ps | placed (second pass): -22.6 ps on a scan input that stitching replaces, every functional path met; routed (second pass, flow extraction): -357.0 ps, TNS -126.8 ns, 1,234 endpoints (walker, issue, broadcast registers, packer outputs); first pass sign-off: -332.6 ps on 802 of 24,491 register endpoints, -325.0 ps on 694 of 5,426 outputs | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
-| Hold, top | all corners | routed: -67.6 ps at FF (second pass, flow extraction), -61.6 ps on 384 endpoints (first pass sign-off); no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
+| Clock, top, placed (second pass) | 1.0 GHz at SS, 5% OCV, 30 ps | -22.6 ps on a scan input that stitching replaces, every functional path met | runs/2026-12-21-top-second-route.rst |
+| Clock, top, routed (second pass, flow extraction) | as above | -357.0 ps, TNS -126.8 ns, 1,234 endpoints (walker, issue, broadcast registers, packer outputs) | runs/2026-12-21-top-second-route.rst |
+| Clock, top, first pass sign-off | as above | -332.6 ps on 802 of 24,491 register endpoints, -325.0 ps on 694 of 5,426 outputs | runs/2026-12-21-top-signoff.rst |
+| Hold, top, routed | all corners | -67.6 ps at FF (second pass, flow extraction) and -61.6 ps on 384 endpoints (first pass sign-off), with no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run (before the broadcast copies 15, and 16 in two runs) | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.0067 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
 | Outline | 1.5:1, long sides east and west | 482.1 x 723.1 um, 1.4998 (0.349 mm2) | top floorplan, runs/2026-12-20-top-route.rst |
-| Lane utilization | 58% | 57.0% placed; 62.2% of the core routed, with the tree and repair | scripts/check_floorplan.tcl, lane sign-off |
+| Lane utilization | 58% | 57.0% placed, and 62.2% of the core routed with the tree and repair | scripts/check_floorplan.tcl, lane sign-off |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
-| SLVT share | at most 35% | lane 1.0% routed (669 of 67,963 cells); top 1.0% routed (701 of 73,195, second pass); both levels 1.0% | scripts/check_shares.tcl on the final databases |
+| SLVT share | at most 35% | lane 1.0% routed (669 of 67,963 cells), top 1.0% routed (701 of 73,195, second pass), both levels 1.0% | scripts/check_shares.tcl on the final databases |
 | Flops behind clock gates | at least 90% | lane 99.9%, top 97.5%, both levels 99.7%, routed | scripts/check_shares.tcl on the final databases |
 | Clock pin slew, lane | 60 ps at TT | 44.0 ps | lane sign-off |
-| Skew | at most 100 ps over both levels | lane 53.9 ps, port skew 25.5 ps; flat over both levels (first pass): 283.2 ps at SS and 231.5 ps at FF over 129,838 register pins, from lane 5's broadcast registers to the lock-up latches; the top's port registers 135.7 ps (limit 50) | lane sign-off, `make flat-timing`, runs/2026-12-21-top-signoff.rst |
+| Skew, lane | at most 100 ps over both levels | 53.9 ps, port skew 25.5 ps | lane sign-off |
+| Skew, flat over both levels (first pass) | at most 100 ps | 283.2 ps at SS and 231.5 ps at FF over 129,838 register pins, from the broadcast registers of lane 5 to the lock-up latches | `make flat-timing` |
+| Skew, port registers of the top | at most 50 ps | 135.7 ps | runs/2026-12-21-top-signoff.rst |
 | Cells, lane | sign-off bar 66,000 | 55,975 logic cells | lane sign-off |
 | Cells, top | sign-off bar 42,000 | 36,998 logic cells (38,645 synthesized) | top sign-off, runs/2026-12-21-top-signoff.rst |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage`, lane sign-off |
-| Power, IR drop | idle 15% and partial 40% of full; drop 0.5% lane, 2.5% top | lane at TT: 18.6 mW on run `full`, idle 1.7%, partial 11.5%, drop 0.30%; top (first pass) 320.2 mW on run `full`, idle 4.2% and partial 17.4% with the lanes from their own runs; top drop 7.30% (VDD) and 7.59% (VSS), failing (R23) | lane sign-off, runs/2026-12-21-top-signoff.rst, `make power-ratios` |
-| DRC, LVS | no error beyond a stock block's | lane and top (first pass): pass (LVS by tracing metal to cell pins, ASAP7 has no LVS deck; DRC on the deck's sample of windows); detailed router 0 violations on both passes | lane sign-off, runs/2026-12-21-top-signoff.rst |
+| Power, lane | idle 15% and partial 40% of full | 18.6 mW at TT on run `full`, idle 1.7%, partial 11.5% | lane sign-off |
+| Power, top (first pass) | idle 15% and partial 40% of full | 320.2 mW on run `full`, idle 4.2% and partial 17.4% with the lanes from their own runs | runs/2026-12-21-top-signoff.rst, `make power-ratios` |
+| IR drop, lane | 0.5% | 0.30% at TT | lane sign-off |
+| IR drop, top (first pass) | 2.5% | 7.30% (VDD) and 7.59% (VSS), failing (R23) | runs/2026-12-21-top-signoff.rst |
+| DRC, LVS | no error beyond a stock block's | lane and top (first pass) pass, with LVS by tracing metal to cell pins (ASAP7 has no LVS deck) and DRC on the deck's sample of windows, and the detailed router left 0 violations on both passes | lane sign-off, runs/2026-12-21-top-signoff.rst |
 
 The lane figures come from its full sign-off run on the layout of commit
 7919584 (later commits change only what the top does). The top's first
@@ -99,7 +106,7 @@ Run records are in runs/, with the table of runs in runs/runs.rst.
     make lane          # lane: synthesis to GDS, and its LEF and Liberty views
     make top           # top to GDS, on the routed lane's views
     make signoff       # both levels, signoff run in full, and the project's own checks
-    make handoff       # the top's GDS, LEF, Liberty, netlist, SPEF and SDC; the lane's LEF, Liberty, GDS and netlist; MANIFEST
+    make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of the top, LEF, Liberty, GDS and netlist of the lane, and MANIFEST
     make -j 3 check    # the test command that CI runs
 
 Each stage is one script in flow/ and leaves a database in build/LEVEL/:
@@ -110,14 +117,22 @@ changes. `VIEWS_FROM=cts` builds the top on the lane's views after its
 clock tree, before the lane is routed. build/ holds every result and may be
 a link to a cache folder.
 
-`make check` runs the model's own tests and the case check, `signoff run
---only lock,design,bench,mutants,coverage` at both levels (coverage since
-RTL freeze), the lane's flow through
-placement and its views, the top through its power grid, `signoff run
---early` on the placed lane and on the top's synthesized netlist, the formal
-check that clock gates open during reset (scripts/check_reset_gates.py) and
-the floorplan and scan check (scripts/check_floorplan.tcl) on the placed lane
-and on the top's floorplan. It took 18 minutes on 15 cores in the last trial from a clean clone with an empty HOME.
+`make check` runs the following:
+
+- the tests of the model and the case check
+- `signoff run --only lock,design,bench,mutants,coverage` at both levels
+  (coverage since RTL freeze)
+- the flow of the lane through placement and its views, and of the top
+  through its power grid
+- `signoff run --early` on the placed lane and on the synthesized netlist
+  of the top
+- the formal check that clock gates open during reset
+  (scripts/check_reset_gates.py)
+- the floorplan and scan check (scripts/check_floorplan.tcl) on the placed
+  lane and on the floorplan of the top
+
+It took 18 minutes on 15 cores in the last trial from a clean clone with an
+empty HOME.
 
 The project's own checks beside `signoff` (flow/checks.mk):
 
@@ -147,8 +162,8 @@ The project's own checks beside `signoff` (flow/checks.mk):
 
 ## Tools
 
-The installed `signoff` command is the project's sign-off; only SIGNOFF PASS
-counts as signed off. The flow needs OpenROAD, Yosys with read_slang, the
+The installed `signoff` command is the sign-off of the project, and only
+SIGNOFF PASS counts as signed off. The flow needs OpenROAD, Yosys with read_slang, the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`,
 Verilator, Icarus Verilog, KLayout with its Python module, Python 3.11 and
 GNU make.
