@@ -92,10 +92,10 @@ Pipeline and latency
      - skid register takes the accepted packet
    * - 1
      - ``rast_input``
-     - decode; configuration attached to triangles; table writes ordered
+     - decode, configuration attached to triangles, table writes ordered
    * - 2, 3
      - ``rast_prep``
-     - first owned tile; C + A X0 + B Y0 and depth there
+     - first owned tile, C + A X0 + B Y0 and depth there
    * - 4
      - ``rast_walker``
      - step, corner tests, lane mask, table address
@@ -107,7 +107,7 @@ Pipeline and latency
      - tile queue entry written
    * - 7
      - ``rast_issue``
-     - credit check; triangle beat into the issue register
+     - credit check, triangle beat into the issue register
    * - 8
      - ``rast_issue``
      - first tile beat into the issue register
@@ -136,22 +136,27 @@ free cycle, and without it the first result came at edge 15.
 
 A triangle that arrives during a long walk would wait for the tiles ahead of
 it. ``setup_ready`` is therefore registered and high only when a triangle
-accepted in that cycle meets the limit: the walker is done with earlier
-triangles, no earlier packet is waiting before it, no table write is pending,
-and the issue cycles still ahead (two for each walked tile not yet issued, one
-for each rate change among them, one for each triangle beat) are at most
-``ISSUE_WORK_LIMIT`` = 7. The work is counted in the cycle before
-``setup_ready`` is registered, two cycles before the acceptance. The new
-triangle's own input, preparation and walk hide that much work, so its first
-tile still enters the issue register at edge 8, including a rate bubble. The
-tightest case is three tiles and one rate change ahead, counted in the cycle
-that begins as a tile enters the issue register, so that the first of the
-three waits a cycle for its spacing. With a limit of 8, four tiles in that
-state and a bubble bring the first result to edge 17 (run ``latency``).
-Configuration packets wait under the same rule. Large triangles back to back
-still lose little, because the next triangle is accepted while the last
-queued tiles of the one before drain, and its input and preparation overlap
-them.
+accepted in that cycle meets the limit. That is the case when all of the
+following hold:
+
+- the walker is done with earlier triangles
+- no earlier packet is waiting before it
+- no table write is pending
+- the issue cycles still ahead are at most ``ISSUE_WORK_LIMIT`` = 7, counting
+  two for each walked tile not yet issued, one for each rate change among
+  them and one for each triangle beat
+
+The work is counted in the cycle before ``setup_ready`` is registered, two
+cycles before the acceptance. The input, preparation and walk of the new
+triangle hide that much work, so its first tile still enters the issue
+register at edge 8, including a rate bubble. The tightest case is three
+tiles and one rate change ahead, counted in the cycle that begins as a tile
+enters the issue register, so that the first of the three waits a cycle for
+its spacing. With a limit of 8, four tiles in that state and a bubble bring
+the first result to edge 17 (run ``latency``). Configuration packets wait
+under the same rule. Large triangles back to back still lose little, because
+the next triangle is accepted while the last queued tiles of the one before
+drain, and its input and preparation overlap them.
 
 Throughput
 ----------
@@ -249,7 +254,7 @@ Each lane has two scan chains and the top 32. Top chain 2k + j runs through
 a slice of the top's registers and half of lane k's broadcast register, and
 then lane k's chain j, with a lock-up latch on the top's side of each
 join. The flow times ``scan_shift`` with ``scan_en`` free of case analysis,
-so that shift hold is repaired; sign-off holds it at 1 by case analysis.
+so that shift hold is repaired. Sign-off holds it at 1 by case analysis.
 
 Floorplan
 ---------
@@ -361,29 +366,64 @@ notes, section Power grid. The upper grid is being made denser over the
 lanes (design review row R23), and that table is replaced as a whole when it
 changes.
 
-The static drop of 3% is shared, since the drops of the levels add: at
-most 0.5% inside a lane and 2.5% in the top, both at the power check's
-corner. The share was first 1% and 2%, and moved once the signed-off lane
-measured 0.30%, because the top's grid over the lanes carries sixteen
-lanes' current. The top is fed at points on its M9 straps every 50 um,
+The static drop of 3% is shared between the levels, since their drops add.
+At most 0.5% may fall inside a lane and 2.5% in the top, both at the corner
+of the power check. The share was first 1% and 2%, and moved once the
+signed-off lane measured 0.30%, because the grid of the top over the lanes
+carries the current of sixteen lanes. The top is fed at points on its M9 straps every 50 um,
 standing for the package bumps. The SRAM is taken at 3 mW.
 
 Port budgets
 ------------
 
-Top ports are timed against the mean clock arrival at the registers: setup
-ports 400 ps in and out, lane ports 400 ps, attribute bus 450 ps both ways,
-and the other ports 400 ps, in ``func``; 4 ns in ``scan_shift``. Each port
-meets one register with a short wire.
+Top ports are timed against the mean clock arrival at the registers. Each
+port meets one register with a short wire.
 
-The lane's own budgets follow from the top's floorplan and stand in the
-lane's sign-off configuration. The broadcast comes from the lane's own
-register a few microns away, so it arrives early (at most 250 ps) and hold
-binds there. The reset comes from a register in the same strip. The wake
-comes from the broadcast copy of the lane's half of the array and is
-registered at once. The lane keeps its budget of 500 ps for it, which is
-now loose. ``pack_ready`` arrives about 600 ps after the clock. Lane outputs
-and credits leave within 350 ps of the clock.
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - ``func``
+     - ``scan_shift``
+   * - setup ports
+     - 400 ps in and out
+     - 4 ns
+   * - lane ports
+     - 400 ps
+     - 4 ns
+   * - attribute bus
+     - 450 ps both ways
+     - 4 ns
+   * - other ports
+     - 400 ps
+     - 4 ns
+
+The budgets of the lane follow from the floorplan of the top and stand in
+the sign-off configuration of the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane port
+     - Budget
+     - Note
+   * - broadcast
+     - at most 250 ps
+     - comes from the broadcast register of the lane a few microns away, so
+       it arrives early and hold binds there
+   * - reset
+     -
+     - comes from a register in the same strip
+   * - wake
+     - 500 ps, kept and now loose
+     - comes from the broadcast copy of the lane's half of the array and is
+       registered at once
+   * - ``pack_ready``
+     - about 600 ps after the clock
+     -
+   * - lane outputs and credits
+     - leave within 350 ps of the clock
+     -
 
 Sizes
 -----
@@ -422,6 +462,6 @@ most of the rest (run record *First synthesis of both levels*).
 
 ``SAMPLE_TESTS`` stays at 32. The only smaller value in range, 16, doubles
 the edge-test cycles of a tile from two to four, which halves the tile
-rate, and it moves a triangle's first result two cycles later: the worst
-latency measured by the bench is 16 cycles (the table of runs, section
-Function runs), so it would be 18 against the limit of 16.
+rate, and it moves the first result of a triangle two cycles later. The
+worst latency measured by the bench is 16 cycles (the table of runs, section
+Function runs), and it would then be 18 against the limit of 16.
