@@ -33,7 +33,7 @@ Top ports
    * - ``engine_id``
      - in
      - 3
-     - static strap; may change only while ``rst_n`` is low
+     - static strap, which may change only while ``rst_n`` is low
    * - ``setup_valid``
      - in
      - 1
@@ -45,7 +45,8 @@ Top ports
    * - ``setup_ready``
      - out
      - 1
-     - registered; a packet transfers when valid and ready are both high
+     - registered, and a packet transfers when valid and ready are both
+       high
    * - ``pack_valid``
      - out
      - 16
@@ -85,7 +86,7 @@ Top ports
    * - ``scan_out``
      - out
      - 32
-     - scan chain outputs; tied low until the chains are stitched
+     - scan chain outputs, tied low until the chains are stitched
 
 Setup packets
 -------------
@@ -145,12 +146,12 @@ Triangle packet
      - reserved
      -
 
-Positions are in 16.8 screen fixed point: a point (X, Y) is given in units
+Positions are in 16.8 screen fixed point. A point (X, Y) is given in units
 of 1/256 pixel, with the top-left corner of pixel (x, y) at (256x, 256y).
 The screen is 4096 x 2048 pixels. Edge i has the value
 E_i(X, Y) = A_i X + B_i Y + C_i, with the top-left bias already applied, so a
 sample is inside edge i when E_i is at least zero. Setup keeps every edge
-value at the points of the tiles that the box touches within 48 bits; the
+value at the points of the tiles that the box touches within 48 bits. The
 block computes edge values modulo 2^48 as signed 48-bit numbers.
 
 The depth plane is Z(x, y) = Z0 + DZX x + DZY y at the pixel corner (x, y)
@@ -175,7 +176,7 @@ Configuration packet
      - load the sample count from [5]
    * - [5]
      - samples4
-     - 0: one sample a pixel, 1: four samples a pixel
+     - 0 for one sample a pixel, 1 for four samples a pixel
    * - [6]
      - set_rate
      - load the per-draw rate from [11:8]
@@ -196,7 +197,7 @@ Configuration packet
      -
    * - [27:16]
      - word address
-     - 0 to 255; higher addresses are out of range
+     - 0 to 255, and higher addresses are out of range
    * - [63:28]
      - reserved
      -
@@ -219,11 +220,11 @@ Malformed packets
    * - Case
      - Outcome
    * - type other than 1 or 2
-     - accepted and dropped; no state changes
+     - accepted and dropped, with no change of state
    * - box with x1 < x0 or y1 < y0
-     - accepted and dropped; no tile, no result
+     - accepted and dropped, with no tile and no result
    * - box that holds no tile owned by the engine
-     - accepted; no tile, no result
+     - accepted, with no tile and no result
    * - rate code outside the supported set, as draw rate or table nibble
      - read as 1x1 wherever it is combined
    * - table write with word address 256 or above
@@ -339,9 +340,9 @@ Coarse pixel c has the corners (X, Y) = (16tx + 4bx + W cx, 16ty + 4by + H cy),
 greatest of Z at these corners. Then:
 
 - vmin = floor(zmin / 256) and vmax = ceil(zmax / 256), each clamped to
-  0 to 16777215;
+  0 to 16777215
 - with a = v div 256 and b = v mod 256, the range is
-  min = a - 1 when 257 b < a, else a, and max = a + 1 when 257 b > a, else a.
+  min = a - 1 when 257 b < a, else a, and max = a + 1 when 257 b > a, else a
 
 These equal floor(vmin 65535 / 16777215) and ceil(vmax 65535 / 16777215)
 exactly. 16777215 gives 65535, and the range always holds the true depth.
@@ -370,9 +371,9 @@ count, and all reserved bits, are zero.
    * - [20]
      - samples4
    * - [21]
-     - two_beats: a second beat follows
+     - a second beat follows (``two_beats``)
    * - [22]
-     - first: the triangle's first issued tile
+     - first issued tile of the triangle (``first``)
    * - [23]
      - reserved
    * - [39:24]
@@ -411,12 +412,13 @@ Acceptance and latency
 ``setup_ready`` is registered. It is high in a cycle only when all of the
 following held in the cycle before:
 
-- ``rst_n`` was high and neither the top nor a lane was in reset (see Reset);
-- no packet was accepted;
+- ``rst_n`` was high and neither the top nor a lane was in reset (section
+  Reset)
+- no packet was accepted
 - no earlier packet was held in the input stage, where a table write waits
-  until the table reads of the triangles before it are done;
-- the preparation stages and the walker were free;
-- the issue work was at most ``ISSUE_WORK_LIMIT`` (7) cycles.
+  until the table reads of the triangles before it are done
+- the preparation stages and the walker were free
+- the issue work was at most ``ISSUE_WORK_LIMIT`` (7) cycles
 
 The issue work is two cycles for each tile walked and not yet issued, one
 more for each rate change among them, and one for each triangle beat not yet
@@ -531,7 +533,7 @@ Lane ports
    * - ``scan_out``
      - out
      - 2
-     - scan chain outputs; tied low until the chains are stitched
+     - scan chain outputs, tied low until the chains are stitched
 
 Broadcast beats
 ~~~~~~~~~~~~~~~
@@ -587,7 +589,7 @@ tile. A tile beat uses the triangle of the last triangle beat before it.
    * - [223:220], [227:224]
      - box rows inside the tile, first and last (0 to 15)
    * - [228]
-     - first: the triangle's first issued tile
+     - first issued tile of the triangle (``first``)
    * - [229]
      - zero
 
@@ -604,12 +606,12 @@ the number returned in that cycle. A lane never stalls between its input and
 its output buffer.
 
 A lane keeps the fields of its last triangle beat and reads them for a tile
-only in the cycle after the tile's beat is sampled at its input; each tile
-carries the triangle fields that its later stages need. The issue unit is
-stricter, as if the lane held two buffers that are read for
-``LANE_TRIANGLE_HOLD`` (3) cycles: it sends a triangle beat to a lane only
-when no tile of the lane's triangle two beats earlier was sampled there in
-the last three cycles.
+only in the cycle after the beat of the tile is sampled at its input. Each
+tile carries the triangle fields that its later stages need. The issue unit
+is stricter, as if the lane held two buffers that are read for
+``LANE_TRIANGLE_HOLD`` (3) cycles. It sends a triangle beat to a lane only
+when no tile of the triangle two beats earlier in that lane was sampled
+there in the last three cycles.
 
 A lane receives at most one beat a cycle. Two tile beats reach a lane at
 least ``TILE_CYCLES`` (64 / ``SAMPLE_TESTS``, two at plan) cycles apart, and
