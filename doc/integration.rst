@@ -156,17 +156,52 @@ runs east nearly straight on M6 over the lanes.
      - 536.41 to 692.09
 
 The attribute pins lie between x = 70.848 and 163.296 um, above the west
-lane column, on the south edge for ``attr_in_*`` and on the north edge for ``attr_out_*``.
-The exact pin shapes are those of the hand-off LEF.
+lane column, on the south edge for ``attr_in_*`` and on the north edge for
+``attr_out_*``. The exact pin shapes are those of the hand-off LEF.
 
-The lane's own ports are inside the block. They lie on M4, the clock at the
-middle of the west edge, the broadcast, wake, reset, lane number, scan and
-credit pins on the west edge, and the packer port and scan outputs on the
-east edge. Their budgets follow from the top's layout and are held in the
-lane's sign-off configuration. They are input delays of 250 ps on the
-broadcast, 500 ps on the wake and reset and 600 ps on ``pack_ready``, and
-output delays of 650 ps on the packer port and the credits, all after the
-lane's mean clock arrival.
+The ports of the lane are inside the block and all lie on M4. Their budgets
+follow from the layout of the top and are held in the sign-off configuration
+of the lane. Delays are given after the mean clock arrival of the lane.
+
+.. list-table:: Lane ports
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Input delay
+     - Output delay
+   * - clock
+     - west, at the middle
+     - clock
+     -
+   * - broadcast
+     - west
+     - 250 ps
+     -
+   * - wake, reset
+     - west
+     - 500 ps
+     -
+   * - lane number, scan
+     - west
+     -
+     -
+   * - credits
+     - west
+     -
+     - 650 ps
+   * - ``pack_ready``
+     - east
+     - 600 ps
+     -
+   * - packer port outputs
+     - east
+     -
+     - 650 ps
+   * - scan outputs
+     - east
+     -
+     -
 
 Attribute bus
 -------------
@@ -443,7 +478,7 @@ list with their figures.
        broadcast registers, prep), -217.2 ps on 205 of 5,426 outputs
      - Top, second routed pass
    * - hold at FF
-     - -72.0 ps on 321 endpoints; the routed top has no hold repair
+     - -72.0 ps on 321 endpoints, with no hold repair on the routed top
      - Top, second routed pass
    * - slew
      - 909 pins over 320 ps at SS, worst 1.183 ns at a west lane's scan
@@ -469,8 +504,8 @@ deck. The SRAM has neither layout nor slow and fast timing.
 The top's hand-off Liberty was not compared with flat timing over both
 levels. The feed points of the static-drop check give ``VSS`` nine of its
 ten M9 straps, so the strap nearest the east edge is fed only through the
-mesh in that check (run record *Hand-off views from the second routed
-pass*). No bench run gives a lane
-a broadcast beat in the first cycle after the lane's reset ends, and in
-run ``full`` the SRAM's address pins change in cycles without a read (the
-Lemnos-RAST verification, section Reset and section Toggles).
+mesh in that check (run record *Hand-off views from the second routed pass*). No bench run
+gives a lane a broadcast beat in the first cycle after the reset of the lane
+ends, and in run ``full`` the address pins of the SRAM change in cycles
+without a read (the Lemnos-RAST verification, section Reset and section
+Toggles).
