@@ -26,9 +26,9 @@ latency seen so far and ``BENCH FAIL``, and ends the run.
 Stimulus
 --------
 
-Every input is driven on the falling edge of ``clk`` and every output is sampled
-on the rising edge, because the clock gates in the design race with inputs
-that change on the rising edge. Each run starts with ``rst_n`` low for eight
+Inputs are driven on the falling edge of ``clk`` and outputs are sampled on
+the rising edge, because the clock gates in the design race with inputs that
+change on the rising edge. Each run starts with ``rst_n`` low for eight
 cycles, with ``engine_id`` taken from the case. ``scan_en`` and ``scan_in`` are
 held at zero.
 
@@ -46,10 +46,11 @@ Checks in every run
    * - Check
      - Rule
    * - Result beats
-     - Every beat taken on lane k (``pack_valid`` and ``pack_ready`` high at a
-       rising edge) is the next beat of that lane's expected stream. The first
-       256 beats of a segment are compared whole, and every beat enters the
-       lane's hash. At the end, every lane's count and hash equal the case's.
+     - Each beat taken on lane k (``pack_valid`` and ``pack_ready`` high at a
+       rising edge) is the next beat of the expected stream of that lane. The
+       first 256 beats of a segment are compared whole, and all beats enter
+       the hash of the lane. At the end, the count and hash of each lane
+       equal those of the case.
        A lane that offers a beat beyond its expected count fails at once.
    * - Lane port protocol
      - While ``pack_valid`` is high and ``pack_ready`` low, the next cycle
@@ -61,14 +62,14 @@ Checks in every run
      - The number of triangles that return a beat 0 with the first bit set
        equals the model's count of triangles with an issued tile.
    * - Latency
-     - For every triangle, the cycles from the edge at which it is accepted to
+     - For each triangle, the cycles from the edge at which it is accepted to
        the first edge at which some lane offers its beat 0 with its tag and
        the first bit. A latency is counted only when every ``pack_ready`` was
        high for the 64 cycles before acceptance and stays high until the
        result. A counted latency above 16 fails the run. Every run prints
        ``FIGURE latency_cycles`` with the worst counted latency (0 if none).
    * - Reset
-     - During every reset, ``setup_ready`` is low from the second rising edge
+     - During each reset, ``setup_ready`` is low from the second rising edge
        with ``rst_n`` low, and ``pack_valid`` from the fourth, through the
        second edge after ``rst_n`` rises. The extra edges follow from the
        reset register in the top, the one beside each lane and the lane's
@@ -237,11 +238,11 @@ tested where it stands, with its sign-off bench taking lane 0 of these runs.
      - none
      - Miss. No run gives a lane a broadcast beat in the first cycle after
        the lane's reset ends. In the top this cannot happen, because
-       ``setup_ready`` rises only after the lanes' reset has ended and a
-       packet takes eight cycles to reach a lane (in run ``reset`` the first
-       beat arrives eleven cycles after the lanes' reset ends, run record
-       *Toggle check over the three workloads*), and the lane has no bench
-       of its own that drives its ports directly.
+       ``setup_ready`` rises only after the reset of the lanes has ended and
+       a packet takes eight cycles to reach a lane. In run ``reset`` the
+       first beat arrives eleven cycles after the reset of the lanes ends
+       (run record *Toggle check over the three workloads*). The lane has
+       no bench of its own that drives its ports directly.
 
 Toggles
 -------
@@ -272,17 +273,17 @@ whenever the core empties.
    * - ``partial``
      - pass, each lane quiet in 1,324 of 2,764 cycles
    * - ``full``
-     - fail: the rate table's SRAM address changes 107 bits in cycles
+     - fail. The SRAM address of the rate table changes 107 bits in cycles
        without a read, because the walker loads its output register on every
        step of a span search and ``read_addr`` follows it. The SRAM is not
        enabled in those cycles. No other net of a quiet lane or stage
        changes.
 
 The figures are from the run record *Toggle check over the three
-workloads*. The miss in ``full`` stands in the sign-off pending list. With the clock
-gates of the broadcast registers and the attribute stages held open in a
-copy of the RTL, the check fails in ``partial`` and ``idle`` on every
-lane's broadcast inputs and on the gated clocks of those stages.
+workloads*. The miss in ``full`` stands in the sign-off pending list. With
+the clock gates of the broadcast registers and the attribute stages held
+open in a copy of the RTL, the check fails in ``partial`` and ``idle`` on
+the broadcast inputs of every lane and on the gated clocks of those stages.
 
 Coverage
 --------
