@@ -504,8 +504,8 @@ deck. The SRAM has neither layout nor slow and fast timing.
 The top's hand-off Liberty was not compared with flat timing over both
 levels. The feed points of the static-drop check give ``VSS`` nine of its
 ten M9 straps, so the strap nearest the east edge is fed only through the
-mesh in that check (run record *Hand-off views from the second routed pass*). No bench run
-gives a lane a broadcast beat in the first cycle after the reset of the lane
-ends, and in run ``full`` the address pins of the SRAM change in cycles
-without a read (the Lemnos-RAST verification, section Reset and section
-Toggles).
+mesh in that check (run record *Hand-off views from the second routed
+pass*). No bench run gives a lane a broadcast beat in the first cycle after
+the reset of the lane ends, and in run ``full`` the address pins of the SRAM
+change in cycles without a read (the Lemnos-RAST verification, section Reset
+and section Toggles).

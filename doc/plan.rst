@@ -370,8 +370,9 @@ The static drop of 3% is shared between the levels, since their drops add.
 At most 0.5% may fall inside a lane and 2.5% in the top, both at the corner
 of the power check. The share was first 1% and 2%, and moved once the
 signed-off lane measured 0.30%, because the grid of the top over the lanes
-carries the current of sixteen lanes. The top is fed at points on its M9 straps every 50 um,
-standing for the package bumps. The SRAM is taken at 3 mW.
+carries the current of sixteen lanes. The top is fed at points on its M9
+straps every 50 um, standing for the package bumps. The SRAM is taken at
+3 mW.
 
 Port budgets
 ------------
