@@ -3,9 +3,9 @@ Lane sign-off, first full run
 
 ``signoff run signoff/rast_lane.toml`` in full on the routed lane
 (build/rast_lane/10_final.odb and rast_lane.gds, commit f09d3b1), with
-``--record`` (2,821 s with -j 8). The verdict is SIGNOFF FAIL (24 checks passed; slack and clocks failed),
-because those two misses were not yet on the pending list when the run
-started; they are now.
+``--record`` (2,821 s with -j 8). The verdict is SIGNOFF FAIL, with 24
+checks passed and slack and clocks failed, because those two misses were
+not yet on the pending list when the run started. They are now.
 
 First attempt
 -------------
@@ -81,10 +81,15 @@ Misses
 All three stand in signoff/pending. The ECO stage could not mend them
 (runs/2026-12-20-lane-route.rst).
 
-The project's own checks on the same layout: scripts/check_scan.py passed
-(2 chains of 3,735 and 3,734 flops, 11,233 shift cycles in Icarus, 212 s);
-scripts/check_xprop.sh passed (no control output unknown after reset);
-scripts/check_shares.tcl passed (SLVT 133 of 62,106 cells, 0.2%; 7,458 of
-7,469 flops behind gates, 99.9%); scripts/lane_toggles.py passed on the RTL
-(no lane toggles while quiet in run ``partial``). Not run: flat timing and
-skew across both levels, which need the routed top.
+The project's own checks on the same layout:
+
+- scripts/check_scan.py passed (2 chains of 3,735 and 3,734 flops, 11,233
+  shift cycles in Icarus, 212 s)
+- scripts/check_xprop.sh passed (no control output unknown after reset)
+- scripts/check_shares.tcl passed (SLVT 133 of 62,106 cells, 0.2%, and
+  7,458 of 7,469 flops behind gates, 99.9%)
+- scripts/lane_toggles.py passed on the RTL (no lane toggles while quiet in
+  run ``partial``)
+
+Flat timing and skew across both levels were not run, because they need the
+routed top.

@@ -8,9 +8,14 @@ built on the signed-off lane's views; runs/2026-12-21-top-first-route.rst).
 The configuration is that of commit d580fd8, with the reserved setup bits,
 the lanes' scan inputs and the triangle-slot registers listed.
 
-Verdict: SIGNOFF FAIL, 25 checks passed; ir failed; slack, clocks and
-electrical open (their rows in signoff/pending); frozen, antenna, rebuilt,
-faults and record not applicable. The figures are in runs/signoff.csv.
+The verdict is SIGNOFF FAIL, with the checks as follows:
+
+- 25 checks passed
+- ir failed
+- slack, clocks and electrical are open (their rows in signoff/pending)
+- frozen, antenna, rebuilt, faults and record are not applicable
+
+The figures are in runs/signoff.csv.
 
 Results
 -------
