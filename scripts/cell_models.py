@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-# The kit ships Verilog only for its RVT cells, built on UDPs and timing-check
-# nets, so gate-level runs write four-state models of the cells in use from
-# their Liberty functions into a run-time folder. Registers update 1 ps after
-# the clock edge, so that a zero-delay clock tree cannot race their data.
 import argparse
 import gzip
 import re
@@ -160,6 +156,8 @@ def to_verilog(text):
     return result
 
 
+# Registers update 1 ps after the clock edge, so that a zero-delay clock
+# tree cannot race their data.
 def model(name, cell, primitive=False):
     pins = cell["pins"]
     inputs = sorted(pin for pin, attributes in pins.items() if attributes.get("direction") == "input")
@@ -254,6 +252,9 @@ def main():
     if not args.cells:
         sys.exit("cell_models: no cell to model")
 
+    # The kit ships Verilog only for its RVT cells, built on UDPs and
+    # timing-check nets, so four-state models of the cells in use are written
+    # from their Liberty functions into a run-time folder.
     written = {}
     for path in args.liberty:
         for name, cell in parse_cells(read_text(path)).items():

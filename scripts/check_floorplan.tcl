@@ -1,6 +1,3 @@
-# floorplan and scan targets of a placed level
-# usage: LEVEL=rast_lane|rast_top DB=placed.odb [STAGE=floorplan]
-#   openroad -exit scripts/check_floorplan.tcl
 source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/outline.tcl

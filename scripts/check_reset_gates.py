@@ -1,19 +1,4 @@
 #!/usr/bin/env python3
-"""Prove that every clock gate in front of a register with a synchronous
-reset is open while that reset is asserted.
-
-usage: check_reset_gates.py DESIGN_JSON [BLACKBOX ...]
-
-Modules named as BLACKBOX (hardened blocks checked on their own) are emptied.
-
-Yosys elaborates the design's RTL and flattens it. A register counts as
-reset when its synchronous reset ($sdff) is proved active whenever rst_n and
-the registers that sample rst_n are low. For each such register the script
-follows its clock back through the clock gates to the clock port, and Yosys'
-SAT solver proves that every gate on the way is enabled in the same state.
-Register outputs are free inputs in the proofs. Exit status 1 on any failed
-or undecided proof.
-"""
 import json
 import os
 import subprocess
@@ -49,6 +34,7 @@ def main():
     design = json.load(open(sys.argv[1]))
     top = design["top"]
     files = [os.path.abspath(name) for name in design["files"]]
+    # hardened blocks named after DESIGN_JSON are checked on their own and emptied
     blackboxes = sys.argv[2:]
     libs = [os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM", name)
             for name in (SEQ_LIB, SRAM_LIB)]
@@ -155,13 +141,16 @@ write_json {netlist}
             fail(f"expected {len(goals)} proofs, found {len(answers)}")
         return [answers[number] for number in range(len(goals))]
 
-    # registers whose synchronous reset the block reset drives
+    # registers whose synchronous reset ($sdff) is proved active whenever
+    # rst_n and the registers that sample it are low
     keys = sorted(candidates)
     held = prove(keys)
     registers = [name for key, ok in zip(keys, held) if ok for name in candidates[key]]
     if not registers:
         fail("no register is reset by rst_n")
 
+    # each clock traced back through the gates to clk, every enable on the way
+    # to be proved high in the same state, undecided proofs failing
     proofs = {}
     for name in registers:
         clock = cells[name]["connections"]["CLK"][0]

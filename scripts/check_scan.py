@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# scan chains of a gate netlist, traced and then shifted in Icarus
-# usage: check_scan.py --level rast_lane|rast_top --netlist FILE [--lane-netlist FILE] --run-dir DIR [--shift-cone]
 import argparse
 import glob
 import multiprocessing

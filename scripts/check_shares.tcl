@@ -1,6 +1,3 @@
-# SLVT share and gated flop share of placed or routed databases
-# usage: LEVEL=rast_lane|rast_top DB=x.odb openroad -exit scripts/check_shares.tcl
-#    or: TOP_DB=top.odb LANE_DB=lane.odb openroad -exit scripts/check_shares.tcl
 set slvt_limit 0.35
 set gated_limit 0.90
 set lane_copies 16
@@ -130,6 +127,7 @@ proc report_level {label counts} {
     "$label: flops behind a clock gate $gated of $flops ([percent $gated $flops], at least [percent $gated_limit 1])"
 }
 
+# both levels from TOP_DB and LANE_DB, or one level from DB and LEVEL
 if {[info exists ::env(TOP_DB)] && [info exists ::env(LANE_DB)]} {
   set top_block [open_block $::env(TOP_DB)]
   set top [count_block $top_block]

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# four-state reset simulation of a gate-level netlist in Icarus
-# usage: LEVEL=rast_lane|rast_top NETLIST=final.v [LANE_NETLIST=lane.v] [RUN_DIR=dir] scripts/check_xprop.sh
 set -euo pipefail
 
 level=${LEVEL:?set LEVEL to rast_lane or rast_top}
@@ -49,6 +47,7 @@ for file in "${netlists[@]}"; do
 done
 python3 scripts/cell_models.py --out "$run_dir/cells.v" "${model_args[@]}" "${liberty[@]}"
 
+# four-state reset simulation
 iverilog -g2012 -o "$run_dir/sim" -s xprop_tb "${defines[@]}" \
   tb/xprop_tb.v "$run_dir/cells.v" tb/fakeram_256x64.v "${netlists[@]}" \
   > "$run_dir/compile.log" 2>&1 || { tail -n 20 "$run_dir/compile.log"; fail "iverilog stopped"; }

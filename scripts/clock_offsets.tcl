@@ -1,11 +1,3 @@
-# Offset of the lanes' registers from the top's registers on a top
-# database, one corner a session: the mean clock arrival at the lanes' clock
-# pins plus the lane's own mean insertion (rast_lane_CORNER.latency of the
-# lane views), minus the mean arrival at the top's registers. It measures,
-# and passes or fails nothing.
-#
-#   DB=... SPEF=... CORNER=ss|ff LEVEL=rast_top LEVEL_DIR=... LANE_DIR=... \
-#     openroad -exit scripts/clock_offsets.tcl
 source flow/platform.tcl
 set corner $::env(CORNER)
 read_libraries $corner
@@ -19,6 +11,7 @@ if {$::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# mean insertion of the lane, from the lane views
 set channel [open $::env(LANE_DIR)/rast_lane_$corner.latency]
 set lane_delay [string trim [read $channel]]
 close $channel
@@ -40,6 +33,9 @@ if {[llength $arrivals] != 16} {
   error "clock arrival found at [llength $arrivals] of 16 lane clock pins"
 }
 set lanes [expr {[tcl::mathop::+ {*}$arrivals] / 16.0}]
+
+# offset of the lane registers from the top registers, one corner a session
+# and reported only, since nothing is passed or failed here
 puts [format "corner %s: top registers %.1f ps, lane pins %.1f to %.1f ps (mean %.1f), lane insertion %.1f ps" \
   $corner $registers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $lanes $lane_delay]
 puts [format "corner %s: lane registers after top registers by %.1f ps" $corner [expr {$lanes + $lane_delay - $registers}]]

@@ -1,11 +1,8 @@
-# flat timing of the top with every lane copy as its own netlist
-# usage: CORNER=ss|ff MODE=func|scan_shift TOP_NETLIST=top.v LANE_NETLIST=lane.v \
-#   TOP_SPEF=top.spef LANE_SPEF=lane.spef sta -exit scripts/flat_timing.tcl
-# NO_SPEF=1 leaves out parasitics and clock trees, for netlists before routing
 source flow/settings/platform.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
+# NO_SPEF=1 leaves out parasitics and clock trees, for netlists before routing
 set estimate [expr {[info exists ::env(NO_SPEF)] && $::env(NO_SPEF) eq "1"}]
 set lane_copies 16
 set skew_limit 100.0

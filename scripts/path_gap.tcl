@@ -1,11 +1,8 @@
-# openroad scripts/path_gap.tcl with LEVEL, LEVEL_DIR, LANE_DIR, DB, STAGE
-# (place, cts or final), SPEF for final, PATHS (from to, one pair a line)
-# and OUT: each path's slack and clock arrivals at SS, and each net on it
-# with its pins' half-perimeter, its routed length and layers where routed
 source flow/platform.tcl
 source flow/settings/cts.tcl
 read_libraries ss
 read_db $::env(DB)
+# place, cts or final, with SPEF read for final
 set stage $::env(STAGE)
 if {$stage ne "place"} {
   set ::clock_tree_built 1
@@ -74,6 +71,8 @@ proc net_routed {net} {
   return $lengths
 }
 
+# slack and clock arrivals at SS of each path in PATHS (one from-to pair a
+# line), then each net with its half-perimeter and its routed length by layer
 set out [open $::env(OUT) w]
 set report_file $::env(OUT).path
 set channel [open $::env(PATHS)]

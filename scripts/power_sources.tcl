@@ -1,11 +1,11 @@
-# openroad scripts/power_sources.tcl with DB and OUT set: the top's feed points
-# for static IR, one on each rail's M9 strap every 50 um, as bumps would land
 set pitch 50.0
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# feed points for static IR every 50 um on each M9 strap of a rail, where
+# bumps would land
 set lines {}
 foreach name {VDD VSS} {
   set points {}
