@@ -392,8 +392,9 @@ def held_lane_sections(case, rng):
         bx, by = lane % 4, lane // 4
         case.hold(lane)
 
-        # Six covered tiles at 1x1 take exactly the twelve credits of the held lane, so any
-        # later tile that went to it would wait there until the lane is released.
+        # Six covered tiles at 1x1 take exactly the twelve credits of the held
+        # lane, so any later tile that went to it would wait there until the
+        # lane is released.
         tx, ty = owned_tile(rng, case.engine, (8, 100), (4, 50))
         box = (16 * tx, 16 * (tx + 20) + 15, 16 * ty, 16 * ty + 15)
         case.triangle(scissor(box, rng.randrange(2, 40)), random_depths(rng), box=box)
@@ -699,16 +700,14 @@ def run_latency():
     case.triangle(pixels(((0, 0), (1023, 0), (0, 511))), random_depths(rng))
     small_triangle(case, rng, 12, 6)
 
-    # The large triangle's last tiles are 1x1 and drain the issue work two
-    # cycles at a time, or three and then two, so the small triangle behind
-    # it is taken with the work at the acceptance limit or one below. Its
-    # tile is 2x2, which adds a rate bubble to its first tile.
-    #
-    # In the first pass the small triangle waits while four 1x1 tiles are
-    # queued and one has just been issued (work 8), where a limit of 8 gives
-    # 17 cycles. In the second it is taken with three tiles and one rate
-    # change queued (work 7), a cycle after a tile was issued, which leaves
-    # no spare cycle.
+    # The last tiles of each large triangle are 1x1 and drain the issue work
+    # two cycles at a time, or three and then two, so the small triangle
+    # behind it is taken with the work at the acceptance limit or one below.
+    # Its tile is 2x2, which adds a rate bubble to its first tile. In the
+    # first pass the small triangle waits while four 1x1 tiles are queued and
+    # one has just been issued (work 8), where a limit of 8 gives 17 cycles.
+    # In the second it is taken with three tiles and one rate change queued
+    # (work 7), a cycle after a tile was issued, which leaves no spare cycle.
     case.config(write=(4 * 50 + 3, table_word([rm.RATE_2X2] * 16)))
     for rows in ((rm.RATE_1X1,) * 16, (rm.RATE_2X2,) * 14 + (rm.RATE_1X1,) * 2):
         for v, rate in enumerate(rows):
@@ -748,8 +747,8 @@ def model_case(case):
     second = rm.Segment()
     if len(case.segments) > 1:
         model.reset()
-        # Segment B must not depend on segment A's table words, so run it again
-        # on a table that A never wrote and require the same beats.
+        # Segment B must not depend on the table words of segment A, so it is
+        # run again on a table that A never wrote and must give the same beats.
         fresh = copy.deepcopy(model)
         fresh.table = [None] * rm.TABLE_WORDS
         second = model.run(case.segments[1])

@@ -1,5 +1,3 @@
-// simulation model of the rate-table macro; a write replaces the word,
-// where the kit's model ORs it into the old one
 module fakeram_256x64 (
   output reg  [63:0] rd_out,
   input  wire [7:0]  addr_in,
@@ -13,6 +11,8 @@ module fakeram_256x64 (
 
   always @(posedge clk) begin
     if (ce_in) begin
+      // In this simulation model of the rate-table macro a write replaces the
+      // word, where the kit's model ORs it into the old one.
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end

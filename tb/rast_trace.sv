@@ -1,6 +1,6 @@
-// the bench itself writes no file, so the dump for toggle counts is added here
 module rast_trace;
 
+  // the bench itself writes no file, so the dump for toggle counts is added here
   rast_tb tb ();
 
   initial begin
