@@ -57,9 +57,9 @@ since), because the runs of the top call for no RTL change that has been
 shown to help. A restructured walker step was tried and left out
 (runs/2026-12-20-top-route.rst). From here an RTL change needs a reason from
 a report, a review row or a failing test. One has been made since, for
-review row R20 (issue to the far broadcast registers): a copy of the issue
-register for each half of the lane array and an issue work limit of 7
-(runs/2026-12-21-broadcast-copy.rst). A review of that change (rows R25 to
+review row R20 (issue to the far broadcast registers). It adds a copy of the
+issue register for each half of the lane array and sets an issue work limit
+of 7 (runs/2026-12-21-broadcast-copy.rst). A review of that change (rows R25 to
 R32) found no functional error. Each copy's gate now takes one registered
 bit for its half, the limit stays 7, and the bench gained a credit check and
 a reset that meets beats in the copies. The bench, coverage and mutant figures
@@ -97,13 +97,13 @@ it, since the top has not been laid out with the copies yet.
 The lane figures come from its full sign-off run on the layout of commit
 7919584 (later commits change only what the top does). The top's first
 pass was built by the flow of commit b1229eb (routed database from
-fe1eeac) and signed off with the configuration of d580fd8; its second pass
-by the flow of this commit. Both are built on the signed-off lane's views.
+fe1eeac) and signed off with the configuration of d580fd8. Its second pass
+was built by the flow of this commit. Both are built on the signed-off lane's views.
 Run records are in runs/, with the table of runs in runs/runs.rst.
 
 ## Building and testing
 
-    make lane          # lane: synthesis to GDS, and its LEF and Liberty views
+    make lane          # lane from synthesis to GDS, and its LEF and Liberty views
     make top           # top to GDS, on the routed lane's views
     make signoff       # both levels, signoff run in full, and the project's own checks
     make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of the top, LEF, Liberty, GDS and netlist of the lane, and MANIFEST
@@ -143,7 +143,7 @@ The project's own checks beside `signoff` (flow/checks.mk):
 | flat-timing | scripts/flat_timing.tcl | both netlists flat with each lane's parasitics, both modes at SS and FF, skew over every register at most 100 ps |
 | check-shares | scripts/check_shares.tcl | SLVT share at most 35% and flops behind gates at least 90%, by level and in all |
 | check-toggles | scripts/lane_toggles.py | in runs `full`, `idle` and `partial`, no net of a lane, broadcast register, attribute stage, rate table, walker, prep or issue unit changes while it holds no valid data |
-| power-ratios | scripts/power_ratios.py | idle and partial power against full load, from three `signoff` power runs; at the top the lanes count with the lane's own run of each workload |
+| power-ratios | scripts/power_ratios.py | idle and partial power against full load, from three `signoff` power runs, with the lanes at the top counted from the lane's own run of each workload |
 
 ## Repository
 
