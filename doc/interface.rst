@@ -78,7 +78,7 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; low in functional operation
+     - scan shift enable, low in functional operation
    * - ``scan_in``
      - in
      - 32
@@ -228,7 +228,7 @@ Malformed packets
    * - rate code outside the supported set, as draw rate or table nibble
      - read as 1x1 wherever it is combined
    * - table write with word address 256 or above
-     - the write is dropped; the other fields of the packet still apply
+     - the write is dropped, and the other fields of the packet still apply
 
 Tiles and ownership
 -------------------
@@ -469,7 +469,7 @@ Attribute bus
 ``attr_in_data`` two cycles later. The bus has no ready. Each stage's data
 registers load only when that stage's incoming valid is high, so while
 ``attr_out_valid`` is low ``attr_out_data`` holds its value. The one
-exception is a transfer dropped at reset while in the first stage: its data
+exception is a transfer dropped at reset while in the first stage. Its data
 still reaches ``attr_out_data``, with ``attr_out_valid`` low.
 
 Lane ports
@@ -509,11 +509,11 @@ Lane ports
    * - ``bcast_credit``
      - out
      - 2
-     - registered; output beats returned this cycle, 0 to 3
+     - registered, output beats returned this cycle (0 to 3)
    * - ``pack_valid``
      - out
      - 1
-     - registered; a result beat is offered
+     - registered, a result beat is offered
    * - ``pack_data``
      - out
      - 320
