@@ -419,7 +419,8 @@ abstract.
      - Rests on
    * - rast_top.gds
      - the top's final DEF, the lane's GDS and the kit's cell GDS
-     - estimate: the SRAM cell is empty, since the kit has no layout for it
+     - estimate, with an empty SRAM cell, since the kit has no layout for
+       it
    * - rast_top.lef
      - the top's final database, occupied layers bloated to full
        obstructions
@@ -429,12 +430,12 @@ abstract.
      - exact, lanes and SRAM as instances
    * - rast_top.spef
      - the top's final database, extracted with the kit's rules
-     - estimate: wires inside the lanes and the SRAM are not seen
+     - estimate, since wires inside the lanes and the SRAM are not seen
    * - rast_top_ss.lib, _tt.lib, _ff.lib
      - the top's final database and SPEF, one corner a session, with the
        lane's timing model of the same corner
-     - estimate: the SRAM by its typical model at every corner, derated
-       10% each way, and the lanes by their timing models
+     - estimate, with the SRAM by its typical model at every corner,
+       derated 10% each way, and the lanes by their timing models
    * - rast_top.func.sdc, rast_top.scan_shift.sdc
      - the constraints of each mode, read on the final database at SS
      - exact
