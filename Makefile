@@ -211,7 +211,7 @@ $(TOP)/6_stitch.odb: $(TOP)/stamps/stitch.hash
 	$(call run,$(TOP),stitch,LEVEL=rast_top $(call openroad,flow/stitch.tcl))
 
 $(TOP)/stamps/cts.hash: $(TOP)/6_stitch.odb $(LANE_VIEW_DIR)/rast_lane_ss.latency $(LANE_VIEW_DIR)/rast_lane_ff.latency FORCE
-	@flow/stamp.sh $@ flow/cts.tcl flow/rast_top/clock_tree.tcl flow/legalize.tcl flow/settings/cts.tcl flow/settings/place.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS) \
+	@flow/stamp.sh $@ flow/cts.tcl flow/rast_top/clock_tree.tcl flow/rast_top/scan_wires.tcl flow/legalize.tcl flow/settings/cts.tcl flow/settings/place.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS) \
 	  $(LANE_VIEW_DIR)/rast_lane_ss.latency $(LANE_VIEW_DIR)/rast_lane_ff.latency
 $(TOP)/7_cts.odb: $(TOP)/stamps/cts.hash
 	$(call run,$(TOP),cts,LEVEL=rast_top $(call openroad,flow/cts.tcl))

@@ -1,3 +1,6 @@
+# long scan wires off functional nets
+source flow/rast_top/scan_wires.tcl
+
 # The lane clock pins and the top's own sinks hang on two taps off the clock
 # port, and the tree builder works below the taps. The top's registers must
 # be clocked with the lanes' registers, which sit the lanes' own insertion
@@ -156,6 +159,93 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# Clock gates with more registers than a leaf are split into copies, one
+# beside each group of its registers. Behind one gate the registers were
+# clocked a whole gated tree after the gate, and the gate's enable lost that
+# much of the cycle.
+proc bisect_sinks {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first {}
+  set second {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend first [lindex $item 2]
+  }
+  foreach item [lrange $keyed $half end] {
+    lappend second [lindex $item 2]
+  }
+  return [concat [bisect_sinks $first $size] [bisect_sinks $second $size]]
+}
+
+proc sink_centre {loads} {
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
+set gate_group_size 16
+set gate_copies 0
+set split_gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $gate_group_size} {
+    continue
+  }
+  set groups [bisect_sinks $loads $gate_group_size]
+  $inst setLocation {*}[sink_centre [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    set name clk_gate_copy_$gate_copies
+    set copy [odb::dbInst_create $block $master $name]
+    $copy setLocation {*}[sink_centre $group]
+    $copy setPlacementStatus PLACED
+    foreach pin_name {CLK ENA SE} {
+      [$copy findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$copy findITerm GCLK] connect $net
+    incr gate_copies
+  }
+  incr split_gates
+}
+puts "clock gates: $split_gates split into $gate_copies more copies of at most $gate_group_size registers"
 
 # every gated net below the register tap gets its own tree
 set tree_nets {clk_register_tap}
@@ -351,7 +441,7 @@ legalize
 # The tree builder balances neither the top's ungated registers nor its
 # gated branches against each other, and on the second routed pass the
 # registers at the ports spread over 126 ps (ungated ones earliest). Sinks
-# of a leaf net that are early against the top's mean get a chain of delay
+# of a leaf net that are early against the target get a chain of delay
 # buffers of their own, driven from that net.
 proc register_arrivals {} {
   set ::clock_tree_built 1
@@ -375,20 +465,81 @@ proc register_arrivals {} {
   return $arrivals
 }
 
-set arrivals [register_arrivals]
-set target [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set early {}
-dict for {pin arrival} $arrivals {
-  if {$arrival < $target - $bcast_step} {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      error "no clock pin [sta::get_full_name $pin]"
+# A register below a clock gate is delayed in front of the gate, with the
+# gate's other registers. A chain after the gate moves the gate's clock
+# earlier against its registers, and the enable path from those registers
+# loses that much (pass with the broadcast copy: -114.7 ps into the issue
+# unit's gate).
+proc clock_gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] eq "OUTPUT"} {
+        set driver [$pin getInst]
+      }
     }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return $driver
+    }
+    if {![string match BUF* $master_name] || [string match clk_*tap* [$driver getName]]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+set arrivals [register_arrivals]
+
+# The registers are brought up to the arrival that 95% of them reach, not
+# to the mean. After the tree, a walker register late by 121 ps against
+# the one it fed cost that path 82 ps (CRPR aside), and nothing moves a late
+# register earlier. The added delay costs 5% OCV on itself only.
+set sorted [lsort -real [dict values $arrivals]]
+set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+set early {}
+set gated {}
+dict for {pin arrival} $arrivals {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    error "no clock pin [sta::get_full_name $pin]"
+  }
+  set gate [clock_gate_above $iterm]
+  if {$gate ne "NULL"} {
+    dict lappend gated [$gate getName] $arrival
+  } elseif {$arrival < $target - $bcast_step} {
     dict lappend early [[$iterm getNet] getName] [list $iterm $arrival]
   }
 }
+
+# chains in front of early clock gates
 set leaf_delays 0
 set leaf_groups 0
+set gate_delays 0
+dict for {gate_name members} $gated {
+  set mean [expr {[tcl::mathop::+ {*}$members] / [llength $members]}]
+  set count [expr {round(($target - $mean) / $bcast_step)}]
+  if {$count < 1} {
+    continue
+  }
+  set gate [$block findInst $gate_name]
+  set input [$gate findITerm CLK]
+  for {set i 0} {$i < $count} {incr i} {
+    set name clk_gate_delay_${leaf_groups}_$i
+    clock_buffer $name $delay_buffer [$gate getLocation] [$input getNet] [list $input]
+    set input [[$block findInst $name] findITerm A]
+  }
+  incr gate_delays $count
+  incr leaf_delays $count
+  incr leaf_groups
+}
+
+# chains on ungated leaves
 dict for {net_name members} $early {
   set sum 0.0
   set loads {}
@@ -411,11 +562,12 @@ dict for {net_name members} $early {
   incr leaf_delays $count
   incr leaf_groups
 }
+puts "leaf delays: $gate_delays of $leaf_delays in front of clock gates"
 legalize
 set spread_before [expr {$target - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
 set arrivals [register_arrivals]
 set spread_after [expr {$target - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-puts [format "leaf delays: %d buffers on %d groups, earliest register %.1f ps before the mean, then %.1f" \
+puts [format "leaf delays: %d buffers on %d groups, earliest register %.1f ps before the target, then %.1f" \
   $leaf_delays $leaf_groups $spread_before $spread_after]
 
 # lane registers' mean arrival minus the top registers' mean arrival, in ps
@@ -495,6 +647,6 @@ dict for {copy offset} [copy_offsets] {
   puts $channel [format "copy %d: half's lane registers after the copy by ss %.1f ff %.1f ps with %d delay buffers" \
     $copy [dict get $offset ss] [dict get $offset ff] $count]
 }
-puts $channel [format "top registers: %d leaf delay buffers on %d groups, earliest %.1f ps before the mean, then %.1f" \
+puts $channel [format "top registers: %d leaf delay buffers on %d groups, earliest %.1f ps before the target (95%% of arrivals), then %.1f" \
   $leaf_delays $leaf_groups $spread_before $spread_after]
 close $channel
