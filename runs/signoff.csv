@@ -10,7 +10,7 @@ rast_lane,excepted_endpoints,0
 rast_lane,exceptions,2
 rast_lane,hold_slack_ns,0.003768
 rast_lane,period_ns,1
-rast_lane,power_mw,18.6298
+rast_lane,power_mw,18.6209
 rast_lane,setup_slack_ns,0.013588
 rast_lane,synth_cells,58525
 rast_lane,timed_endpoints,30576
