@@ -424,6 +424,66 @@ detailed routing.
      - --
      - --
      - 2026-12-21-top-second-route
+   * - third pass: lane-only dense grid, attribute stages in the margins, scan output repeaters, leaf delay chains
+     - top
+     - clock tree
+     - -237.5
+     - -20,400
+     - +11.2
+     - --
+     - --
+     - --
+     - 2026-12-21-top-third-pass
+   * - the same
+     - top
+     - global route (before repair, stopped)
+     - -530.0
+     - --
+     - -219.4
+     - 445
+     - --
+     - --
+     - 2026-12-21-top-third-pass
+   * - third pass with the broadcast copy stage and signal wires estimated on M5
+     - top
+     - clock tree
+     - -114.7
+     - -6,560
+     - -45.3
+     - --
+     - --
+     - --
+     - 2026-12-21-top-third-pass
+   * - fourth pass: clock gates split to 16 registers, delay chains in front of gates, scan wires buffered, lane views after its tree
+     - top
+     - clock tree
+     - -85.1
+     - -12,834
+     - -56.9
+     - --
+     - --
+     - --
+     - 2026-12-21-top-fourth-pass
+   * - the same, registers brought to 95% of arrivals instead of the mean
+     - top
+     - clock tree
+     - -127.6
+     - -11,770
+     - -0.7
+     - --
+     - --
+     - --
+     - 2026-12-21-top-fourth-pass
+   * - lane rebuilt from its RTL on a new machine, full sign-off run
+     - lane
+     - GDS
+     - +13.6
+     - 0
+     - +3.8
+     - 0
+     - 0 (router); DRC pass
+     - 14,577 die
+     - 2026-12-21-lane-rebuild
 
 Function runs
 -------------

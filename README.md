@@ -25,46 +25,46 @@ The RTL of both levels is complete at full size and passes the twelve-run
 testbench against the bit-exact reference model, with 100% line and branch
 coverage and mutants caught at both levels.
 
-The lane is signed off. A full `signoff run signoff/rast_lane.toml` on its
-routed layout gave SIGNOFF PASS with 26 checks
-(runs/2026-12-20-lane-reroute.rst, figures in runs/signoff.csv).
+The lane is signed off. It was rebuilt from its RTL by the flow of this
+commit, and a full `signoff run signoff/rast_lane.toml` on that layout gave
+SIGNOFF PASS with 27 checks (runs/2026-12-21-lane-rebuild.rst, figures in
+runs/signoff.csv), with the same slack as its first sign-off
+(runs/2026-12-20-lane-reroute.rst).
 
 The top has been routed and streamed to GDS twice. The first pass
 (runs/2026-12-21-top-first-route.rst) had a full sign-off run
 (runs/2026-12-21-top-signoff.rst) with the verdict SIGNOFF FAIL. Of its
 checks, 25 passed, among them LVS, DRC on the deck's 716 windows, routing,
 gate simulation, mutants, equivalence and power (320.2 mW at TT). The supply
-drop failed (7.30% against 2%, R23). Setup (-332.6 ps at SS), hold
-(-61.6 ps at FF), clock skew and slew at the ports of the top, and the slew
-of the packer outputs stay open in signoff/pending.
+drop failed (7.30% against the top's share of 2.5%, R23). The second pass
+(runs/2026-12-21-top-second-route.rst) set a worst slack of -357.0 ps at SS
+(walker, issue unit and far broadcast registers) and missed hold by 72.0 ps
+at FF. Its figures are the best routed ones and stand in signoff/pending.
 
-The second pass, whose flow this commit holds
-(runs/2026-12-21-top-second-route.rst), no longer counts the insertion of
-the lanes twice before the tree (R22) and buffers the packer outputs of the
-west lanes in the channels (R19). Placed, the top is within 22.6 ps of the
-period, on a scan connection that stitching replaces. Routed, it has 205
-failing outputs instead of 694 (worst -217.2 ps) and 909 pins over the slew
-limit instead of 2,464. The walker, the issue unit and the far broadcast
-registers (R20) set a worst slack of -357.0 ps at SS, and hold misses by
-72.0 ps at FF. Of its sign-off, only slack, electrical rules, clocks,
-structure and equivalence were run, and the last two pass. The next steps
-are the full run, the supply grid of R23, repeaters for the scan outputs
-(R17) and the hold repair of the routed top. **The top is not signed
-off.** Its misses stand in signoff/pending.
+Two more passes were taken through the clock tree and not routed. The
+third pass (runs/2026-12-21-top-third-pass.rst) has the dense supply grid
+over the lanes (1.51% solved with the lanes' loads), the attribute stages
+in the margins above the west lane column, repeaters on the scan outputs
+(R17) and, in its second build, the broadcast copy stage (R20). The fourth
+pass, whose flow this commit holds (runs/2026-12-21-top-fourth-pass.rst),
+splits the clock gates to 16 registers, delays early registers in front of
+their gates up to the arrival that 95% of the registers reach, and buffers
+long scan wires. After its tree, setup misses by 127.6 ps (reset to the
+far broadcast strips) with a total of -11.8 ns (mostly the walker), and
+hold is met within 0.7 ps. **The top is not signed off.** Its misses stand
+in signoff/pending.
 
-RTL freeze is declared for the RTL as of commit f9d28cb (rtl/ unchanged
-since), because the runs of the top call for no RTL change that has been
-shown to help. A restructured walker step was tried and left out
-(runs/2026-12-20-top-route.rst). From here an RTL change needs a reason from
-a report, a review row or a failing test. One has been made since, for
-review row R20 (issue to the far broadcast registers). It adds a copy of the
-issue register for each half of the lane array and sets an issue work limit
-of 7 (runs/2026-12-21-broadcast-copy.rst). A review of that change (rows R25 to
-R32) found no functional error. Each copy's gate now takes one registered
-bit for its half, the limit stays 7, and the bench gained a credit check and
-a reset that meets beats in the copies. The bench, coverage and mutant figures
-below are of that RTL, and the layout and timing figures of the RTL before
-it, since the top has not been laid out with the copies yet.
+RTL freeze was declared at commit f9d28cb, after a restructured walker
+step had been tried and left out (runs/2026-12-20-top-route.rst). One RTL
+change has been made since, for review row R20 (issue to the far broadcast
+registers). It adds a copy of the issue register for each half of the lane
+array and sets an issue work limit of 7
+(runs/2026-12-21-broadcast-copy.rst). A review of that change (rows R25 to
+R32) found no functional error. Each copy's gate takes one registered bit
+for its half, and the bench gained a credit check and a reset that meets
+beats in the copies. The bench, coverage and mutant figures below, and the
+third and fourth passes, are of that RTL. The routed figures of the first
+and second passes are of the RTL before it.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -73,6 +73,7 @@ it, since the top has not been laid out with the copies yet.
 | Clock, top, placed (second pass) | 1.0 GHz at SS, 5% OCV, 30 ps | -22.6 ps on a scan input that stitching replaces, every functional path met | runs/2026-12-21-top-second-route.rst |
 | Clock, top, routed (second pass, flow extraction) | as above | -357.0 ps, TNS -126.8 ns, 1,234 endpoints (walker, issue, broadcast registers, packer outputs) | runs/2026-12-21-top-second-route.rst |
 | Clock, top, first pass sign-off | as above | -332.6 ps on 802 of 24,491 register endpoints, -325.0 ps on 694 of 5,426 outputs | runs/2026-12-21-top-signoff.rst |
+| Clock and hold, top, after the tree (fourth pass, on the lane's views after its tree) | as above | setup -127.6 ps, TNS -11.8 ns (walker 9.4 ns), hold -0.7 ps at FF after 9,235 hold buffers | runs/2026-12-21-top-fourth-pass.rst |
 | Hold, top, routed | all corners | -67.6 ps at FF (second pass, flow extraction) and -61.6 ps on 384 endpoints (first pass sign-off), with no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run (before the broadcast copies 15, and 16 in two runs) | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.0067 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
@@ -94,12 +95,14 @@ it, since the top has not been laid out with the copies yet.
 | IR drop, top (first pass) | 2.5% | 7.30% (VDD) and 7.59% (VSS), failing (R23) | runs/2026-12-21-top-signoff.rst |
 | DRC, LVS | no error beyond a stock block's | lane and top (first pass) pass, with LVS by tracing metal to cell pins (ASAP7 has no LVS deck) and DRC on the deck's sample of windows, and the detailed router left 0 violations on both passes | lane sign-off, runs/2026-12-21-top-signoff.rst |
 
-The lane figures come from its full sign-off run on the layout of commit
-7919584 (later commits change only what the top does). The top's first
+The lane figures come from its full sign-off run on the layout that the flow
+of this commit builds (runs/2026-12-21-lane-rebuild.rst). The top's first
 pass was built by the flow of commit b1229eb (routed database from
-fe1eeac) and signed off with the configuration of d580fd8. Its second pass
-was built by the flow of this commit. Both are built on the signed-off lane's views.
-Run records are in runs/, with the table of runs in runs/runs.rst.
+fe1eeac) and signed off with the configuration of d580fd8, and its second
+pass by the flow as of commit c4ff8ec
+(runs/2026-12-21-top-second-route.rst). The third and fourth passes are
+named in their records. Both are built on the signed-off
+lane's views. Run records are in runs/, with the table of runs in runs/runs.rst.
 
 ## Building and testing
 
@@ -131,8 +134,9 @@ a link to a cache folder.
 - the floorplan and scan check (scripts/check_floorplan.tcl) on the placed
   lane and on the floorplan of the top
 
-It took 18 minutes on 15 cores in the last trial from a clean clone with an
-empty HOME.
+The last trial from a clean clone with an empty HOME, with coverage, took 24.5
+minutes (1,473 s) on 15 cores while layout runs shared the machine, and 19
+minutes without coverage on a quiet machine.
 
 The project's own checks beside `signoff` (flow/checks.mk):
 
