@@ -132,10 +132,31 @@ walker's registers arrivals about 100 ps apart, and the walker's step has
 about 950 ps of data, so the walker fails on skew that no chain can take
 out.
 
-Not run: the early build's global route and the routed layout of either
-variant; the build on the routed lane's views has been placed (+37.0 ps)
-and stitched (-88.4 ps) and its tree was running when this record was
-written.
+The first variant was taken through the global route (15 rounds of
+congestion, 2 h 25 min on 4 threads). It did not converge::
+
+    Layer  Resource  Demand   Usage   Overflow
+    M3     3979516   997550   25.07%  219
+    M5     3292346   657234   19.96%  202
+    M6     5286017   1285785  24.32%  569
+    M7     6120300   688018   11.24%  241
+    Total  24843466  5125973  20.63%  1304
+
+    worst slack max -540.4
+    worst slack min -179.7
+
+The second pass had 36 and the third pass 445. Of the 1,336 congested
+cells listed after round 10, 853 lie in x 250 to 300 um and y 450 to
+550 um, around the second copy's strip at mid-height of row 2 and the
+third column's broadcast strip beside it (the copy's 230 outputs to eight
+lanes, ``copy_data_n`` and ``bcast_data`` in the lists), and 254 at the
+south edge at x 350 to 400 um (row 0's packer repeaters). The repair after
+that global route was stopped.
+
+Not run: the second variant's global route and the routed layout of
+either variant. The build on the routed lane's views has been placed
+(+37.0 ps) and stitched (-88.4 ps), and its tree was running when this
+record was written.
 
 Open
 ----
@@ -148,3 +169,7 @@ Open
   register a cycle earlier (an RTL change).
 * Walker skew: the walker's registers on one balanced branch of the
   register tap, since its step leaves no room for skew.
+* Congestion at the copies (R27): a copy strip of 3.0 x 80 um drives 230
+  bits to eight broadcast strips, and the router overflows around it. A
+  wider strip, or one per row beside the row's broadcast strips, spreads
+  those wires.

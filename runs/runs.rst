@@ -464,6 +464,16 @@ detailed routing.
      - --
      - --
      - 2026-12-21-top-fourth-pass
+   * - the same (mean as target)
+     - top
+     - global route (before repair, stopped)
+     - -540.4
+     - --
+     - -179.7
+     - 1,304
+     - --
+     - --
+     - 2026-12-21-top-fourth-pass
    * - the same, registers brought to 95% of arrivals instead of the mean
      - top
      - clock tree
