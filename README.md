@@ -51,7 +51,9 @@ splits the clock gates to 16 registers, delays early registers in front of
 their gates up to the arrival that 95% of the registers reach, and buffers
 long scan wires. After its tree, setup misses by 127.6 ps (reset to the
 far broadcast strips) with a total of -11.8 ns (mostly the walker), and
-hold is met within 0.7 ps. **The top is not signed off.** Its misses stand
+hold is met within 0.7 ps. Its first variant's global route did not
+converge (1,304 overflow, most of it around the second broadcast copy's
+strip). **The top is not signed off.** Its misses stand
 in signoff/pending.
 
 RTL freeze was declared at commit f9d28cb, after a restructured walker
