@@ -136,9 +136,10 @@ a link to a cache folder.
 - the floorplan and scan check (scripts/check_floorplan.tcl) on the placed
   lane and on the floorplan of the top
 
-The last trial from a clean clone with an empty HOME, with coverage, took 24.5
-minutes (1,473 s) on 15 cores while layout runs shared the machine, and 19
-minutes without coverage on a quiet machine.
+Trials from a clean clone with an empty HOME, with coverage, took 24.5
+minutes (1,473 s, commit 93cba03) and 31 minutes (1,872 s, commit 8b26705)
+on 15 cores while layout runs shared the machine, against an aim of 20
+minutes. Without coverage it took 19 minutes on a quiet machine.
 
 The project's own checks beside `signoff` (flow/checks.mk):
 
