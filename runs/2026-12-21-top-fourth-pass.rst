@@ -153,10 +153,15 @@ lanes, ``copy_data_n`` and ``bcast_data`` in the lists), and 254 at the
 south edge at x 350 to 400 um (row 0's packer repeaters). The repair after
 that global route was stopped.
 
+The second variant was built again on the routed lane's views
+(``make``, build/rast_top): placed +37.0 ps, stitched -88.4 ps, and after
+its tree (77 min) setup -127.8 ps (the reset register to lane 3's
+broadcast strip), TNS -11.36 ns and hold +0.3 ps at FF after 9,543 hold
+buffers, within a few picoseconds of the same flow on the lane's views
+after its tree.
+
 Not run: the second variant's global route and the routed layout of
-either variant. The build on the routed lane's views has been placed
-(+37.0 ps) and stitched (-88.4 ps), and its tree was running when this
-record was written.
+either variant.
 
 Open
 ----

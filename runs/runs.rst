@@ -484,6 +484,16 @@ detailed routing.
      - --
      - --
      - 2026-12-21-top-fourth-pass
+   * - the same on the routed lane's views
+     - top
+     - clock tree
+     - -127.8
+     - -11,364
+     - +0.3
+     - --
+     - --
+     - --
+     - 2026-12-21-top-fourth-pass
    * - lane rebuilt from its RTL on a new machine, full sign-off run
      - lane
      - GDS

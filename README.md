@@ -49,9 +49,9 @@ in the margins above the west lane column, repeaters on the scan outputs
 pass, whose flow this commit holds (runs/2026-12-21-top-fourth-pass.rst),
 splits the clock gates to 16 registers, delays early registers in front of
 their gates up to the arrival that 95% of the registers reach, and buffers
-long scan wires. After its tree, setup misses by 127.6 ps (reset to the
-far broadcast strips) with a total of -11.8 ns (mostly the walker), and
-hold is met within 0.7 ps. Its first variant's global route did not
+long scan wires. After its tree on the routed lane's views, setup misses
+by 127.8 ps (reset to the far broadcast strips) with a total of -11.4 ns
+(mostly the walker), and hold is met (+0.3 ps). Its first variant's global route did not
 converge (1,304 overflow, most of it around the second broadcast copy's
 strip). **The top is not signed off.** Its misses stand
 in signoff/pending.
@@ -75,7 +75,7 @@ and second passes are of the RTL before it.
 | Clock, top, placed (second pass) | 1.0 GHz at SS, 5% OCV, 30 ps | -22.6 ps on a scan input that stitching replaces, every functional path met | runs/2026-12-21-top-second-route.rst |
 | Clock, top, routed (second pass, flow extraction) | as above | -357.0 ps, TNS -126.8 ns, 1,234 endpoints (walker, issue, broadcast registers, packer outputs) | runs/2026-12-21-top-second-route.rst |
 | Clock, top, first pass sign-off | as above | -332.6 ps on 802 of 24,491 register endpoints, -325.0 ps on 694 of 5,426 outputs | runs/2026-12-21-top-signoff.rst |
-| Clock and hold, top, after the tree (fourth pass, on the lane's views after its tree) | as above | setup -127.6 ps, TNS -11.8 ns (walker 9.4 ns), hold -0.7 ps at FF after 9,235 hold buffers | runs/2026-12-21-top-fourth-pass.rst |
+| Clock and hold, top, after the tree (fourth pass, on the routed lane's views) | as above | setup -127.8 ps (reset to a far broadcast strip), TNS -11.4 ns, hold +0.3 ps at FF after 9,543 hold buffers; not routed | runs/2026-12-21-top-fourth-pass.rst |
 | Hold, top, routed | all corners | -67.6 ps at FF (second pass, flow extraction) and -61.6 ps on 384 endpoints (first pass sign-off), with no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run (before the broadcast copies 15, and 16 in two runs) | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.0067 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
