@@ -52,6 +52,30 @@ set tap_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 clock_buffer clk_lane_tap $cts_root_buffer [list $tap_x $tap_y] $clock_net $lane_loads
 clock_buffer clk_register_tap $cts_root_buffer [list $tap_x $tap_y] $clock_net $register_loads
 
+# The walker and the rate table that it reads hang on a tap of their own
+# beside them, driven with the register tap, with a chain of delay buffers
+# in front of it that all their registers share. Below the register tap
+# the walker's registers had clocks up to 125 ps apart after the tree, with
+# leaf chains of up to nine buffers each, and its one-cycle step missed by
+# 68.8 ps on that skew and on the derate of the unshared clock paths.
+set walker_pattern {^u_(walker|rate_table)\.}
+set walker_loads {}
+set x 0
+set y 0
+foreach iterm $register_loads {
+  if {[regexp $walker_pattern [string map {\\ {}} [[$iterm getInst] getName]]]} {
+    lappend walker_loads $iterm
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+}
+if {[llength $walker_loads] < 2} {
+  error "expected the walker's and the rate table's clock pins on the register tap, found [llength $walker_loads]"
+}
+set walker_tap [clock_buffer clk_walker_tap $cts_root_buffer \
+  [list [expr {$x / [llength $walker_loads]}] [expr {$y / [llength $walker_loads]}]] $clock_net $walker_loads]
+
 # The lane clock pins get an H-tree of buffers in the channels, symmetric
 # about the array's centre, and a buffer beside each pin. The tree builder
 # had driven the pins over long wires, with 520 ps of slew at a pin.
@@ -247,9 +271,15 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $split_gates split into $gate_copies more copies of at most $gate_group_size registers"
 
-# every gated net below the register tap gets its own tree
-set tree_nets {clk_register_tap}
-set pending [list [$block findNet clk_register_tap]]
+# Every gated net below a tap gets its own tree, except a gate's net with
+# no more registers than a leaf and no gate among them: the gate drives
+# those registers itself, sized for them, beside their centre. The tree
+# builder had put two buffer levels below each gate copy of 16 registers,
+# and the gate's clock came about 45 ps ahead of its registers', which its
+# enable lost (-92.0 ps into the issue unit's gate copies).
+set tree_nets {clk_register_tap clk_walker_tap}
+set pending [list [$block findNet clk_register_tap] [$block findNet clk_walker_tap]]
+set direct_gates {}
 foreach lane_index [dict keys $bcast_loads] {
   lappend tree_nets clk_bcast_tap_$lane_index
   lappend pending [$block findNet clk_bcast_tap_$lane_index]
@@ -266,13 +296,43 @@ while {[llength $pending]} {
       continue
     }
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set gates_below 0
+    foreach load [$gated getITerms] {
+      if {[$load getIoType] eq "INPUT"} {
+        lappend loads $load
+        if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+          incr gates_below
+        }
+      }
+    }
+    if {[llength $loads] <= $gate_group_size && !$gates_below} {
+      dict set direct_gates [$inst getName] $loads
+    } else {
       lappend tree_nets [$gated getName]
       lappend pending $gated
     }
   }
 }
-puts "clock tree nets: [llength $tree_nets]"
+set gate_sizes {4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L 16 ICGx5_ASAP7_75t_L}
+dict for {gate_name loads} $direct_gates {
+  set gate [$block findInst $gate_name]
+  dict for {limit master_name} $gate_sizes {
+    if {[llength $loads] <= $limit} {
+      break
+    }
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  $gate swapMaster $master
+  $gate setLocation {*}[sink_centre $loads]
+}
+puts "clock tree nets: [llength $tree_nets], clock gates driving their registers directly: [dict size $direct_gates]"
 
 # The names go as one plain string, since the list form braces the escaped
 # ones. The wider rule on the tree's nets kept the global router in rounds
@@ -496,12 +556,51 @@ proc clock_gate_above {iterm} {
 
 set arrivals [register_arrivals]
 
+# the target: the arrival that 95% of the registers outside the walker's tap reach
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+proc split_walker {arrivals} {
+  set walker {}
+  set others {}
+  dict for {pin arrival} $arrivals {
+    if {[regexp $::walker_pattern [string map {\\ {}} [sta::get_full_name $pin]]]} {
+      lappend walker $arrival
+    } else {
+      lappend others $arrival
+    }
+  }
+  return [list $walker $others]
+}
+lassign [split_walker $arrivals] walker_arrivals other_arrivals
+set target [percentile $other_arrivals 0.95]
+
+# The walker's tap is delayed until 95% of its registers reach the target,
+# so that the leaf chains below add little to it.
+set walker_entry [$walker_tap findITerm A]
+set walker_delays 0
+for {set round 0} {$round < 4} {incr round} {
+  set late [expr {$target - [percentile $walker_arrivals 0.95]}]
+  puts [format "walker tap: 95%% of its registers %.1f ps before the target with %d delay buffers" $late $walker_delays]
+  if {$late <= $bcast_step / 2} {
+    break
+  }
+  for {set i 0} {$i < max(1, round($late / $bcast_step))} {incr i} {
+    set name clk_walker_delay_$walker_delays
+    clock_buffer $name $delay_buffer [$walker_tap getLocation] [$walker_entry getNet] [list $walker_entry]
+    set walker_entry [[$block findInst $name] findITerm A]
+    incr walker_delays
+  }
+  legalize
+  set arrivals [register_arrivals]
+  lassign [split_walker $arrivals] walker_arrivals other_arrivals
+}
+
 # The registers are brought up to the arrival that 95% of them reach, not
 # to the mean. After the tree, a walker register late by 121 ps against
 # the one it fed cost that path 82 ps (CRPR aside), and nothing moves a late
 # register earlier. The added delay costs 5% OCV on itself only.
-set sorted [lsort -real [dict values $arrivals]]
-set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
 set early {}
 set gated {}
 dict for {pin arrival} $arrivals {
@@ -511,29 +610,41 @@ dict for {pin arrival} $arrivals {
   }
   set gate [clock_gate_above $iterm]
   if {$gate ne "NULL"} {
-    dict lappend gated [$gate getName] $arrival
+    dict lappend gated [$gate getName] [list $pin $arrival]
   } elseif {$arrival < $target - $bcast_step} {
-    dict lappend early [[$iterm getNet] getName] [list $iterm $arrival]
+    dict lappend early [[$iterm getNet] getName] [list $iterm $arrival $pin]
   }
 }
 
-# chains in front of early clock gates
+# chains in front of early clock gates; each chain's buffers, nearest the
+# registers first, and its registers' clock pins are kept for the last step
 set leaf_delays 0
 set leaf_groups 0
 set gate_delays 0
+set chain_groups {}
 dict for {gate_name members} $gated {
-  set mean [expr {[tcl::mathop::+ {*}$members] / [llength $members]}]
+  set times {}
+  set pins {}
+  foreach member $members {
+    lassign $member pin arrival
+    lappend times $arrival
+    lappend pins $pin
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set count [expr {round(($target - $mean) / $bcast_step)}]
   if {$count < 1} {
     continue
   }
   set gate [$block findInst $gate_name]
   set input [$gate findITerm CLK]
+  set names {}
   for {set i 0} {$i < $count} {incr i} {
     set name clk_gate_delay_${leaf_groups}_$i
     clock_buffer $name $delay_buffer [$gate getLocation] [$input getNet] [list $input]
     set input [[$block findInst $name] findITerm A]
+    lappend names $name
   }
+  dict set chain_groups $leaf_groups [list $names $pins $gate_name]
   incr gate_delays $count
   incr leaf_delays $count
   incr leaf_groups
@@ -543,10 +654,12 @@ dict for {gate_name members} $gated {
 dict for {net_name members} $early {
   set sum 0.0
   set loads {}
+  set pins {}
   foreach member $members {
-    lassign $member iterm arrival
+    lassign $member iterm arrival pin
     set sum [expr {$sum + $arrival}]
     lappend loads $iterm
+    lappend pins $pin
   }
   set count [expr {round(($target - $sum / [llength $members]) / $bcast_step)}]
   if {$count < 1} {
@@ -554,11 +667,14 @@ dict for {net_name members} $early {
   }
   set location [[[lindex $loads 0] getInst] getLocation]
   set net [$block findNet $net_name]
+  set names {}
   for {set i 0} {$i < $count} {incr i} {
     set name clk_leaf_delay_${leaf_groups}_$i
     clock_buffer $name $delay_buffer $location $net $loads
     set loads [list [[$block findInst $name] findITerm A]]
+    lappend names $name
   }
+  dict set chain_groups $leaf_groups [list $names $pins {}]
   incr leaf_delays $count
   incr leaf_groups
 }
@@ -616,7 +732,12 @@ while {$delays < 80} {
   for {set i 0} {$i < $count} {incr i} {
     set net [$input getNet]
     set location [$tap getLocation]
-    clock_buffer clk_tap_delay_$delays $delay_buffer $location $net [list $input]
+    # the walker's tap goes with the register tap
+    set loads [list $input]
+    if {[$walker_entry getNet] eq $net} {
+      lappend loads $walker_entry
+    }
+    clock_buffer clk_tap_delay_$delays $delay_buffer $location $net $loads
     set input [[$block findInst clk_tap_delay_$delays] findITerm A]
     incr delays
   }
@@ -630,6 +751,90 @@ while {$delays < 80} {
     break
   }
 }
+legalize
+
+# Useful skew, last. A chain makes its registers' paths out later, and
+# where those now miss the margin while the paths into the registers (and
+# a gate's enable) have room, buffers come off the top of the chain, each
+# about 27 ps at SS. After the fourth pass's tree the reset register, early
+# and so given ten buffers, missed by 127.8 ps into the far broadcast
+# strips with plenty of slack on its input.
+proc worst_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+}
+# The data nets are repaired first, so that the slacks are those that the
+# stage's repair leaves: a gate's copies share its enable, whose net drove
+# up to 64 of them unbuffered here (1,197 ps of slew). The constraints are
+# read again with the tree built, so that the ports' delays count from the
+# tree's mean arrival as they do after this stage; read before the tree,
+# they made the paths to the outputs miss by about 500 ps.
+set ss_step 27.0
+set skew_margin [dict get $tree_setup_margin $level]
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}[dict get $tree_wire_args $level]
+legalize
+estimate_parasitics -placement
+set eased {}
+dict for {group chain} $chain_groups {
+  lassign $chain names pins gate_name
+  set cells [get_cells -of_objects $pins]
+  set launch [worst_slack [get_pins -of_objects $cells -filter "direction == output"]]
+  if {$launch >= $skew_margin} {
+    continue
+  }
+  set inputs {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} {
+      lappend inputs $pin
+    }
+  }
+  if {$gate_name ne ""} {
+    lappend inputs [get_pins $gate_name/ENA]
+  }
+  set capture [worst_slack $inputs]
+  set count [expr {min([llength $names], int(ceil(($skew_margin - $launch) / $ss_step)),
+    int(floor(($capture - $skew_margin) / $ss_step)))}]
+  if {$count < 1} {
+    continue
+  }
+  foreach name [lreverse [lrange $names end-[expr {$count - 1}] end]] {
+    remove_clock_buffer $name
+  }
+  dict set eased $group [list $count $launch $capture]
+  incr leaf_delays -$count
+}
+set removed 0
+dict for {group figures} $eased {
+  incr removed [lindex $figures 0]
+}
+puts "useful skew: $removed delay buffers taken off [dict size $eased] chains"
 legalize
 
 set bcast [bcast_offsets]
@@ -649,4 +854,10 @@ dict for {copy offset} [copy_offsets] {
 }
 puts $channel [format "top registers: %d leaf delay buffers on %d groups, earliest %.1f ps before the target (95%% of arrivals), then %.1f" \
   $leaf_delays $leaf_groups $spread_before $spread_after]
+puts $channel [format "walker tap: %d delay buffers; clock gates driving their registers directly: %d" \
+  $walker_delays [dict size $direct_gates]]
+puts $channel "useful skew: $removed delay buffers taken off [dict size $eased] chains (chain, buffers, launch and capture slack at SS before, ps)"
+dict for {group figures} $eased {
+  puts $channel [format "  %5d  %2d  %8.1f %8.1f" $group {*}$figures]
+}
 close $channel

@@ -60,6 +60,13 @@ dict for {k origin} $lane_origin {
   lassign $origin x y
   dict set region_boxes bcast_$k [list [expr {$x - $halo_x - $bcast_region_width}] $y [expr {$x - $halo_x}] [expr {$y + $lane_height}]]
 }
+# Each copy's strip spans its row's lanes, not 80 um of them: the global
+# route overflowed around the shorter strip, whose 230 outputs to eight
+# broadcast strips left it over 80 um beside the third column's broadcast
+# strip (fourth pass). A strip along the channel between two rows did not
+# place: the global placer's overflow in it stayed above 0.86 until it
+# diverged (GPL-0305).
+set copy_region_height $lane_height
 foreach {copy row} $copy_rows {
   lassign [dict get $lane_origin [expr {4 * $row + 2}]] x y
   set middle [expr {$y + $lane_height / 2}]
