@@ -200,6 +200,12 @@ $(TOP)/reports/place.png: $(TOP)/5_place.odb flow/image.py
 	$(call run,$(TOP),image,$(KLAYOUT) -rd def_file=$(TOP)/5_place.def \
 	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" -rd image=$@ -rd width=800)
 
+# the global route's congestion over the placed top, for the run records
+$(TOP)/reports/groute_congestion.png: $(TOP)/8_groute.odb $(TOP)/5_place.def flow/congestion_image.py
+	$(call run,$(TOP),image_congestion,klayout -b -r flow/congestion_image.py -rd def_file=$(TOP)/5_place.def \
+	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" \
+	  -rd report=$(TOP)/reports/groute_congestion.rpt -rd image=$@ -rd width=800)
+
 # the routed top, for the run records
 $(TOP)/reports/route.png: $(TOP)/10_final.def flow/image.py
 	$(call run,$(TOP),image_route,$(KLAYOUT) -rd def_file=$(TOP)/10_final.def \
