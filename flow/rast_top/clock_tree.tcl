@@ -52,29 +52,74 @@ set tap_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 clock_buffer clk_lane_tap $cts_root_buffer [list $tap_x $tap_y] $clock_net $lane_loads
 clock_buffer clk_register_tap $cts_root_buffer [list $tap_x $tap_y] $clock_net $register_loads
 
-# The walker and the rate table that it reads hang on a tap of their own
-# beside them, driven with the register tap, with a chain of delay buffers
-# in front of it that all their registers share. Below the register tap
-# the walker's registers had clocks up to 125 ps apart after the tree, with
-# leaf chains of up to nine buffers each, and its one-cycle step missed by
-# 68.8 ps on that skew and on the derate of the unshared clock paths.
-set walker_pattern {^u_(walker|rate_table)\.}
-set walker_loads {}
-set x 0
-set y 0
+# Units with taps of their own, driven with the register tap and delayed
+# with it, each with a chain of delay buffers in front that all its
+# registers share. Below the register tap the walker's registers had clocks
+# up to 125 ps apart after the tree, with leaf chains of up to nine buffers
+# each, and its one-cycle step missed by 68.8 ps on that skew and on the
+# derate of the unshared clock paths. The attribute stages lie in the south
+# and north margins, away from the rest of the register tap's sinks, and
+# with their gates as sinks the tree builder drove two neighbouring gates of
+# stage 1 from leaves 213 ps apart, one of them over wire buffers from the
+# die's middle (hold -139.8 ps on their scan paths after repair). A stage's
+# tap is fed over a line of buffers along the west region and its margin.
+set own_taps [list walker {^u_(walker|rate_table)\.} attr_1 [dict get $attr_patterns 1] \
+  attr_2 [dict get $attr_patterns 2]]
+proc own_tap_of {name} {
+  foreach {tap pattern} $::own_taps {
+    if {[regexp $pattern $name]} {
+      return $tap
+    }
+  }
+  return ""
+}
+set own_loads {}
 foreach iterm $register_loads {
-  if {[regexp $walker_pattern [string map {\\ {}} [[$iterm getInst] getName]]]} {
-    lappend walker_loads $iterm
+  set tap [own_tap_of [string map {\\ {}} [[$iterm getInst] getName]]]
+  if {$tap ne ""} {
+    dict lappend own_loads $tap $iterm
+  }
+}
+# delay and feed buffers; a BUFx4 adds about 15 ps at FF and 25 ps at SS
+set delay_buffer BUFx4_ASAP7_75t_L
+set feed_spacing 40.0
+set own_entries {}
+foreach {tap pattern} $own_taps {
+  if {![dict exists $own_loads $tap] || [llength [dict get $own_loads $tap]] < 2} {
+    error "expected the clock pins of $tap on the register tap"
+  }
+  set loads [dict get $own_loads $tap]
+  set x 0
+  set y 0
+  foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] inst_x inst_y
     incr x $inst_x
     incr y $inst_y
   }
+  set centre_x [expr {$x / [llength $loads]}]
+  set centre_y [expr {$y / [llength $loads]}]
+  set inst [clock_buffer clk_${tap}_tap $cts_root_buffer [list $centre_x $centre_y] $clock_net $loads]
+
+  # feed line: up the west region from the register tap, then along the
+  # margin, a buffer every feed_spacing um, the one nearest the tap first
+  set vertical [expr {abs($centre_y - $tap_y)}]
+  set length [expr {$vertical + abs($centre_x - $tap_x)}]
+  set count [expr {int($length / ($feed_spacing * $dbu))}]
+  set input [$inst findITerm A]
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$length * double($count - $i) / ($count + 1)}]
+    if {$along <= $vertical} {
+      set location [list $tap_x [expr {round($tap_y + ($centre_y > $tap_y ? 1 : -1) * $along)}]]
+    } else {
+      set location [list [expr {round($tap_x + ($centre_x > $tap_x ? 1 : -1) * ($along - $vertical))}] $centre_y]
+    }
+    set name clk_${tap}_feed_$i
+    clock_buffer $name $delay_buffer $location [$input getNet] [list $input]
+    set input [[$block findInst $name] findITerm A]
+  }
+  dict set own_entries $tap $input
+  puts "own tap $tap: [llength $loads] clock pins, $count feed buffers"
 }
-if {[llength $walker_loads] < 2} {
-  error "expected the walker's and the rate table's clock pins on the register tap, found [llength $walker_loads]"
-}
-set walker_tap [clock_buffer clk_walker_tap $cts_root_buffer \
-  [list [expr {$x / [llength $walker_loads]}] [expr {$y / [llength $walker_loads]}]] $clock_net $walker_loads]
 
 # The lane clock pins get an H-tree of buffers in the channels, symmetric
 # about the array's centre, and a buffer beside each pin. The tree builder
@@ -277,8 +322,12 @@ puts "clock gates: $split_gates split into $gate_copies more copies of at most $
 # builder had put two buffer levels below each gate copy of 16 registers,
 # and the gate's clock came about 45 ps ahead of its registers', which its
 # enable lost (-92.0 ps into the issue unit's gate copies).
-set tree_nets {clk_register_tap clk_walker_tap}
-set pending [list [$block findNet clk_register_tap] [$block findNet clk_walker_tap]]
+set tree_nets {clk_register_tap}
+set pending [list [$block findNet clk_register_tap]]
+foreach {tap pattern} $own_taps {
+  lappend tree_nets clk_${tap}_tap
+  lappend pending [$block findNet clk_${tap}_tap]
+}
 set direct_gates {}
 foreach lane_index [dict keys $bcast_loads] {
   lappend tree_nets clk_bcast_tap_$lane_index
@@ -399,7 +448,6 @@ proc bcast_offsets {} {
 proc mean_offset {offset} {
   expr {([dict get $offset ss] + [dict get $offset ff]) / 2}
 }
-set delay_buffer BUFx4_ASAP7_75t_L
 set bcast_step 20.0
 set bcast_delays {}
 set bcast [bcast_offsets]
@@ -556,45 +604,56 @@ proc clock_gate_above {iterm} {
 
 set arrivals [register_arrivals]
 
-# the target: the arrival that 95% of the registers outside the walker's tap reach
+# the target: the arrival that 95% of the registers outside the own taps reach
 proc percentile {values fraction} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
-proc split_walker {arrivals} {
-  set walker {}
+proc split_own {arrivals} {
+  set own {}
   set others {}
   dict for {pin arrival} $arrivals {
-    if {[regexp $::walker_pattern [string map {\\ {}} [sta::get_full_name $pin]]]} {
-      lappend walker $arrival
+    set tap [own_tap_of [string map {\\ {}} [sta::get_full_name $pin]]]
+    if {$tap ne ""} {
+      dict lappend own $tap $arrival
     } else {
       lappend others $arrival
     }
   }
-  return [list $walker $others]
+  return [list $own $others]
 }
-lassign [split_walker $arrivals] walker_arrivals other_arrivals
+lassign [split_own $arrivals] own_arrivals other_arrivals
 set target [percentile $other_arrivals 0.95]
 
-# The walker's tap is delayed until 95% of its registers reach the target,
-# so that the leaf chains below add little to it.
-set walker_entry [$walker_tap findITerm A]
-set walker_delays 0
+# Each own tap is delayed until 95% of its registers reach the target, so
+# that the leaf chains below add little to it.
+set own_delays {}
 for {set round 0} {$round < 4} {incr round} {
-  set late [expr {$target - [percentile $walker_arrivals 0.95]}]
-  puts [format "walker tap: 95%% of its registers %.1f ps before the target with %d delay buffers" $late $walker_delays]
-  if {$late <= $bcast_step / 2} {
-    break
+  set added 0
+  foreach {tap pattern} $own_taps {
+    set late [expr {$target - [percentile [dict get $own_arrivals $tap] 0.95]}]
+    set count [expr {[dict exists $own_delays $tap] ? [dict get $own_delays $tap] : 0}]
+    puts [format "own tap %s: 95%% of its registers %.1f ps before the target with %d delay buffers" $tap $late $count]
+    if {$late <= $bcast_step / 2} {
+      continue
+    }
+    set entry [dict get $own_entries $tap]
+    for {set i 0} {$i < max(1, round($late / $bcast_step))} {incr i} {
+      set name clk_${tap}_delay_$count
+      clock_buffer $name $delay_buffer [list $tap_x $tap_y] [$entry getNet] [list $entry]
+      set entry [[$block findInst $name] findITerm A]
+      incr count
+    }
+    dict set own_entries $tap $entry
+    dict set own_delays $tap $count
+    incr added
   }
-  for {set i 0} {$i < max(1, round($late / $bcast_step))} {incr i} {
-    set name clk_walker_delay_$walker_delays
-    clock_buffer $name $delay_buffer [$walker_tap getLocation] [$walker_entry getNet] [list $walker_entry]
-    set walker_entry [[$block findInst $name] findITerm A]
-    incr walker_delays
+  if {!$added} {
+    break
   }
   legalize
   set arrivals [register_arrivals]
-  lassign [split_walker $arrivals] walker_arrivals other_arrivals
+  lassign [split_own $arrivals] own_arrivals other_arrivals
 }
 
 # The registers are brought up to the arrival that 95% of them reach, not
@@ -732,10 +791,12 @@ while {$delays < 80} {
   for {set i 0} {$i < $count} {incr i} {
     set net [$input getNet]
     set location [$tap getLocation]
-    # the walker's tap goes with the register tap
+    # the own taps go with the register tap
     set loads [list $input]
-    if {[$walker_entry getNet] eq $net} {
-      lappend loads $walker_entry
+    dict for {tap entry} $own_entries {
+      if {[$entry getNet] eq $net} {
+        lappend loads $entry
+      }
     }
     clock_buffer clk_tap_delay_$delays $delay_buffer $location $net $loads
     set input [[$block findInst clk_tap_delay_$delays] findITerm A]
@@ -854,8 +915,7 @@ dict for {copy offset} [copy_offsets] {
 }
 puts $channel [format "top registers: %d leaf delay buffers on %d groups, earliest %.1f ps before the target (95%% of arrivals), then %.1f" \
   $leaf_delays $leaf_groups $spread_before $spread_after]
-puts $channel [format "walker tap: %d delay buffers; clock gates driving their registers directly: %d" \
-  $walker_delays [dict size $direct_gates]]
+puts $channel "own taps and their delay buffers: $own_delays; clock gates driving their registers directly: [dict size $direct_gates]"
 puts $channel "useful skew: $removed delay buffers taken off [dict size $eased] chains (chain, buffers, launch and capture slack at SS before, ps)"
 dict for {group figures} $eased {
   puts $channel [format "  %5d  %2d  %8.1f %8.1f" $group {*}$figures]
