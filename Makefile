@@ -29,7 +29,7 @@ TOP_RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 YOSYS := yosys -c
 OPENROAD := openroad -no_init -no_splash -exit
 # openroad reads a script file while it runs, so each stage sources its script
-# whole, and an edit during a run can't mix two versions
+# whole, and an edit during a run cannot mix two versions
 openroad = $(OPENROAD) <(echo source $(1))
 KLAYOUT := klayout -b -r flow/image.py
 KLAYOUT_GDS := klayout -b -r flow/gds.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -42,7 +42,8 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-# run LEVEL_DIR, stage, command: logs to LEVEL_DIR/logs, runtime to LEVEL_DIR/reports
+# run LEVEL_DIR, stage and command, with the log in LEVEL_DIR/logs and the
+# runtime in LEVEL_DIR/reports
 run = @mkdir -p $(1)/logs $(1)/reports; echo "$(notdir $(1)) $(2)"; \
   start=$$(date +%s); \
   if ! LEVEL_DIR=$(1) $(3) > $(1)/logs/$(2).log 2>&1; then tail -n 20 $(1)/logs/$(2).log; exit 1; fi; \
@@ -249,8 +250,9 @@ $(TOP)/rast_top.gds: $(TOP)/10_final.odb $(LANE)/rast_lane.gds flow/gds.py
 	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" \
 	  -rd gds_files="$(CELL_GDS) $(LANE)/rast_lane.gds" -rd top=rast_top -rd allow_empty=fakeram_256x64 -rd out=$@)
 
-# full sign-off, outside CI: both levels to GDS, signoff on the lane and then
-# the top, the power workloads, and the project's own checks
+# Full sign-off, outside CI, takes both levels to GDS, runs signoff on the
+# lane and then the top and the power workloads, and runs the project's own
+# checks.
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-lane signoff-top signoff-power handoff
 
@@ -269,9 +271,10 @@ signoff: CHECK_STAGE = 10_final
 signoff: signoff-lane signoff-top signoff-power
 	$(MAKE) CHECK_STAGE=10_final power-ratios flat-timing check-shares check-xprop check-toggles
 
-# hand-off views from the final databases: the top's GDS, LEF, netlist, parasitics,
-# Liberty at each corner and constraints of each mode, the lane's LEF, Liberty, GDS
-# and netlist, and a manifest of the commit and the databases they were written from
+# Hand-off views are written from the final databases. The top gets its GDS,
+# LEF, netlist, parasitics, Liberty at each corner and constraints of each
+# mode, the lane its LEF, Liberty, GDS and netlist, and a manifest names the
+# commit and the databases that they were written from.
 HANDOFF := $(BUILD)/handoff
 handoff_view = VIEW=$(1) VIEW_DB=$(TOP)/10_final.odb VIEW_SPEF=$(TOP)/10_final.spef HANDOFF_DIR=$(HANDOFF)/rast_top \
   LEVEL=rast_top LEVEL_DIR=$(TOP) $(call openroad,flow/handoff.tcl) > $(TOP)/logs/handoff_$(1).log 2>&1
@@ -297,7 +300,7 @@ FORCE:
 
 include flow/checks.mk
 
-# checks: the README's test command is `make check`
+# `make check` is the test command that the README gives
 CHECK := $(BUILD)/check
 SIGNOFF_JOBS ?= 4
 

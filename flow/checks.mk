@@ -1,9 +1,9 @@
-# the project's own sign-off scripts, for what the signoff command does not measure
 STA := sta -no_init -no_splash -exit
 # sta reads a script file while it runs, like openroad, so it sources the script whole
 sta = $(STA) <(echo source $(1))
 
-# databases and netlists under test; CHECK_STAGE=5_place judges the placed design
+# databases and netlists under test, by default the final ones (CHECK_STAGE=5_place
+# judges the placed design)
 CHECK_STAGE ?= 10_final
 SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECK_TOP_DB ?= $(TOP)/$(CHECK_STAGE).odb
@@ -36,10 +36,11 @@ TOGGLE_TESTS ?= full idle partial
 check-toggles:
 	python3 scripts/lane_toggles.py --build $(BUILD)/toggles --tests $(TOGGLE_TESTS)
 
-# each workload's power comes from its own signoff run: signoff/NAME.toml (test=full),
-# signoff/NAME.idle.toml and signoff/NAME.partial.toml. Sign-off counts every lane
-# at the top with the lane's full-load power, so the top's ratios take the lanes
-# from the lane's own run of each workload.
+# Each workload's power comes from its own signoff run, signoff/NAME.toml for
+# run full and signoff/NAME.idle.toml and signoff/NAME.partial.toml for the
+# others. Sign-off counts every lane at the top with the lane's full-load
+# power, so the top's ratios take the lanes from the lane's own run of each
+# workload.
 POWER_LEVELS ?= rast_top rast_lane
 power-ratios:
 	@status=0; for level in $(POWER_LEVELS); do \
@@ -51,8 +52,8 @@ power-ratios:
 	    $(SIGNOFF_OUT)/$$level-idle/report.json $(SIGNOFF_OUT)/$$level-partial/report.json $$block || status=1; \
 	done; exit $$status
 
-# flat timing reads signoff's final netlists and parasitics; FLAT_NO_SPEF=1 gives an
-# estimate from the CHECK_STAGE netlists, which never passes
+# Flat timing reads signoff's final netlists and parasitics. FLAT_NO_SPEF=1
+# gives an estimate from the CHECK_STAGE netlists, which never passes.
 FLAT_CORNERS ?= ss ff
 FLAT_MODES ?= func scan_shift
 FLAT_NO_SPEF ?=
