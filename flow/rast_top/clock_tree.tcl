@@ -62,7 +62,10 @@ clock_buffer clk_register_tap $cts_root_buffer [list $tap_x $tap_y] $clock_net $
 # with their gates as sinks the tree builder drove two neighbouring gates of
 # stage 1 from leaves 213 ps apart, one of them over wire buffers from the
 # die's middle (hold -139.8 ps on their scan paths after repair). A stage's
-# tap is fed over a line of buffers along the west region and its margin.
+# tap is fed from the clock port over a line of BUFx16f every 100 um up the
+# west region and along its margin. Fed over BUFx4 every 40 um, the stages'
+# registers came 166 and 276 ps after the target, and as sinks of the
+# register tap's tree 155 and 208 ps after it.
 set own_taps [list walker {^u_(walker|rate_table)\.} attr_1 [dict get $attr_patterns 1] \
   attr_2 [dict get $attr_patterns 2]]
 proc own_tap_of {name} {
@@ -80,9 +83,10 @@ foreach iterm $register_loads {
     dict lappend own_loads $tap $iterm
   }
 }
-# delay and feed buffers; a BUFx4 adds about 15 ps at FF and 25 ps at SS
+# delay buffers; a BUFx4 adds about 15 ps at FF and 25 ps at SS
 set delay_buffer BUFx4_ASAP7_75t_L
-set feed_spacing 40.0
+set feed_buffer BUFx16f_ASAP7_75t_L
+set feed_spacing 100.0
 set own_entries {}
 foreach {tap pattern} $own_taps {
   if {![dict exists $own_loads $tap] || [llength [dict get $own_loads $tap]] < 2} {
@@ -101,7 +105,7 @@ foreach {tap pattern} $own_taps {
   set inst [clock_buffer clk_${tap}_tap $cts_root_buffer [list $centre_x $centre_y] $clock_net $loads]
 
   # feed line: up the west region from the register tap, then along the
-  # margin, a buffer every feed_spacing um, the one nearest the tap first
+  # margin, the buffer nearest the tap first
   set vertical [expr {abs($centre_y - $tap_y)}]
   set length [expr {$vertical + abs($centre_x - $tap_x)}]
   set count [expr {int($length / ($feed_spacing * $dbu))}]
@@ -114,7 +118,7 @@ foreach {tap pattern} $own_taps {
       set location [list [expr {round($tap_x + ($centre_x > $tap_x ? 1 : -1) * ($along - $vertical))}] $centre_y]
     }
     set name clk_${tap}_feed_$i
-    clock_buffer $name $delay_buffer $location [$input getNet] [list $input]
+    clock_buffer $name $feed_buffer $location [$input getNet] [list $input]
     set input [[$block findInst $name] findITerm A]
   }
   dict set own_entries $tap $input
@@ -793,9 +797,9 @@ while {$delays < 80} {
     set location [$tap getLocation]
     # the own taps go with the register tap
     set loads [list $input]
-    dict for {tap entry} $own_entries {
-      if {[$entry getNet] eq $net} {
-        lappend loads $entry
+    dict for {own_tap own_entry} $own_entries {
+      if {[$own_entry getNet] eq $net} {
+        lappend loads $own_entry
       }
     }
     clock_buffer clk_tap_delay_$delays $delay_buffer $location $net $loads
