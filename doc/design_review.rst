@@ -478,9 +478,12 @@ copies.
        between rows 2 and 3, one channel carries the broadcast buses of
        both copies.
      - not rated
-     - Copy 1 is placed in the middle of row 2, mirroring copy 0, so that
-       no channel carries two broadcast buses.
+     - Copy 1 is placed in row 2, mirroring copy 0 in row 1, so that no
+       channel carries two broadcast buses. Each copy's strip spans its
+       row's height (fifth pass); on 80 um of it the global route had
+       overflowed around copy 1.
      - top floorplan and global route with the copies
+       (runs/2026-12-21-top-fifth-pass.rst)
      - open, taken up by the flow
    * - R29
      - Latency and the credit loop have no margin. The credit round trip

@@ -82,6 +82,84 @@ Changes
      - Each copy's strip spans its row's lanes (3.024 x 157.68 um) instead
        of 80 um of them (flow/rast_top/floorplan.tcl).
 
+Results after the tree
+----------------------
+
+Built by ``make`` from the floorplan on, on the routed lane's views
+(placement 14 min, stitching 2 min, tree stage 78 min on 4 threads).
+Placement and stitching keep the fourth pass's settings; only the copy
+strips changed there. Figures at SS for setup and FF for hold, placement
+parasitics, after the stage's repair. Failing endpoints by launching and
+capturing unit are from ``find_timing_paths`` on the stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fourth pass (flow of 4709dfc)
+     - fifth pass (this record's flow)
+   * - placed WNS, TNS
+     - +37.0 ps, 0
+     - +27.0 ps, 0
+   * - stitched WNS, TNS
+     - -88.4 ps, -0.17 ns
+     - -44.8 ps, -1.34 ns
+   * - after the tree: WNS (ps)
+     - -127.8 (reset to lane 3's broadcast strip)
+     - -101.4 (the same path)
+   * - after the tree: TNS (ns)
+     - -11.36
+     - -4.51
+   * - walker to walker: endpoints, TNS (ns), worst (ps)
+     - 372, -8.95, -68.8
+     - 256, -4.04, -42.5
+   * - clock gate enables: endpoints, worst (ps)
+     - 16, -92.0
+     - none failing
+   * - walker to issue unit
+     - 3, -17.5
+     - 4, -60.5
+   * - reset register to the broadcast strips
+     - 6, -127.8
+     - 2, -101.4
+   * - ``rst_n`` to stage 1
+     - -101.3
+     - -57.5
+   * - input stage to prep
+     - 36, -26.7
+     - none failing
+   * - lane output ``pack_valid[8]``
+     - -5.2 (``pack_valid[0]``)
+     - -29.5
+   * - hold WNS at FF (ps)
+     - +0.3
+     - -4.8 (ten scan paths inside stage 1)
+   * - hold buffers
+     - 9,543
+     - 5,664
+   * - delay buffers: tap, own taps, leaf chains (groups)
+     - 7, none, 1,220 (492)
+     - 11, walker 6 and stage 2 2, 1,533 (492) after 52 taken off 43 chains by useful skew
+   * - clock gates driving their registers directly
+     - none
+     - 793
+
+The walker's worst step now shares its clock down to the walker's own
+tree, and CRPR gives back 76.3 ps instead of 27 to 33::
+
+      763.5 ^ u_walker.value[70]$_DFF_P_/CLK            (launch, late)
+     1644.0 ^ u_walker.value[40]$_DFF_P_/CLK            (capture, early)
+       76.3   clock reconvergence pessimism
+      -42.5   slack (VIOLATED)
+
+What remains there is the data: 943 ps from the launching clock pin to
+the capturing register's input at SS, against a placement that met with
+27 ps to spare on an ideal clock. The reset register now has no chain of
+its own (clocked at 721 ps), and its path to lane 3's strip takes 789 ps
+from its output, through 23 buffers that repair placed about 30 um apart. The walker's
+paths into the issue unit cross from the walker's tap to the register tap,
+and CRPR gives back 38.9 ps of them.
+
 Tried and not kept
 ------------------
 

@@ -504,6 +504,36 @@ detailed routing.
      - 0 (router); DRC pass
      - 14,577 die
      - 2026-12-21-lane-rebuild
+   * - fifth pass trial: walker's tap, gates driving their registers, useful skew, on the fourth pass's stitched database
+     - top
+     - clock tree
+     - -85.6
+     - -778
+     - -139.8
+     - --
+     - --
+     - --
+     - 2026-12-21-top-fifth-pass
+   * - fifth pass: the same with taps for the attribute stages, copy strips over their rows, useful skew on constraints read with the tree
+     - top
+     - placement
+     - +27.0
+     - 0
+     - +10.2 (SS)
+     - --
+     - --
+     - --
+     - 2026-12-21-top-fifth-pass
+   * - the same
+     - top
+     - clock tree
+     - -101.4
+     - -4,513
+     - -4.8
+     - --
+     - --
+     - --
+     - 2026-12-21-top-fifth-pass
 
 Function runs
 -------------

@@ -41,20 +41,26 @@ drop failed (7.30% against the top's share of 2.5%, R23). The second pass
 (walker, issue unit and far broadcast registers) and missed hold by 72.0 ps
 at FF. Its figures are the best routed ones and stand in signoff/pending.
 
-Two more passes were taken through the clock tree and not routed. The
+Three more passes were taken through the clock tree and not routed. The
 third pass (runs/2026-12-21-top-third-pass.rst) has the dense supply grid
 over the lanes (1.51% solved with the lanes' loads), the attribute stages
 in the margins above the west lane column, repeaters on the scan outputs
 (R17) and, in its second build, the broadcast copy stage (R20). The fourth
-pass, whose flow this commit holds (runs/2026-12-21-top-fourth-pass.rst),
-splits the clock gates to 16 registers, delays early registers in front of
-their gates up to the arrival that 95% of the registers reach, and buffers
-long scan wires. After its tree on the routed lane's views, setup misses
-by 127.8 ps (reset to the far broadcast strips) with a total of -11.4 ns
-(mostly the walker), and hold is met (+0.3 ps). Its first variant's global route did not
-converge (1,304 overflow, most of it around the second broadcast copy's
-strip). **The top is not signed off.** Its misses stand
-in signoff/pending.
+pass (runs/2026-12-21-top-fourth-pass.rst) splits the clock gates to 16
+registers, delays early registers in front of their gates up to the
+arrival that 95% of the registers reach, and buffers long scan wires. Its
+first variant's global route did not converge (1,304 overflow, most of it
+around the second broadcast copy's strip). The fifth pass, whose flow this
+commit holds (runs/2026-12-21-top-fifth-pass.rst), gives the walker and
+each attribute stage a clock tap of their own with a shared delay chain,
+lets gates of up to 16 registers drive them without a tree, takes delay
+off chains whose registers' paths out miss (useful skew), and stretches
+each broadcast copy's strip over its row. After its tree on the routed
+lane's views, setup misses by 101.4 ps (reset to the far broadcast
+strips) with a total of -4.5 ns (fourth pass: -127.8 ps and -11.4 ns),
+and hold by 4.8 ps inside attribute stage 1, with 5,664 hold buffers
+(9,543). **The top is not signed off.** Its misses stand in
+signoff/pending.
 
 RTL freeze was declared at commit f9d28cb, after a restructured walker
 step had been tried and left out (runs/2026-12-20-top-route.rst). One RTL
@@ -65,7 +71,7 @@ array and sets an issue work limit of 7
 R32) found no functional error. Each copy's gate takes one registered bit
 for its half, and the bench gained a credit check and a reset that meets
 beats in the copies. The bench, coverage and mutant figures below, and the
-third and fourth passes, are of that RTL. The routed figures of the first
+third, fourth and fifth passes, are of that RTL. The routed figures of the first
 and second passes are of the RTL before it.
 
 | Target (specification) | Limit | Measured | Run |
@@ -75,7 +81,7 @@ and second passes are of the RTL before it.
 | Clock, top, placed (second pass) | 1.0 GHz at SS, 5% OCV, 30 ps | -22.6 ps on a scan input that stitching replaces, every functional path met | runs/2026-12-21-top-second-route.rst |
 | Clock, top, routed (second pass, flow extraction) | as above | -357.0 ps, TNS -126.8 ns, 1,234 endpoints (walker, issue, broadcast registers, packer outputs) | runs/2026-12-21-top-second-route.rst |
 | Clock, top, first pass sign-off | as above | -332.6 ps on 802 of 24,491 register endpoints, -325.0 ps on 694 of 5,426 outputs | runs/2026-12-21-top-signoff.rst |
-| Clock and hold, top, after the tree (fourth pass, on the routed lane's views) | as above | setup -127.8 ps (reset to a far broadcast strip), TNS -11.4 ns, hold +0.3 ps at FF after 9,543 hold buffers; not routed | runs/2026-12-21-top-fourth-pass.rst |
+| Clock and hold, top, after the tree (fifth pass, on the routed lane's views) | as above | setup -101.4 ps (reset to a far broadcast strip), TNS -4.5 ns, walker -42.5 ps; hold -4.8 ps at FF after 5,664 hold buffers; not routed | runs/2026-12-21-top-fifth-pass.rst |
 | Hold, top, routed | all corners | -67.6 ps at FF (second pass, flow extraction) and -61.6 ps on 384 endpoints (first pass sign-off), with no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run (before the broadcast copies 15, and 16 in two runs) | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.0067 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
@@ -102,8 +108,8 @@ of this commit builds (runs/2026-12-21-lane-rebuild.rst). The top's first
 pass was built by the flow of commit b1229eb (routed database from
 fe1eeac) and signed off with the configuration of d580fd8, and its second
 pass by the flow as of commit c4ff8ec
-(runs/2026-12-21-top-second-route.rst). The third and fourth passes are
-named in their records. Both are built on the signed-off
+(runs/2026-12-21-top-second-route.rst). The third, fourth and fifth
+passes are named in their records. Both are built on the signed-off
 lane's views. Run records are in runs/, with the table of runs in runs/runs.rst.
 
 ## Building and testing
@@ -137,9 +143,9 @@ a link to a cache folder.
   lane and on the floorplan of the top
 
 Trials from a clean clone with an empty HOME, with coverage, took 24.5
-minutes (1,473 s, commit 93cba03) and 31 minutes (1,872 s, commit 8b26705)
-on 15 cores while layout runs shared the machine, against an aim of 20
-minutes. Without coverage it took 19 minutes on a quiet machine.
+minutes (1,473 s, commit 93cba03), 31 minutes (1,872 s, commit 8b26705)
+and 26 minutes (1,568 s, commit 61ce238) on 15 cores while layout runs
+shared the machine, against an aim of 20 minutes. Without coverage it took 19 minutes on a quiet machine.
 
 The project's own checks beside `signoff` (flow/checks.mk):
 
