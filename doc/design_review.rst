@@ -481,7 +481,9 @@ copies.
      - Copy 1 is placed in row 2, mirroring copy 0 in row 1, so that no
        channel carries two broadcast buses. Each copy's strip spans its
        row's height (fifth pass); on 80 um of it the global route had
-       overflowed around copy 1.
+       overflowed around copy 1. Over the row the overflow spread along
+       both strips and did not fall (2,029 after ten rounds, against
+       1,633): the copies need room outside the third column's channel.
      - top floorplan and global route with the copies
        (runs/2026-12-21-top-fifth-pass.rst)
      - open, taken up by the flow

@@ -1,5 +1,5 @@
 Top, fifth pass: the walker's tap, gates that drive their registers, useful skew and the copies' strips
-=====================================================================================================
+=======================================================================================================
 
 The fourth pass (runs/2026-12-21-top-fourth-pass.rst) missed setup after
 its tree by 127.8 ps with a total of 11.4 ns, and its first variant's global
@@ -160,6 +160,38 @@ from its output, through 23 buffers that repair placed about 30 um apart. The wa
 paths into the issue unit cross from the walker's tap to the register tap,
 and CRPR gives back 38.9 ps of them.
 
+Global route
+------------
+
+The stage ran on 4 threads from 22:18. Its overflow rounds took 3 to 9
+minutes each, and the congestion report after ten rounds counted more
+congested routing cells than the fourth pass's first variant at the same
+round, so the stage was stopped in round 11, before repair, with no
+database written. The report after round 10, with the congested cells in
+the areas where most of them lie::
+
+                         fourth pass, first variant   fifth pass
+    congested cells      1,336                         1,677
+    sum of overflow      1,633                         2,029
+    x 250-300, y 200-350    92                           707
+    x 250-300, y 450-550   853                           528
+    x 350-400, y 0-50      228                           223
+
+.. image:: groute_congestion_fifth_pass.png
+   :width: 400
+
+The picture (``flow/congestion_image.py`` on the report after round 10,
+over the placed top; yellow, orange and red for an overflow of 1, 2 and 3
+or more) shows the overflow spread along both copies' strips in the third
+column's channel, with its peaks where the strips meet the channels
+between rows, and at row 0's packer repeaters at the south edge
+(runs/groute_congestion_fourth_pass.png is the fourth pass's). Spreading a
+copy over its row moved its congestion along the channel and did not
+reduce it: the 10.4 um channel holds the copy's 230 inputs and 230
+outputs to eight strips beside the third column's own broadcast strip and
+its repair buffers. The copies need room outside that channel, or the
+broadcast more copies, which is an RTL change (R27, R28 stay open).
+
 Tried and not kept
 ------------------
 
@@ -221,3 +253,22 @@ to miss by 420 to 580 ps, and the useful-skew step took 71 buffers off 47
 chains on those figures. Of its hold misses after
 repair, four were on stage 1's scan paths (-124.0 to -139.8 ps) and the
 rest within 5 ps (inputs of stage 1, ``pack_ready``, scan inputs).
+
+Not run
+-------
+
+Repair after the global route, detailed routing, ECO, extraction and any
+sign-off check of this pass. The flat timing, scan and four-state
+simulations stay those of the first routed pass.
+
+Open
+----
+
+* Walker: 943 ps of data at SS on its worst step against a placement met by
+  27 ps on an ideal clock. Placement needs a margin for the walker's clock
+  paths, or SLVT on its step (the top uses about 1% SLVT).
+* Reset to the far broadcast strips: 789 ps of wire and 23 repair buffers;
+  a repeated line spaced for an upper layer.
+* Walker to issue unit across the two taps (-60.5 ps), ``rst_n`` to stage 1
+  (-57.5 ps), ``pack_valid[8]`` (-29.5 ps), hold inside stage 1 (-4.8 ps).
+* Copy congestion in the third column's channel (R27, R28).

@@ -534,6 +534,16 @@ detailed routing.
      - --
      - --
      - 2026-12-21-top-fifth-pass
+   * - the same
+     - top
+     - global route, stopped in round 11 before repair
+     - --
+     - --
+     - --
+     - 2,029 over 1,677 cells after round 10 (fourth pass 1,633 over 1,336)
+     - --
+     - --
+     - 2026-12-21-top-fifth-pass
 
 Function runs
 -------------

@@ -59,7 +59,10 @@ each broadcast copy's strip over its row. After its tree on the routed
 lane's views, setup misses by 101.4 ps (reset to the far broadcast
 strips) with a total of -4.5 ns (fourth pass: -127.8 ps and -11.4 ns),
 and hold by 4.8 ps inside attribute stage 1, with 5,664 hold buffers
-(9,543). **The top is not signed off.** Its misses stand in
+(9,543). Its global route was stopped after ten rounds with more overflow
+than the fourth pass's (2,029 over 1,677 routing cells), along both
+copies' strips in the third column's channel
+(runs/groute_congestion_fifth_pass.png). **The top is not signed off.** Its misses stand in
 signoff/pending.
 
 RTL freeze was declared at commit f9d28cb, after a restructured walker
