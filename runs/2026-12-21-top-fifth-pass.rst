@@ -265,8 +265,12 @@ Open
 ----
 
 * Walker: 943 ps of data at SS on its worst step against a placement met by
-  27 ps on an ideal clock. Placement needs a margin for the walker's clock
-  paths, or SLVT on its step (the top uses about 1% SLVT).
+  27 ps on an ideal clock. A placement margin does not buy it: with the
+  placement's setup margin at 80 ps instead of 40 (and synthesis's buffers
+  kept), placement on this pass's floorplan ended at +25.7 ps with 552
+  endpoints under the margin, the worst at ``u_walker.value[40]``, and 4.2%
+  SLVT (trial outside the build folder, 14 min). The step needs a shorter
+  structure or more of it in SLVT than repair chooses.
 * Reset to the far broadcast strips: 789 ps of wire and 23 repair buffers;
   a repeated line spaced for an upper layer.
 * Walker to issue unit across the two taps (-60.5 ps), ``rst_n`` to stage 1
