@@ -201,14 +201,16 @@ foreach iterm $register_loads {
 if {[dict size $bcast_loads] != 16} {
   error "expected broadcast registers of 16 lanes, found [dict size $bcast_loads]"
 }
-dict for {lane_index loads} $bcast_loads {
-  lassign [dict get $lane_branch $lane_index] quarter x y
-  clock_buffer clk_bcast_tap_$lane_index $cts_root_buffer [list $x $y] [$block findNet $quarter] $loads
-}
 
-# Each broadcast copy is clocked from the quarter of the lanes' tree east of
-# it, through a tap of its own beside it, and delayed below like the
-# broadcast registers.
+# Each broadcast copy stands in one lane's broadcast strip and shares that
+# strip's tap. On a tap of its own, balanced to the mean of its half's lane
+# registers, the scan hops between the copy's flops and the strip's beside
+# it, and the copy's outputs into that strip, missed hold at FF on the
+# derate of the two taps' unshared clock paths: after the fifth pass's tree,
+# hold repair had put about 900 buffer chains, about 1,700 buffers, into
+# the channel around the copies, and the global route overflowed there
+# (2,029 after ten rounds, against 379 on the same placement without the
+# tree's cells).
 set copy_loads {}
 foreach iterm $register_loads {
   if {[regexp $copy_pattern [string map {\\ {}} [[$iterm getInst] getName]] -> copy]} {
@@ -219,10 +221,15 @@ if {[dict size $copy_loads] != 2} {
   error "expected registers of 2 broadcast copies, found [dict size $copy_loads]"
 }
 dict for {copy loads} $copy_loads {
-  set box [lindex [[$block findRegion copy_$copy] getBoundaries] 0]
-  clock_buffer clk_copy_tap_$copy $cts_root_buffer \
-    [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
-    [$block findNet clk_lane_quarter_1_$copy] $loads
+  set group [[[lindex $loads 0] getInst] getGroup]
+  if {$group eq "NULL" || ![regexp {^bcast_(\d+)$} [$group getName] -> lane_index]} {
+    error "broadcast copy $copy stands in no broadcast strip"
+  }
+  dict lappend bcast_loads $lane_index {*}$loads
+}
+dict for {lane_index loads} $bcast_loads {
+  lassign [dict get $lane_branch $lane_index] quarter x y
+  clock_buffer clk_bcast_tap_$lane_index $cts_root_buffer [list $x $y] [$block findNet $quarter] $loads
 }
 
 # the taps and the lanes' tree stay where they are put
@@ -336,10 +343,6 @@ set direct_gates {}
 foreach lane_index [dict keys $bcast_loads] {
   lappend tree_nets clk_bcast_tap_$lane_index
   lappend pending [$block findNet clk_bcast_tap_$lane_index]
-}
-foreach copy [dict keys $copy_loads] {
-  lappend tree_nets clk_copy_tap_$copy
-  lappend pending [$block findNet clk_copy_tap_$copy]
 }
 while {[llength $pending]} {
   set pending [lassign $pending net]
@@ -479,7 +482,8 @@ for {set round 0} {$round < 4} {incr round} {
   set bcast [bcast_offsets]
 }
 
-# the same for the copies, against the mean of their half's lane registers
+# the copies' offsets for the report, against the mean of their half's lane
+# registers
 proc copy_offsets {} {
   global lane_delay copy_pattern
   set ::clock_tree_built 1
@@ -523,32 +527,6 @@ proc copy_offsets {} {
   }
   return $offsets
 }
-set copy_delays {}
-set copies [copy_offsets]
-for {set round 0} {$round < 4} {incr round} {
-  set added 0
-  dict for {copy offset} $copies {
-    set late [mean_offset $offset]
-    if {$late <= max(5.0, $bcast_step / 2)} {
-      continue
-    }
-    set tap [$block findInst clk_copy_tap_$copy]
-    set input [$tap findITerm A]
-    for {set i 0} {$i < max(1, round($late / $bcast_step))} {incr i} {
-      set count [expr {[dict exists $copy_delays $copy] ? [dict get $copy_delays $copy] : 0}]
-      set name clk_copy_delay_${copy}_$count
-      clock_buffer $name $delay_buffer [$tap getLocation] [$input getNet] [list $input]
-      set input [[$block findInst $name] findITerm A]
-      dict set copy_delays $copy [incr count]
-    }
-    incr added
-  }
-  if {!$added} {
-    break
-  }
-  set copies [copy_offsets]
-}
-legalize
 
 # The tree builder balances neither the top's ungated registers nor its
 # gated branches against each other, and on the second routed pass the
@@ -902,6 +880,54 @@ dict for {group figures} $eased {
 puts "useful skew: $removed delay buffers taken off [dict size $eased] chains"
 legalize
 
+# SLVT on the paths that still miss the margin. The walker's step is about
+# 940 ps of data at SS in one cycle, and after the fifth pass's tree 256 of
+# its endpoints missed, worst -42.5 ps, with the top at 1.0% SLVT against
+# the 35% allowed: placement's repair sizes and buffers first and the tree
+# stage's setup repair did not pass its first iteration in 30 minutes.
+# Every LVT cell on a path under the margin, clock cells aside, takes its
+# SLVT twin of the same footprint, so nothing moves.
+set swap_cells {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+    -slack_max $skew_margin] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![string match *_ASAP7_75t_L $master] || [string match clk_* $name]} {
+      continue
+    }
+    dict set swap_cells $name $master
+  }
+}
+set swapped 0
+dict for {name master} $swap_cells {
+  set twin [string range $master 0 end-1]SL
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    continue
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+  incr swapped
+}
+set std_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr std_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_line [format "SLVT: %d cells on paths under the %.0f ps margin swapped; %d of %d cells SLVT (%.1f%%)" \
+  $swapped $skew_margin $slvt_cells $std_cells [expr {100.0 * $slvt_cells / $std_cells}]]
+puts $slvt_line
+
 set bcast [bcast_offsets]
 set channel [open $reports/cts_taps.txt w]
 puts $channel [format "lane registers after top registers by ss %.1f ff %.1f ps with %d delay buffers of %s" \
@@ -913,13 +939,13 @@ foreach lane_index [lsort -integer [dict keys $bcast]] {
   puts $channel [format "%4d  %8.1f %8.1f  %3d" $lane_index [dict get $lane_offset ss] [dict get $lane_offset ff] $count]
 }
 dict for {copy offset} [copy_offsets] {
-  set count [expr {[dict exists $copy_delays $copy] ? [dict get $copy_delays $copy] : 0}]
-  puts $channel [format "copy %d: half's lane registers after the copy by ss %.1f ff %.1f ps with %d delay buffers" \
-    $copy [dict get $offset ss] [dict get $offset ff] $count]
+  puts $channel [format "copy %d, on its broadcast strip's tap: half's lane registers after the copy by ss %.1f ff %.1f ps" \
+    $copy [dict get $offset ss] [dict get $offset ff]]
 }
 puts $channel [format "top registers: %d leaf delay buffers on %d groups, earliest %.1f ps before the target (95%% of arrivals), then %.1f" \
   $leaf_delays $leaf_groups $spread_before $spread_after]
 puts $channel "own taps and their delay buffers: $own_delays; clock gates driving their registers directly: [dict size $direct_gates]"
+puts $channel $slvt_line
 puts $channel "useful skew: $removed delay buffers taken off [dict size $eased] chains (chain, buffers, launch and capture slack at SS before, ps)"
 dict for {group figures} $eased {
   puts $channel [format "  %5d  %2d  %8.1f %8.1f" $group {*}$figures]

@@ -60,20 +60,24 @@ dict for {k origin} $lane_origin {
   lassign $origin x y
   dict set region_boxes bcast_$k [list [expr {$x - $halo_x - $bcast_region_width}] $y [expr {$x - $halo_x}] [expr {$y + $lane_height}]]
 }
-# Each copy's strip spans its row's lanes, not 80 um of them: the global
-# route overflowed around the shorter strip, whose 230 outputs to eight
-# broadcast strips left it over 80 um beside the third column's broadcast
-# strip (fourth pass). A strip along the channel between two rows did not
-# place: the global placer's overflow in it stayed above 0.86 until it
-# diverged (GPL-0305).
-set copy_region_height $lane_height
-foreach {copy row} $copy_rows {
-  lassign [dict get $lane_origin [expr {4 * $row + 2}]] x y
-  set middle [expr {$y + $lane_height / 2}]
-  set x1 [expr {$x - $halo_x - $bcast_region_width}]
-  dict set region_boxes copy_$copy [list [expr {$x1 - $bcast_region_width}] [expr {$middle - $copy_region_height / 2}] \
-    $x1 [expr {$middle + $copy_region_height / 2}]]
-}
+# Each broadcast copy shares the broadcast strip of the second column's
+# lane in its row (rows 1 and 2, from the floorplan settings), 502 cells in
+# 3.0 x 157.7 um, with no strip of its own.
+# * Strips of 80 um and of one row's height beside the third column's
+#   broadcast strips: the global route overflowed around them (fourth and
+#   fifth passes, 2,029 after ten rounds). That channel also holds the
+#   repeaters of the first column's packer outputs, 320 a row, whose M6
+#   wires cross it and drop to them; the second column's channel holds none,
+#   and the copies' longest wire, now to the fourth column, is as long as
+#   the one to the first column was.
+# * A strip along the channel between two rows did not place: the global
+#   placer's overflow in it stayed above 0.86 until it diverged (GPL-0305).
+# * A strip of its own beside the broadcast strip in the second column's
+#   channel, over one row or both rows of its half: the channel's free part
+#   shrank from 5.1 to 2.1 um, the buffers that repair moves there off the
+#   lanes filled it (about 300 cells in each 20 um), and 1 and 18 cells
+#   found no site.
+set copy_column 1
 lassign [dict get $lane_origin 0] attr_x0
 set attr_x1 [expr {$attr_x0 + $lane_width}]
 dict set region_boxes attr_1 [list $attr_x0 $core_y $attr_x1 [expr {$margin_y - $halo_y}]]
@@ -162,7 +166,7 @@ foreach inst [$block getInsts] {
     set region bcast_$k
   }
   if {[regexp $copy_pattern $name -> copy]} {
-    set region copy_$copy
+    set region bcast_[expr {4 * [dict get $copy_rows $copy] + $copy_column}]
   }
   dict for {stage pattern} $attr_patterns {
     if {[regexp $pattern $name]} {

@@ -106,3 +106,4 @@ foreach inst [$block getInsts] {
   }
 }
 global_placement -density $top_density -pad_left $place_pad -pad_right $place_pad
+reset_line

@@ -136,3 +136,93 @@ proc repeat_across_rows {driver net} {
   }
   return [llength $stops]
 }
+
+# a buffer of the reset line at x y (um) driving pins from the net, its
+# output net kept from repair; returns the buffer's input pin
+proc place_line_buffer {name cell net_name pins x y} {
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  return [get_pins [$buffer getName]/A]
+}
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# The reset register's inverted output reaches every broadcast strip, up to
+# about 600 um away, and repair buffered that net into chains: after the
+# fifth pass's tree the path to lane 3's strip took 789 ps through 23
+# buffers about 30 um apart, and missed by 101.4 ps. The strips' reset pins
+# get a line of their own instead, a tree laid out on the floorplan: a
+# root in the second column's channel at the array's middle, a trunk buffer
+# there for each half of the rows at the channel between its two rows, a
+# buffer for each column and half in that channel, and one beside each
+# strip at its lane's middle. Its nets are kept from repair.
+proc reset_line {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set flop ""
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq {reset_n_q$_DFF_P_}} {
+      set flop $inst
+    }
+  }
+  if {$flop eq ""} {
+    error "reset register reset_n_q not found"
+  }
+  set net_name [[[$flop findITerm QN] getNet] getName]
+
+  # strip loads and strip centres by lane
+  set strip_pins {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[regexp {^g_lane\[(\d+)\]\.u_bcast/} [string map {\\ {}} [get_full_name $pin]] -> lane_index]} {
+      dict lappend strip_pins $lane_index $pin
+    }
+  }
+  if {[dict size $strip_pins] != 16} {
+    error "reset pins found in [dict size $strip_pins] of 16 broadcast strips"
+  }
+  set strip_x {}
+  set strip_y {}
+  foreach lane_index [dict keys $strip_pins] {
+    set box [lindex [[$block findRegion bcast_$lane_index] getBoundaries] 0]
+    dict set strip_x $lane_index [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    dict set strip_y $lane_index [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  # one buffer beside each strip, at its lane's middle
+  set strip_inputs {}
+  dict for {lane_index pins} $strip_pins {
+    dict set strip_inputs $lane_index [place_line_buffer rst_line_strip_$lane_index BUFx4_ASAP7_75t_L $net_name $pins \
+      [dict get $strip_x $lane_index] [dict get $strip_y $lane_index]]
+  }
+  # one for each column and half of the rows, in the channel between its rows
+  set trunk_pins {0 {} 1 {}}
+  set half_y {}
+  for {set half 0} {$half < 2} {incr half} {
+    for {set column 0} {$column < 4} {incr column} {
+      set lanes [list [expr {8 * $half + $column}] [expr {8 * $half + 4 + $column}]]
+      set pins {}
+      set ys {}
+      foreach lane_index $lanes {
+        lappend pins [dict get $strip_inputs $lane_index]
+        lappend ys [dict get $strip_y $lane_index]
+      }
+      dict set half_y $half [mean $ys]
+      dict lappend trunk_pins $half [place_line_buffer rst_line_column_${half}_$column BUFx8_ASAP7_75t_L $net_name $pins \
+        [dict get $strip_x [lindex $lanes 0]] [mean $ys]]
+    }
+  }
+  # the trunk and the root in the second column's channel
+  set trunk_x [dict get $strip_x 1]
+  set root_pins {}
+  for {set half 0} {$half < 2} {incr half} {
+    lappend root_pins [place_line_buffer rst_line_half_$half BUFx12f_ASAP7_75t_L $net_name [dict get $trunk_pins $half] \
+      $trunk_x [dict get $half_y $half]]
+  }
+  place_line_buffer rst_line_root BUFx12f_ASAP7_75t_L $net_name $root_pins \
+    $trunk_x [mean [dict values $half_y]]
+  puts "reset line: 27 buffers to 16 broadcast strips"
+}
