@@ -468,9 +468,14 @@ copies.
        which branch of the tree clocks them, or which scan chains hold
        their flops.
      - not rated
-     - Each copy hangs on the H-tree branch of its half through a chain of
+     - Each copy hung on the H-tree branch of its half through a chain of
        delay buffers, as the broadcast registers do, and the flow states
-       the copies' scan slices.
+       the copies' scan slices. On a tap of its own beside a broadcast
+       strip, the scan hops and data paths between the copy and that strip
+       missed hold on the derate of the two taps' unshared clock paths, and
+       hold repair put about 900 buffer chains beside them (fifth pass).
+       Since the sixth pass each copy stands in the strip of lane 5 or 9
+       and hangs on that strip's tap.
      - top clock tree and scan check with the copies
      - open, taken up by the flow
    * - R28
@@ -483,9 +488,14 @@ copies.
        row's height (fifth pass); on 80 um of it the global route had
        overflowed around copy 1. Over the row the overflow spread along
        both strips and did not fall (2,029 after ten rounds, against
-       1,633): the copies need room outside the third column's channel.
+       1,633). A global route of the fifth pass's stitched database ended
+       at 379, so the overflow came from the tree stage's hold buffers
+       between each copy and its neighbouring strip (R27). Since the sixth
+       pass the copies stand in the second column's channel, which holds
+       no packer repeaters, inside the strips of lanes 5 and 9.
      - top floorplan and global route with the copies
-       (runs/2026-12-21-top-fifth-pass.rst)
+       (runs/2026-12-21-top-fifth-pass.rst,
+       runs/2026-12-22-top-sixth-pass.rst)
      - open, taken up by the flow
    * - R29
      - Latency and the credit loop have no margin. The credit round trip

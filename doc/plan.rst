@@ -324,11 +324,15 @@ follows the rule above.
      - a strip 3.024 um wide in the channel at each lane's west edge
 
 The broadcast runs from the issue register to two copies in the channel
-between the second and third columns, ``g_bcast_copy[0].u_copy`` for lanes 0
-to 7 in a strip 3.024 um wide over the height of row 1 and
-``g_bcast_copy[1].u_copy`` for lanes 8 to 15 in the same strip over row 2,
-and from each copy along the rows of its half and north and south in the
-channel west of each column. No wire is then much
+between the first and second columns, ``g_bcast_copy[0].u_copy`` for lanes 0
+to 7 in the broadcast strip of lane 5 (row 1) and ``g_bcast_copy[1].u_copy``
+for lanes 8 to 15 in the strip of lane 9 (row 2), each clocked from the tap
+of the strip that it stands in, and from each copy along the rows of its
+half and north and south in the channel west of each column. The reset
+register reaches the sixteen strips over a buffered line of its own: a root
+and a trunk buffer for each half in the same channel, a buffer for each
+column and half in the channel between that half's rows, and one beside
+each strip. No wire is then much
 longer than about 450 um, where the path from the issue register to the far
 broadcast registers was up to about 750 um (review R20). Lane
 outputs leave each lane's east edge and run east on M6 over the lanes of

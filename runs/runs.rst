@@ -544,6 +544,36 @@ detailed routing.
      - --
      - --
      - 2026-12-21-top-fifth-pass
+   * - sixth pass: copies in the second column's strips on their taps, reset line, SLVT on paths under the margin after the tree
+     - top
+     - placement
+     - +26.9
+     - 0
+     - +10.3 (SS)
+     - --
+     - --
+     - --
+     - 2026-12-22-top-sixth-pass
+   * - the same
+     - top
+     - clock tree
+     - -13.1
+     - -54
+     - -53.6
+     - --
+     - --
+     - 6.1% SLVT
+     - 2026-12-22-top-sixth-pass
+   * - the same
+     - top
+     - global route, before its repair
+     - -452.6
+     - --
+     - -143.3
+     - 365 after 15 rounds, 211 of it at row 0's packer repeaters
+     - --
+     - --
+     - 2026-12-22-top-sixth-pass
 
 Function runs
 -------------

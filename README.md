@@ -41,28 +41,31 @@ drop failed (7.30% against the top's share of 2.5%, R23). The second pass
 (walker, issue unit and far broadcast registers) and missed hold by 72.0 ps
 at FF. Its figures are the best routed ones and stand in signoff/pending.
 
-Three more passes were taken through the clock tree and not routed. The
+Four more passes were taken through the clock tree and not routed. The
 third pass (runs/2026-12-21-top-third-pass.rst) has the dense supply grid
 over the lanes (1.51% solved with the lanes' loads), the attribute stages
 in the margins above the west lane column, repeaters on the scan outputs
 (R17) and, in its second build, the broadcast copy stage (R20). The fourth
 pass (runs/2026-12-21-top-fourth-pass.rst) splits the clock gates to 16
 registers, delays early registers in front of their gates up to the
-arrival that 95% of the registers reach, and buffers long scan wires. Its
-first variant's global route did not converge (1,304 overflow, most of it
-around the second broadcast copy's strip). The fifth pass, whose flow this
-commit holds (runs/2026-12-21-top-fifth-pass.rst), gives the walker and
-each attribute stage a clock tap of their own with a shared delay chain,
-lets gates of up to 16 registers drive them without a tree, takes delay
-off chains whose registers' paths out miss (useful skew), and stretches
-each broadcast copy's strip over its row. After its tree on the routed
-lane's views, setup misses by 101.4 ps (reset to the far broadcast
-strips) with a total of -4.5 ns (fourth pass: -127.8 ps and -11.4 ns),
-and hold by 4.8 ps inside attribute stage 1, with 5,664 hold buffers
-(9,543). Its global route was stopped after ten rounds with more overflow
-than the fourth pass's (2,029 over 1,677 routing cells), along both
-copies' strips in the third column's channel
-(runs/groute_congestion_fifth_pass.png). **The top is not signed off.** Its misses stand in
+arrival that 95% of the registers reach, and buffers long scan wires. The
+fifth pass (runs/2026-12-21-top-fifth-pass.rst) gives the walker and each
+attribute stage a clock tap of their own with a shared delay chain, lets
+gates of up to 16 registers drive them without a tree and takes delay off
+chains whose registers' paths out miss (useful skew). The global routes of
+the fourth and fifth passes overflowed around the broadcast copies (1,304
+and 2,029), on the hold buffers between each copy and the strip beside it.
+The sixth pass, whose flow this commit holds
+(runs/2026-12-22-top-sixth-pass.rst), puts each copy into the strip of
+lane 5 or 9 on that strip's clock tap, gives the reset register a line of
+its own to the sixteen strips and swaps the cells of paths under the 60 ps
+margin to SLVT after the tree (6.1% SLVT). After its tree setup misses by
+13.1 ps (fifth pass 101.4 ps) with a total of -0.05 ns (-4.5 ns), and hold
+by 53.6 ps with 775 hold buffers. Its global route ends 15 rounds with an
+overflow of 365, none of it at the copies, most of it at row 0's packer
+repeaters on the south edge (runs/groute_congestion_sixth_pass.png), and
+its estimate misses setup by 452.6 ps before repair, so it was not
+detailed-routed. **The top is not signed off.** Its misses stand in
 signoff/pending.
 
 RTL freeze was declared at commit f9d28cb, after a restructured walker
@@ -84,14 +87,15 @@ and second passes are of the RTL before it.
 | Clock, top, placed (second pass) | 1.0 GHz at SS, 5% OCV, 30 ps | -22.6 ps on a scan input that stitching replaces, every functional path met | runs/2026-12-21-top-second-route.rst |
 | Clock, top, routed (second pass, flow extraction) | as above | -357.0 ps, TNS -126.8 ns, 1,234 endpoints (walker, issue, broadcast registers, packer outputs) | runs/2026-12-21-top-second-route.rst |
 | Clock, top, first pass sign-off | as above | -332.6 ps on 802 of 24,491 register endpoints, -325.0 ps on 694 of 5,426 outputs | runs/2026-12-21-top-signoff.rst |
-| Clock and hold, top, after the tree (fifth pass, on the routed lane's views) | as above | setup -101.4 ps (reset to a far broadcast strip), TNS -4.5 ns, walker -42.5 ps; hold -4.8 ps at FF after 5,664 hold buffers; not routed | runs/2026-12-21-top-fifth-pass.rst |
+| Clock and hold, top, after the tree (sixth pass, on the routed lane's views) | as above | setup -13.1 ps (`rst_n` to stage 1), TNS -0.05 ns, walker +5.1 ps; hold -53.6 ps at FF after 775 hold buffers | runs/2026-12-22-top-sixth-pass.rst |
+| Clock and hold, top, global route estimate (sixth pass), before repair | as above | setup -452.6 ps, hold -143.3 ps; overflow 365; not detailed-routed | runs/2026-12-22-top-sixth-pass.rst |
 | Hold, top, routed | all corners | -67.6 ps at FF (second pass, flow extraction) and -61.6 ps on 384 endpoints (first pass sign-off), with no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run (before the broadcast copies 15, and 16 in two runs) | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.0067 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
 | Outline | 1.5:1, long sides east and west | 482.1 x 723.1 um, 1.4998 (0.349 mm2) | top floorplan, runs/2026-12-20-top-route.rst |
 | Lane utilization | 58% | 57.0% placed, and 62.2% of the core routed with the tree and repair | scripts/check_floorplan.tcl, lane sign-off |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
-| SLVT share | at most 35% | lane 1.0% routed (669 of 67,963 cells), top 1.0% routed (701 of 73,195, second pass), both levels 1.0% | scripts/check_shares.tcl on the final databases |
+| SLVT share | at most 35% | lane 1.0% routed (669 of 67,963 cells), top 1.0% routed (701 of 73,195, second pass), both levels 1.0%; top after its tree 6.1% (4,107 of 66,982, sixth pass, not routed) | scripts/check_shares.tcl on the final databases |
 | Flops behind clock gates | at least 90% | lane 99.9%, top 97.5%, both levels 99.7%, routed | scripts/check_shares.tcl on the final databases |
 | Clock pin slew, lane | 60 ps at TT | 44.0 ps | lane sign-off |
 | Skew, lane | at most 100 ps over both levels | 53.9 ps, port skew 25.5 ps | lane sign-off |
@@ -111,8 +115,9 @@ of this commit builds (runs/2026-12-21-lane-rebuild.rst). The top's first
 pass was built by the flow of commit b1229eb (routed database from
 fe1eeac) and signed off with the configuration of d580fd8, and its second
 pass by the flow as of commit c4ff8ec
-(runs/2026-12-21-top-second-route.rst). The third, fourth and fifth
-passes are named in their records. Both are built on the signed-off
+(runs/2026-12-21-top-second-route.rst). The third to sixth
+passes are named in their records; the sixth pass was built by the flow of
+commit 8716b4e. Both are built on the signed-off
 lane's views. Run records are in runs/, with the table of runs in runs/runs.rst.
 
 ## Building and testing
@@ -147,7 +152,8 @@ a link to a cache folder.
 
 Trials from a clean clone with an empty HOME, with coverage, took 24.5
 minutes (1,473 s, commit 93cba03), 31 minutes (1,872 s, commit 8b26705)
-and 26 minutes (1,568 s, commit 61ce238) on 15 cores while layout runs
+26 minutes (1,568 s, commit 61ce238) and 25 minutes (1,477 s, commit
+8716b4e) on 15 cores while layout runs
 shared the machine, against an aim of 20 minutes. Without coverage it took 19 minutes on a quiet machine.
 
 The project's own checks beside `signoff` (flow/checks.mk):
