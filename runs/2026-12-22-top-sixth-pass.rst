@@ -198,14 +198,52 @@ on the second pass, is still there. The stage's repair was running when
 this record was written; the worst paths are in its report
 (``groute_paths.txt``) once it ends.
 
+The gap, by class
+-----------------
+
+To read the gap without waiting for the stage's repair, a scratch script
+routed a copy of the tree stage's database with the flow's layers and
+adjustments and only two overflow rounds (3 min on 4 threads), and timed
+it on the global route's parasitics against placement parasitics on the
+same database, both read as the flow reads them after the tree (this
+script's placement figure for ``pack_valid[8]`` is -62.9 ps where the tree
+stage's report gives -13.1 ps for its worst path, ``rst_n`` to stage 1).
+Failing endpoints by launching and capturing unit, with the worst path's
+slack on placement parasitics::
+
+    class                       endpoints  TNS (ns)  worst  placement
+    u_walker -> u_walker              287    -23.67  -115.4     +17.4
+    g_lane -> pack_data               335    -12.61  -111.5     +56.1
+    reset_n_q -> broadcast strips      16     -1.60  -127.1      +0.8
+    u_issue -> gate copies' enables    15     -0.39   -63.7     -11.4
+    g_lane -> pack_valid                6     -0.29   -96.7     -62.9
+    u_issue -> u_issue                  2     -0.08   -52.4      -1.1
+    u_walker -> u_issue                 3     -0.03   -10.5    +100.0
+
+    worst slack max -127.1, tns -38.66 ns, worst slack min -70.7
+
+With two rounds the estimate misses by 127.1 ps; after the flow's fifteen
+rounds it missed by 452.6 ps, so the overflow rounds' detours cost most of
+the gap. On the worst path the reset line's column buffer for lanes 3 and
+7 (BUFx8, 27.6 fF) takes 247.9 ps on the global route's parasitics, where
+the line was laid out for about 40: its nets are kept from repair and the
+router gives them no upper layer, and the register reaches the line's
+root through ten repair buffers (311 ps from its output), since it stands
+in the west region far from the root. The walker's step loses about 133 ps
+and the packer outputs about 170 ps between the two estimates.
+
 Verdict
 -------
 
 The copies' congestion is solved and the tree stage is within 13 ps, but
 the global route still overflows at the south end of the fourth column's
 channel and its estimate misses setup by 452.6 ps. Detailed routing was
-not started. Next: the paths behind the 452.6 ps on the global route's
-parasitics, set against the same paths at the tree stage (layers, detours,
-clock nets); the repeaters of row 0's packer outputs spread over rows that
-leave them M6 tracks across lane 3; hold repair that the tree stage
-finishes.
+not started. Next: the reset register beside the line's root, and the line's nets on
+M6 and M7 (a routing layer range for those nets); the walker's and the
+packer outputs' nets on the layers that the placement estimate assumes
+(M5), or the placement estimated with the router's layers, so that repair
+works on the gap; the copies' output nets buffered by a line of their own
+like the reset, whose repair buffers now stand in the south margin below
+lanes 2 and 3 (``wire22057`` at 332, 27 um) and send their wires up the
+fourth column's channel beside row 0's packer repeaters; hold repair that
+the tree stage finishes.
