@@ -225,9 +225,10 @@ slack on placement parasitics::
 With two rounds the estimate misses by 127.1 ps; after the flow's fifteen
 rounds it missed by 452.6 ps, so the overflow rounds' detours cost most of
 the gap. On the worst path the reset line's column buffer for lanes 3 and
-7 (BUFx8, 27.6 fF) takes 247.9 ps on the global route's parasitics, where
-the line was laid out for about 40: its nets are kept from repair and the
-router gives them no upper layer, and the register reaches the line's
+7 (BUFx8, 27.6 fF) takes 247.9 ps on the global route's parasitics (the
+column buffer of lanes 11 and 15 took 132.4 ps on placement parasitics
+after the tree): its nets are kept from repair and the router gives them
+no upper layer, and the register reaches the line's
 root through ten repair buffers (311 ps from its output), since it stands
 in the west region far from the root. The walker's step loses about 133 ps
 and the packer outputs about 170 ps between the two estimates.
