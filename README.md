@@ -53,8 +53,9 @@ fifth pass (runs/2026-12-21-top-fifth-pass.rst) gives the walker and each
 attribute stage a clock tap of their own with a shared delay chain, lets
 gates of up to 16 registers drive them without a tree and takes delay off
 chains whose registers' paths out miss (useful skew). The global routes of
-the fourth and fifth passes overflowed around the broadcast copies (1,304
-and 2,029), on the hold buffers between each copy and the strip beside it.
+the fourth and fifth passes overflowed around the broadcast copies (1,304 after
+fifteen rounds, 2,029 after ten), on the hold buffers between each copy and
+the strip beside it.
 The sixth pass, whose flow this commit holds
 (runs/2026-12-22-top-sixth-pass.rst), puts each copy into the strip of
 lane 5 or 9 on that strip's clock tap, gives the reset register a line of
