@@ -18,8 +18,9 @@
 # with the router opened twice (by the stage and by the resizer) it had not
 # left its first iteration after 40 minutes (sixth pass), and with only the
 # resizer's own incremental route, after ten overflow rounds, it took
-# 2 h 51 min (seventh pass). This stage routes, swaps and reports;
-# setup sizing and hold are left to the ECO stage on the routed database.
+# 2 h 51 min (seventh pass). This stage routes, swaps, sizes in place and
+# reports; buffering and hold are left to the ECO stage on the routed
+# database.
 source flow/platform.tcl
 source flow/settings/place.tcl
 source flow/settings/floorplan.tcl
@@ -46,6 +47,8 @@ set swap_margin 30.0
 set swap_paths_per_endpoint 20
 set swap_passes 3
 set swap_share_limit 0.30
+# setup margin of the sizing after the swaps (ps)
+set sizing_margin 10.0
 
 proc slvt_share {} {
   set std_cells 0
@@ -192,6 +195,16 @@ report_classes $reports/groute_classes_before.txt
 # tree stage's repair stands, and the slew and capacitance misses that the
 # route's parasitics show are listed in groute_timing.txt.
 slvt_swaps "after the route"
+report_stage $reports/groute_after_swaps.txt
+
+# Sizing with the cells' footprints kept, so that no cell moves and the
+# route stays valid: on the seventh pass's route after its swaps it took
+# setup from -157.6 to -102.6 ps and TNS from -49.0 to -23.2 ns in 30 min,
+# resizing 2,296 cells (runs record of the seventh pass). Repeaters and
+# other nets kept from repair keep their cells.
+repair_timing -setup -setup_margin $sizing_margin -sequence "sizeup,vt_swap,swap" -skip_buffering \
+  -skip_gate_cloning -match_cell_footprint -repair_tns 100 -max_passes 3 -verbose
+estimate_parasitics -global_routing
 report_classes $reports/groute_classes.txt
 tee -file $reports/groute_timing.txt {report_worst_slack -max -digits 1}
 tee -file $reports/groute_timing.txt -append {report_tns -max -digits 1}

@@ -5,7 +5,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # setup, reset, strap and scan inputs on the west edge, clear of the SRAM
 clear_io_pin_constraints
 set_io_pin_constraint -region left:* -pin_names [ports_matching \
-  {setup_* rst_n engine_id* scan_en scan_in*}]
+  {setup_* engine_id* scan_en scan_in*}]
 set sram_box {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -18,6 +18,15 @@ set sram_y1 [expr {[$sram_box yMax] / double($dbu) + 1}]
 # the clock at mid-height, just above the SRAM, so that the tree starts from
 # the middle of the west edge
 set_io_pin_constraint -region left:$sram_y1-[expr {$sram_y1 + 5}] -pin_names clk
+
+# The reset input at mid-height too, just below the SRAM: it reaches the
+# reset register in lane 9's strip, the input stage in the west region and
+# both attribute stages, in the south and north margins. Left to the pin
+# placer it stood at the north end of the west edge (eighth pass, first
+# placement), and its path to attribute stage 1 ran 664 um south through
+# the wire buffers that repair put in (seventh pass, -64.2 ps at the global
+# route).
+set_io_pin_constraint -region left:[expr {$sram_y0 - 5}]-$sram_y0 -pin_names rst_n
 
 # Each row's packer ports and scan outputs sit on the east edge in the order
 # of their lane pins, spread evenly over the row, so that the wires run east

@@ -4,13 +4,19 @@
 # to their port buffers on the east edge, up to 319 um from the west column.
 # Left unbuffered, the far end of such a wire saw up to 1,970 ps of slew
 # after the top's global route and the port buffer 577 ps of delay. Each
-# such output gets a repeater in every channel east of the next lane that
-# its wire crosses before the east column, so that no piece is longer than
-# about 110 um. The repeaters stand in the channel's free part west of the
-# broadcast strip, on the straight line from their lane pin to their port
-# buffer: the ports of a row are spread over its height, so the repeaters
-# are too (standing at their lane pins' height, all in the lower third of
-# the row, they overflowed the channel at the global route by 258).
+# such output gets a repeater in every channel east of its lane before the
+# east column, so that no piece is longer than about 110 um. The repeaters
+# stand in the channel's free part west of the broadcast strip, all at the
+# height of their port, and the first one in the channel beside the lane:
+# the lane's pins leave in the lower third of its row and the ports are
+# spread over the row's height, so each wire climbs to its port's height in
+# the channel beside its lane, where M3 and M5 run upright, and then runs
+# straight east on M6, the only horizontal layer over a lane. Put on the
+# straight line from the lane pin to the port with the first repeater one
+# lane further east, the wires climbed over the lanes, crowded M6 in the
+# lower third of each row, and the global route's overflow rounds moved a
+# third of their horizontal wire onto M2 and M4 in the channels between the
+# rows (seventh pass, 152,494 of 452,402 um).
 
 # east edge of each lane column, by its west edge
 set ::lane_column_edges {}
@@ -29,21 +35,19 @@ proc repeat_lane_output {lane iterm port_buffer} {
   set columns [llength $column_x0]
   set column [lsearch $column_x0 [[$lane getBBox] xMin]]
 
-  # channels east of the lanes from the next column up to the last but one
+  # channels east of the lanes from the lane's own column up to the last
+  # but one
   set channel_x {}
-  for {set next [expr {$column + 1}]} {$next < $columns - 1} {incr next} {
+  for {set next $column} {$next < $columns - 1} {incr next} {
     lappend channel_x [expr {[dict get $column_edges [lindex $column_x0 $next]] + round(1.0 * $dbu)}]
   }
 
   set net [$iterm getNet]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  lassign [$port_buffer getLocation] port_x port_y
+  set port_y [lindex [$port_buffer getLocation] 1]
   set stem [string map {\\ {} / _ [ _ ] _ . _} "[$lane getName]_[[$iterm getMTerm] getName]"]
   set inserted 0
   foreach x $channel_x {
-    set y [expr {round($pin_y + double($port_y - $pin_y) * ($x - $pin_x) / ($port_x - $pin_x))}]
+    set y $port_y
     $net setDoNotTouch 0
     set name rpt_${stem}_[lsearch $channel_x $x]
 
