@@ -224,7 +224,7 @@ $(TOP)/7_cts.odb: $(TOP)/stamps/cts.hash
 	$(call run,$(TOP),cts,LEVEL=rast_top $(call openroad,flow/cts.tcl))
 
 $(TOP)/stamps/groute.hash: $(TOP)/7_cts.odb FORCE
-	@flow/stamp.sh $@ flow/rast_top/groute.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+	@flow/stamp.sh $@ flow/rast_top/groute.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
 $(TOP)/8_groute.odb: $(TOP)/stamps/groute.hash
 	$(call run,$(TOP),groute,LEVEL=rast_top $(call openroad,flow/rast_top/groute.tcl))
 
