@@ -77,8 +77,6 @@ set swap_margin 30.0
 set swap_paths_per_endpoint 20
 set swap_passes 3
 set swap_share_limit 0.30
-# setup margin of the sizing after the swaps (ps)
-set sizing_margin 10.0
 
 proc slvt_share {} {
   set std_cells 0
@@ -172,44 +170,7 @@ proc report_stage {file} {
 set top_groute_rounds 10
 set top_critical_nets 10
 
-# failing endpoints by launching and capturing unit, with the worst path of
-# each class, for the run records
-proc report_classes {file} {
-  set groups {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set ends {}
-    foreach end {startpoint endpoint} {
-      # a path whose point the timer cannot name counts in a class of its own
-      if {[catch {set name [string map {\\ {}} [get_full_name [get_property $path $end]]]}]} {
-        set name "(unnamed $end)"
-      }
-      set unit other
-      regexp {^(g_lane\[\d+\]\.u_bcast|g_bcast_copy\[\d\]\.u_copy|u_[a-z_]+|[a-z_]+)} $name -> unit
-      regsub {^g_lane\[\d+\]\.u_bcast$} $unit bcast unit
-      lappend ends $name $unit
-    }
-    lassign $ends start start_unit end end_unit
-    set slack [get_property $path slack]
-    set key "$start_unit -> $end_unit"
-    if {![dict exists $groups $key]} {
-      dict set groups $key [list 0 0.0 1e9 "" ""]
-    }
-    lassign [dict get $groups $key] count tns worst worst_start worst_end
-    incr count
-    set tns [expr {$tns + $slack}]
-    if {$slack < $worst} {
-      lassign [list $slack $start $end] worst worst_start worst_end
-    }
-    dict set groups $key [list $count $tns $worst $worst_start $worst_end]
-  }
-  set channel [open $file w]
-  puts $channel "class  endpoints  TNS (ns)  worst (ps)  worst path"
-  dict for {key figures} $groups {
-    lassign $figures count tns worst worst_start worst_end
-    puts $channel [format "%-36s %6d %9.2f %8.1f  %s -> %s" $key $count [expr {$tns / 1000.0}] $worst $worst_start $worst_end]
-  }
-  close $channel
-}
+source flow/rast_top/report_classes.tcl
 
 file delete -force $reports/groute_swaps.txt
 global_route -congestion_iterations $top_groute_rounds -allow_congestion \
@@ -227,23 +188,9 @@ report_classes $reports/groute_classes_before.txt
 slvt_swaps "after the route"
 report_stage $reports/groute_after_swaps.txt
 
-# Sizing with the cells' footprints kept, so that no cell moves and the
-# route stays valid: on the seventh pass's route after its swaps it took
-# setup from -157.6 to -102.6 ps and TNS from -49.0 to -23.2 ns in 30 min,
-# resizing 2,296 cells (runs record of the seventh pass). Repeaters and
-# other nets kept from repair keep their cells.
-repair_timing -setup -setup_margin $sizing_margin -sequence "sizeup,vt_swap,swap" -skip_buffering \
-  -skip_gate_cloning -match_cell_footprint -repair_tns 100 -max_passes 3 -verbose
-estimate_parasitics -global_routing
-report_classes $reports/groute_classes.txt
-tee -file $reports/groute_timing.txt {report_worst_slack -max -digits 1}
-tee -file $reports/groute_timing.txt -append {report_tns -max -digits 1}
-tee -file $reports/groute_timing.txt -append {report_worst_slack -min -digits 1}
-tee -file $reports/groute_timing.txt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > $reports/groute_paths.txt
-tee -file $reports/groute_antenna.txt {check_antennas}
-tee -file $reports/groute_check.txt {check_placement -verbose}
-
+# The sizing that follows runs in a session of its own on this database
+# (flow/rast_top/groute_size.tcl): in this session the resizer stopped with
+# EST-0104 (inconsistent parasitics state) after the route and the swaps,
+# while on a database read afresh it sized on the guides' parasitics.
 global_connect
-write_db $level_dir/8_groute.odb
+write_db $level_dir/8_groute_route.odb
