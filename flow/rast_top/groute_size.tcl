@@ -8,6 +8,12 @@
 # resizing 2,296 cells (runs record of the seventh pass). Repeaters and
 # other nets kept from repair keep their cells. Buffering and hold are left
 # to the ECO stage on the routed database.
+#
+# The library's footprints do not hold the sizes: on the eighth pass the
+# sizing grew 635 cells and left 269 overlaps, which the placement check
+# failed. The sizing therefore runs with the incremental router open, as
+# the ECO stage's does, the resized cells are legalized, and the router
+# routes the nets of the cells that moved again when it closes.
 source flow/platform.tcl
 source flow/settings/place.tcl
 source flow/settings/floorplan.tcl
@@ -18,16 +24,21 @@ read_db $level_dir/8_groute_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 source $platform_dir/setRC.tcl
-set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
+source flow/rast_top/groute_layers.tcl
+source flow/legalize.tcl
+set max_displacement $tree_max_displacement
 set_dont_use $dont_use_cells
 source flow/rast_top/report_classes.tcl
 
 # setup margin of the sizing (ps)
 set sizing_margin 10.0
 
+global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $sizing_margin -sequence "sizeup,vt_swap,swap" -skip_buffering \
   -skip_gate_cloning -match_cell_footprint -repair_tns 100 -max_passes 3 -verbose
+legalize
+global_route -end_incremental -congestion_report_file $reports/groute_size_congestion.rpt
 estimate_parasitics -global_routing
 report_classes $reports/groute_classes.txt
 tee -file $reports/groute_timing.txt {report_worst_slack -max -digits 1}
