@@ -225,13 +225,8 @@ $(TOP)/7_cts.odb: $(TOP)/stamps/cts.hash
 
 $(TOP)/stamps/groute.hash: $(TOP)/7_cts.odb FORCE
 	@flow/stamp.sh $@ flow/rast_top/groute.tcl flow/rast_top/groute_layers.tcl flow/rast_top/report_classes.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
-# the route and its swaps, then sizing in a session of its own
-$(TOP)/8_groute_route.odb: $(TOP)/stamps/groute.hash
+$(TOP)/8_groute.odb: $(TOP)/stamps/groute.hash
 	$(call run,$(TOP),groute,LEVEL=rast_top $(call openroad,flow/rast_top/groute.tcl))
-$(TOP)/stamps/groute_size.hash: $(TOP)/8_groute_route.odb FORCE
-	@flow/stamp.sh $@ flow/rast_top/groute_size.tcl flow/rast_top/groute_layers.tcl flow/rast_top/report_classes.tcl flow/legalize.tcl flow/settings/route.tcl flow/settings/cts.tcl $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
-$(TOP)/8_groute.odb: $(TOP)/stamps/groute_size.hash
-	$(call run,$(TOP),groute_size,LEVEL=rast_top $(call openroad,flow/rast_top/groute_size.tcl))
 
 $(TOP)/stamps/droute.hash: $(TOP)/8_groute.odb FORCE
 	@flow/stamp.sh $@ flow/droute.tcl flow/settings/route.tcl $(PLATFORM) $< $(LANE_VIEWS)

@@ -18,9 +18,8 @@
 # with the router opened twice (by the stage and by the resizer) it had not
 # left its first iteration after 40 minutes (sixth pass), and with only the
 # resizer's own incremental route, after ten overflow rounds, it took
-# 2 h 51 min (seventh pass). This stage routes, swaps, sizes in place and
-# reports; buffering and hold are left to the ECO stage on the routed
-# database.
+# 2 h 51 min (seventh pass). This stage routes, swaps and reports; sizing,
+# buffering and hold are left to the ECO stage on the routed database.
 source flow/platform.tcl
 source flow/settings/place.tcl
 source flow/settings/floorplan.tcl
@@ -155,9 +154,20 @@ report_classes $reports/groute_classes_before.txt
 slvt_swaps "after the route"
 report_stage $reports/groute_after_swaps.txt
 
-# The sizing that follows runs in a session of its own on this database
-# (flow/rast_top/groute_size.tcl): in this session the resizer stopped with
-# EST-0104 (inconsistent parasitics state) after the route and the swaps,
-# while on a database read afresh it sized on the guides' parasitics.
+# Sizing is not done here. A trial in a session of its own on this stage's
+# database took setup from -172.5 to -96.8 ps, but the sizes grew cells
+# past their footprints (269 overlaps), and routing the moved cells' nets
+# again with the incremental router stopped with GRT-0183 (runs record of
+# the eighth pass). In this session the resizer stopped with EST-0104.
+report_classes $reports/groute_classes.txt
+tee -file $reports/groute_timing.txt {report_worst_slack -max -digits 1}
+tee -file $reports/groute_timing.txt -append {report_tns -max -digits 1}
+tee -file $reports/groute_timing.txt -append {report_worst_slack -min -digits 1}
+tee -file $reports/groute_timing.txt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/groute_paths.txt
+tee -file $reports/groute_antenna.txt {check_antennas}
+tee -file $reports/groute_check.txt {check_placement -verbose}
+
 global_connect
-write_db $level_dir/8_groute_route.odb
+write_db $level_dir/8_groute.odb
