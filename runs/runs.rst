@@ -644,6 +644,76 @@ detailed routing.
      - --
      - 2,296 cells resized
      - 2026-12-22-top-seventh-pass
+   * - lane built again on a new machine (flow of ad487e5), signed off again
+     - lane
+     - sign-off
+     - +13.6
+     - 0
+     - +3.8
+     - --
+     - clean
+     - 14,577 die
+     - 2026-12-22-top-eighth-pass
+   * - trials: the eighth pass's stitched top on the lane's tree views, ten rounds, ideal clocks, without and with M2 cut by 0.8 in the row channels and margins
+     - top
+     - global route, no swaps
+     - -163.8 / -192.7
+     - -47,449 / -53,939
+     - --
+     - 65 / 427 (packer class -126.1 / -90.1 ps)
+     - --
+     - --
+     - 2026-12-22-top-eighth-pass
+   * - eighth pass: packer repeaters at their port's height from the channel beside the lane, rst_n below the SRAM, M2 cut in the row channels and margins
+     - top
+     - placement
+     - +20.4
+     - 0
+     - +10.3 (SS)
+     - --
+     - --
+     - --
+     - 2026-12-22-top-eighth-pass
+   * - the same
+     - top
+     - clock tree
+     - -9.4
+     - -142
+     - +5.6
+     - --
+     - --
+     - 9,149 hold buffers
+     - 2026-12-22-top-eighth-pass
+   * - the same
+     - top
+     - global route, before / after SLVT swaps
+     - -253.5 / -172.5
+     - -86,396 / -45,609
+     - -94.6
+     - 373 after 10 rounds
+     - --
+     - 10.5% SLVT
+     - 2026-12-22-top-eighth-pass
+   * - the same without the M2 cut (scratch copy of the stage)
+     - top
+     - global route, before swaps
+     - -268.5
+     - -120,588
+     - -62.9
+     - 94 after 10 rounds
+     - --
+     - --
+     - 2026-12-22-top-eighth-pass
+   * - trial: sizing in a session of its own on the eighth pass's route after its swaps
+     - top
+     - global route
+     - -96.8
+     - -18,499
+     - -94.6
+     - --
+     - 269 overlaps (DPL-0033)
+     - 1,008 cells resized
+     - 2026-12-22-top-eighth-pass
 
 Function runs
 -------------

@@ -66,7 +66,7 @@ by 53.6 ps with 775 hold buffers. Its global route ends 15 rounds with an
 overflow of 365, none of it at the copies, most of it at row 0's packer
 repeaters on the south edge (runs/groute_congestion_sixth_pass.png), and
 its estimate misses setup by 452.6 ps before repair, so it was not
-detailed-routed. The seventh pass, whose flow this commit holds
+detailed-routed. The seventh pass, built by the flow of commit b785603
 (runs/2026-12-22-top-seventh-pass.rst), puts the reset register beside its
 line's root on that strip's tap, and gives the top a global-route stage of
 its own with the router's timing options and SLVT swaps on the route's
@@ -81,7 +81,22 @@ where the router finds capacity, instead of on M6 over the lanes; a
 two-round trial with that capacity reduced in the channels took the
 packer outputs' total from -4.84 to -1.54 ns, but
 with ten rounds it overflowed by 1,148 and missed by 233.7 ps, since M6
-over the lanes has no room where the outputs leave (the same record). **The top is not signed off.** Its misses stand in
+over the lanes has no room where the outputs leave (the same record).
+The eighth pass, whose flow this commit holds
+(runs/2026-12-22-top-eighth-pass.rst), puts each packer output's
+repeaters at its port's height from the channel beside its lane, so that
+its wire runs straight east on M6, moves `rst_n` below the SRAM, and cuts
+M2's capacity in the channels between rows and in the margins. After its
+tree setup misses by 9.4 ps with a total of -0.14 ns, and hold passes
+(+5.6 ps after 9,149 hold buffers). Its global route ends ten rounds with an
+overflow of 373, most of it on M6 over the lanes, where the router counts
+about half of M6's tracks (its M6 resources are 8.57 M without the lanes
+and 5.29 M with them), and an estimate of -253.5 ps before and -172.5 ps
+after the SLVT swaps; the walker's step (about 300 endpoints) is the worst
+class, then the packer outputs (-128.8 ps before the swaps, -180.1 ps
+without the M2 cut). Sizing on that route reached -96.8 ps in a trial but
+overlapped 269 cells, so the stage does not size. It was not
+detailed-routed. **The top is not signed off.** Its misses stand in
 signoff/pending.
 
 RTL freeze was declared at commit f9d28cb, after a restructured walker
@@ -98,7 +113,7 @@ and second passes are of the RTL before it.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, lane | 1.0 GHz at SS, 5% OCV, 30 ps | setup +13.6 ps, routed and extracted | lane sign-off, runs/2026-12-20-lane-reroute.rst |
+| Clock, lane | 1.0 GHz at SS, 5% OCV, 30 ps | setup +13.6 ps, routed and extracted | lane sign-off, runs/2026-12-20-lane-reroute.rst; built again and signed off again on the flow of commit ad487e5, the same figures (runs/2026-12-22-top-eighth-pass.rst) |
 | Hold, lane | all corners | +3.8 ps worst (scan_shift at FF) | lane sign-off |
 | Clock, top, placed (second pass) | 1.0 GHz at SS, 5% OCV, 30 ps | -22.6 ps on a scan input that stitching replaces, every functional path met | runs/2026-12-21-top-second-route.rst |
 | Clock, top, routed (second pass, flow extraction) | as above | -357.0 ps, TNS -126.8 ns, 1,234 endpoints (walker, issue, broadcast registers, packer outputs) | runs/2026-12-21-top-second-route.rst |
@@ -107,6 +122,8 @@ and second passes are of the RTL before it.
 | Clock and hold, top, global route estimate (sixth pass), before repair | as above | setup -452.6 ps, hold -143.3 ps; overflow 365; not detailed-routed | runs/2026-12-22-top-sixth-pass.rst |
 | Clock and hold, top, after the tree (seventh pass) | as above | setup -74.7 ps (`rst_n` to stage 1), TNS -0.15 ns; hold -4.0 ps at FF after 9,971 hold buffers | runs/2026-12-22-top-seventh-pass.rst |
 | Clock and hold, top, global route estimate (seventh pass) | as above | setup -209.5 ps before and -157.6 ps after the SLVT swaps (9.4% SLVT), hold -23.1 ps; overflow 348; not detailed-routed | runs/2026-12-22-top-seventh-pass.rst |
+| Clock and hold, top, after the tree (eighth pass) | as above | setup -9.4 ps (walker), TNS -0.14 ns; hold +5.6 ps at FF after 9,149 hold buffers | runs/2026-12-22-top-eighth-pass.rst |
+| Clock and hold, top, global route estimate (eighth pass) | as above | setup -253.5 ps before and -172.5 ps after the SLVT swaps (10.5% SLVT), TNS -45.6 ns, hold -94.6 ps; overflow 373; not detailed-routed | runs/2026-12-22-top-eighth-pass.rst |
 | Hold, top, routed | all corners | -67.6 ps at FF (second pass, flow extraction) and -61.6 ps on 384 endpoints (first pass sign-off), with no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run (before the broadcast copies 15, and 16 in two runs) | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.0067 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
@@ -135,7 +152,8 @@ fe1eeac) and signed off with the configuration of d580fd8, and its second
 pass by the flow as of commit c4ff8ec
 (runs/2026-12-21-top-second-route.rst). The third to sixth
 passes are named in their records; the sixth pass was built by the flow of
-commit 8716b4e, the seventh by the flow of this commit. Both are built on the signed-off
+commit 8716b4e, the seventh by the flow of commit b785603, the eighth by the
+flow of this commit. All are built on the signed-off
 lane's views. Run records are in runs/, with the table of runs in runs/runs.rst.
 
 ## Building and testing
