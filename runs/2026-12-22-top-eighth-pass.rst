@@ -5,8 +5,8 @@ The seventh pass (runs/2026-12-22-top-seventh-pass.rst) ended at its
 global route with an overflow of 348 and an estimate of -157.6 ps after
 SLVT swaps. A third of the packer outputs' horizontal wire had moved onto
 M2 and M4 in the channels between lane rows. This pass changes where the
-packer repeaters stand, where the reset input enters, what the router may
-use in the channels, and adds sizing at the global route. All figures are
+packer repeaters stand, where the reset input enters and what the router
+may use in the channels, and tries sizing at the global route. All figures are
 on the routed lane's views at SS for setup and FF for hold, unless a line
 says otherwise.
 
@@ -68,10 +68,9 @@ Changes
      - ``rst_n`` just below the SRAM at mid-height of the west edge
        (flow/rast_top/pins.tcl).
    * - walker's slow first gates
-     - After the swaps, the global-route stage sizes in place:
-       ``repair_timing -setup`` with sizing, threshold and pin swaps only,
-       the cells' footprints kept, a 10 ps margin, 3 passes
-       (flow/rast_top/groute.tcl).
+     - Tried and taken out again (section on sizing below): after the
+       swaps, ``repair_timing -setup`` with sizing, threshold and pin swaps
+       only, ``-match_cell_footprint``, a 10 ps margin, 3 passes.
    * - packer wires on M2 in the channels and margins (trials below)
      - M2 capacity cut by 80% in the channels between lane rows and in the
        south and north margins, east of the west region
@@ -228,6 +227,26 @@ The reset input's class (seventh pass -64.2 ps) no longer fails. The
 stage's SLVT swaps took the worst slack from -253.5 to -172.5 ps and TNS
 to -45.61 ns in three passes (4,260, 21 and 9 cells, 10.5% SLVT).
 
+The stage as committed (commit 0e59c39, 1,526 s) reproduced these figures
+exactly. Its classes after the swaps (groute_classes.txt)::
+
+    class                          endpoints  TNS (ns)  worst (ps)
+    u_walker -> u_walker                 291    -41.85    -172.5
+    g_lane -> pack_data                  120     -2.80     -84.0
+    u_walker -> u_issue                    6     -0.56    -112.0
+    g_lane -> pack_valid                   4     -0.35    -107.0
+    pack_ready -> g_lane                   2     -0.03     -19.6
+    g_lane -> scan_out                     2     -0.02     -12.0
+    g_lane -> u_issue                      1     -0.00      -4.6
+
+Of the overflow of 373, 227 lies on horizontal routing over the lanes,
+137 in the channels between rows and the margins (most of it over the
+fourth column, between rows 1 and 2), and 9 on vertical routing
+(runs/groute_congestion_eighth_pass.png). 548 pins exceed the 320 ps slew
+limit on the route's parasitics, worst 614.0 ps at a broadcast copy's
+scan input; the stage has no repair_design. The antenna check finds no
+violation.
+
 The sizing that followed in the same session stopped at once with
 EST-0104 (inconsistent parasitics state), in both copies, so the stage
 wrote no database. The sizing trial of the seventh pass had run on a
@@ -276,3 +295,33 @@ clock at 615.4 ps (early, with the 5% derate), and the reconvergence
 credit gives back 67.4 ps. The walker's registers are clocked within
 697 to 737 ps of each other (late arrivals at SS); the miss is in the
 data, whose short nets the router puts on M2 and M3.
+
+Verdict
+-------
+
+The repeaters at their ports' height and the M2 cut halve the packer
+outputs' loss at the global route (against the same route without the
+cut: 1,074 to 644 endpoints before the swaps, -46.75 to -18.51 ns), and
+after the swaps the class stands at -84.0 ps; the reset input passes, and
+hold passes after the tree. The top is still far from the 30 ps at which
+detailed routing starts: the walker's step misses by 172.5 ps on about 300
+endpoints, with every cell of its worst path SLVT, and the router's
+estimate of it is 160 to 250 ps worse than the tree stage's. The overflow
+of 373 is mostly on M6 over the lanes, which the router counts at about
+half its tracks. Detailed routing was not started.
+
+Next, in this order:
+
+* Sizing on the route that keeps it valid: size in a session of its own,
+  legalize, and route the moved cells' nets again by a route that does not
+  stop (GRT-0183 stopped the incremental one), or leave sizing to the ECO
+  stage after detailed routing.
+* The walker's step: its paths are all SLVT and its nets short, so the
+  gap is the router's layers (M2 and M3) against the placement estimate
+  (M5); a placement estimate on the router's layers, so that placement and
+  the tree repair against it, and upsizing of the walker's registers'
+  first loads.
+* The packer outputs: repeaters that sizing may grow, and a look at why
+  the router halves M6 over the lanes.
+* Hold at the global route (-94.6 ps) and the 548 slew violations, in the
+  ECO stage.
