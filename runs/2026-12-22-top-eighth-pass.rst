@@ -1,5 +1,5 @@
-Top, eighth pass: packer wires at their port's height, the reset input below the SRAM, M2 cut in the channels, and sizing at the global route
-===========================================================================================================================================
+Top, eighth pass: packer wires at their port's height, the reset input below the SRAM, and M2 cut in the channels
+=================================================================================================================
 
 The seventh pass (runs/2026-12-22-top-seventh-pass.rst) ended at its
 global route with an overflow of 348 and an estimate of -157.6 ps after
