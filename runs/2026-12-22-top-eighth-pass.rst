@@ -286,6 +286,32 @@ the M2 cut (commit 0e59c39). Sizing on the route waits for a method that
 keeps the route valid: the ECO stage on the routed database sizes with the
 incremental router open, as it does on the lane.
 
+Two more scratch trials on the stage's database (commit d20245f), in
+sessions of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setup, TNS
+     - Walker class
+     - Note
+   * - sizing (``sizeup,vt_swap,swap``), legalized, then ten new rounds of
+       the global route from scratch
+     - -96.8 ps, -18.50 ns after the sizing; -199.7 ps, -51.66 ns after
+       the new route
+     - 295 endpoints, -47.29 ns, -199.7 ps
+     - overflow 487, hold -45.3 ps; legalization moved cells up to 3.6 um
+   * - ``vt_swap,swap`` only, no new route
+     - -107.0 ps (``pack_valid[0]``), -16.14 ns
+     - 279 endpoints, -12.92 ns, -72.2 ps
+     - 360 cells resized (287 to another threshold, 71 up), pins swapped
+       on 129; the placement was not checked
+
+A new route from scratch undoes what the sizing gained: the walker's
+estimate moves by as much between two routes as the sizing moves it on
+one. Sizing on the route has to keep that route.
+
 The walker's worst path after the swaps (``u_walker.a3[44]`` to
 ``u_walker.next_row[68]``, -172.5 ps) has 24 cells, all SLVT, and
 1,079.7 ps of data: the register's output drives 7 loads over 64 um of M4
@@ -312,10 +338,12 @@ half its tracks. Detailed routing was not started.
 
 Next, in this order:
 
-* Sizing on the route that keeps it valid: size in a session of its own,
-  legalize, and route the moved cells' nets again by a route that does not
-  stop (GRT-0183 stopped the incremental one), or leave sizing to the ECO
-  stage after detailed routing.
+* Sizing on the route that keeps it valid: threshold and pin swaps in a
+  session of its own (-107.0 ps, walker -72.2 ps in the trial) with the
+  few upsizes legalized and their nets routed again incrementally (GRT-0183
+  stopped that once, on a net of the west region), or sizing left to the
+  ECO stage after detailed routing. A new route from scratch after sizing
+  loses the gain.
 * The walker's step: its paths are all SLVT and its nets short, so the
   gap is the router's layers (M2 and M3) against the placement estimate
   (M5); a placement estimate on the router's layers, so that placement and

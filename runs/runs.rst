@@ -714,6 +714,26 @@ detailed routing.
      - 269 overlaps (DPL-0033)
      - 1,008 cells resized
      - 2026-12-22-top-eighth-pass
+   * - trial: the same sizing, legalized, then ten new rounds of the global route
+     - top
+     - global route
+     - -199.7
+     - -51,661
+     - -45.3
+     - 487 after 10 rounds
+     - --
+     - --
+     - 2026-12-22-top-eighth-pass
+   * - trial: threshold and pin swaps only on the eighth pass's route after its swaps
+     - top
+     - global route
+     - -107.0
+     - -16,139
+     - --
+     - --
+     - --
+     - 360 cells resized
+     - 2026-12-22-top-eighth-pass
 
 Function runs
 -------------
