@@ -234,9 +234,11 @@ $(TOP)/9_route.odb: $(TOP)/stamps/droute.hash
 	$(call run,$(TOP),droute,LEVEL=rast_top $(call openroad,flow/droute.tcl))
 
 $(TOP)/stamps/eco.hash: $(TOP)/9_route.odb FORCE
-	@flow/stamp.sh $@ flow/eco.tcl flow/legalize.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
+	@flow/stamp.sh $@ flow/rast_top/eco.tcl flow/rast_top/groute_layers.tcl flow/rast_top/report_classes.tcl flow/legalize.tcl \
+	  flow/settings/eco.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/place.tcl flow/settings/floorplan.tcl \
+	  $(OUTLINE) constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
 $(TOP)/9_eco.odb: $(TOP)/stamps/eco.hash
-	$(call run,$(TOP),eco,LEVEL=rast_top $(call openroad,flow/eco.tcl))
+	$(call run,$(TOP),eco,LEVEL=rast_top $(call openroad,flow/rast_top/eco.tcl))
 
 $(TOP)/stamps/final.hash: $(TOP)/9_eco.odb FORCE
 	@flow/stamp.sh $@ flow/final.tcl flow/settings/final.tcl constraints/rast_top.func.sdc $(PLATFORM) $< $(LANE_VIEWS)
