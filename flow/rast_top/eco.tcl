@@ -1,13 +1,12 @@
-# ECO of the top on its routed database, in one round: electrical repair
-# (slew and capacitance), setup by threshold swaps, sizing and pin swaps,
-# hold by delay cells in one batch, then the new and changed cells legalized
-# and their nets routed again in one incremental pass.
+# ECO of the top on its routed database, in one round: setup by threshold
+# swaps, sizing and pin swaps, hold by delay cells in one batch, then the
+# new and changed cells legalized and their nets routed again in one
+# incremental pass.
 #
 # The shared ECO stage (flow/eco.tcl) serves the lane and is hashed into the
-# lane's stamps, so the top's differences stand here: the top's global
-# route leaves pins over the slew limit (548 on the eighth pass, worst
-# 614 ps at a broadcast copy's scan input), which repair_design takes, and
-# the class report of the global-route stage is written before and after.
+# lane's stamps, so the top's differences stand here: pin swaps, nets
+# renamed before extraction, long nets kept as routed, and the class report
+# of the global-route stage written before and after.
 source flow/platform.tcl
 source flow/settings/place.tcl
 source flow/settings/floorplan.tcl
@@ -155,8 +154,9 @@ puts $channel "long nets kept: [dict size $long_nets], cells on them kept: [dict
 source flow/rast_top/groute_layers.tcl
 global_route -start_incremental
 
-# slew and capacitance, then setup by threshold swaps, sizing and pin swaps
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Setup by threshold swaps, sizing and pin swaps. There is no slew repair
+# here: the pins over the limit lie on the kept long nets, and repair_design
+# stopped with RSZ-3006 where it tried to buffer in front of a kept cell.
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_top_setup_moves
 
 # Hold by the resizer, or on the top by delay cells put in front of every
