@@ -18,6 +18,15 @@
 # third of their horizontal wire onto M2 and M4 in the channels between the
 # rows (seventh pass, 152,494 of 452,402 um).
 
+# The repeaters are BUFx12f. As BUFx4 (the placement settings' repeater
+# cell) on the eighth pass's routed and extracted top, lane 12's worst
+# packer output drove 51.1, 61.2 and 51.9 fF over its three pieces, most
+# of it coupling between the close M6 wires, at 48, 209 and 224 ps, and the
+# class missed by 315.5 ps on 1,524 outputs (runs record of the eighth
+# pass's route). The ECO cannot size them later without cutting and routing
+# their wires again, which put them on detours there.
+set ::top_repeater_cell BUFx12f_ASAP7_75t_L
+
 # east edge of each lane column, by its west edge
 set ::lane_column_edges {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -28,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 proc repeat_lane_output {lane iterm port_buffer} {
-  global repeater_cell
+  global top_repeater_cell
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set column_edges $::lane_column_edges
   set column_x0 [lsort -integer [dict keys $column_edges]]
@@ -52,7 +61,7 @@ proc repeat_lane_output {lane iterm port_buffer} {
     set name rpt_${stem}_[lsearch $channel_x $x]
 
     # the command appends a number to the names that it is given
-    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
+    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $top_repeater_cell -net [$net getName] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name $name -net_name ${name}_net]]
 
@@ -91,7 +100,7 @@ proc port_buffer_of {lane net} {
 # gets a repeater beside its stage 1 flop and one in each channel between
 # lane rows, on the straight line north.
 proc repeat_across_rows {driver net} {
-  global repeater_cell margin_y lane_height channel_y
+  global top_repeater_cell margin_y lane_height channel_y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [$driver getLocation] x y
 
@@ -126,7 +135,7 @@ proc repeat_across_rows {driver net} {
   foreach stop $stops {
     $net setDoNotTouch 0
     set name rpt_${stem}_[lsearch $stops $stop]
-    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
+    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $top_repeater_cell -net [$net getName] \
       -location [list [expr {$x / double($dbu)}] [expr {$stop / double($dbu)}]] \
       -buffer_name $name -net_name ${name}_net]]
     foreach pin [$repeater getITerms] {
