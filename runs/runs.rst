@@ -734,6 +734,66 @@ detailed routing.
      - --
      - 360 cells resized
      - 2026-12-22-top-eighth-pass
+   * - eighth pass, detailed route (3,293 s, 8 threads), extracted, tree nets named after their buffers without parasitics
+     - top
+     - detailed route
+     - -220.4
+     - -60,125
+     - -84.5
+     - --
+     - 0 violations, 0 antennas
+     - --
+     - 2026-12-23-top-eighth-route
+   * - the same database, every net with its parasitics
+     - top
+     - detailed route
+     - -315.5
+     - -156,078
+     - -130.5
+     - --
+     - 0 violations
+     - --
+     - 2026-12-23-top-eighth-route
+   * - trial: the eighth pass's tree database, ten rounds of global route without the router's timing options
+     - top
+     - global route, before swaps
+     - -332.5
+     - -114,980
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-23-top-eighth-route
+   * - first ECO run on the eighth pass's route (slew repair, no kept nets), extracted again with every net's parasitics
+     - top
+     - ECO
+     - -842.4
+     - -62,904
+     - -107.8
+     - --
+     - 0 violations
+     - 1,761 resized, 312 buffers, 364 delay cells
+     - 2026-12-23-top-eighth-route
+   * - ECO stage of the top (flow/rast_top/eco.tcl: long nets kept, no slew repair) on the eighth pass's route
+     - top
+     - ECO
+     - -357.4
+     - -112,427
+     - -94.9
+     - --
+     - 0 violations
+     - 4,355 resized, 1,749 delay cells
+     - 2026-12-23-top-eighth-route
+   * - packer, scan and attribute repeaters BUFx12f, built again from placement to the global route (commit c0c9602)
+     - top
+     - global route, after swaps
+     - -159.5
+     - -34,138
+     - -103.7
+     - 325 after 10 rounds
+     - --
+     - 12.7% SLVT
+     - 2026-12-23-top-eighth-route
 
 Function runs
 -------------

@@ -82,7 +82,7 @@ two-round trial with that capacity reduced in the channels took the
 packer outputs' total from -4.84 to -1.54 ns, but
 with ten rounds it overflowed by 1,148 and missed by 233.7 ps, since M6
 over the lanes has no room where the outputs leave (the same record).
-The eighth pass, whose flow this commit holds
+The eighth pass, built by the flow of commit 0e59c39
 (runs/2026-12-22-top-eighth-pass.rst), puts each packer output's
 repeaters at its port's height from the channel beside its lane, so that
 its wire runs straight east on M6, moves `rst_n` below the SRAM, and cuts
@@ -96,7 +96,19 @@ after the SLVT swaps; the walker's step (about 300 endpoints) is the worst
 class, then the packer outputs (-128.8 ps before the swaps, -180.1 ps
 without the M2 cut). Sizing on that route reached -96.8 ps in a trial but
 overlapped 269 cells, so the stage does not size. It was not
-detailed-routed. **The top is not signed off.** Its misses stand in
+detailed-routed then. Routed since (runs/2026-12-23-top-eighth-route.rst,
+0 violations, 0 antennas) and extracted by the flow, it misses setup by
+315.5 ps on 1,524 packer outputs and the walker's step, and hold by
+130.5 ps; the global route's estimate was not pessimistic, since coupling
+between the packer outputs' M6 wires added about 230 ps. The top's own ECO
+stage (flow/rast_top/eco.tcl) keeps the long nets as routed and sizes the
+rest: after it setup misses by 357.4 ps (packer outputs) with TNS
+-112.43 ns, the walker by 155.9 ps, and hold by 94.9 ps. That database was
+not streamed or signed off. The flow of this commit gives the packer,
+scan and attribute repeaters BUFx12f instead of BUFx4; built again to its
+global route, the packer outputs' estimate is -25.6 ps on 13 endpoints and
+the whole -159.5 ps after the swaps (overflow 325), not yet routed.
+**The top is not signed off.** Its misses stand in
 signoff/pending.
 
 RTL freeze was declared at commit f9d28cb, after a restructured walker
@@ -123,7 +135,9 @@ and second passes are of the RTL before it.
 | Clock and hold, top, after the tree (seventh pass) | as above | setup -74.7 ps (`rst_n` to stage 1), TNS -0.15 ns; hold -4.0 ps at FF after 9,971 hold buffers | runs/2026-12-22-top-seventh-pass.rst |
 | Clock and hold, top, global route estimate (seventh pass) | as above | setup -209.5 ps before and -157.6 ps after the SLVT swaps (9.4% SLVT), hold -23.1 ps; overflow 348; not detailed-routed | runs/2026-12-22-top-seventh-pass.rst |
 | Clock and hold, top, after the tree (eighth pass) | as above | setup -9.4 ps (walker), TNS -0.14 ns; hold +5.6 ps at FF after 9,149 hold buffers | runs/2026-12-22-top-eighth-pass.rst |
-| Clock and hold, top, global route estimate (eighth pass) | as above | setup -253.5 ps before and -172.5 ps after the SLVT swaps (10.5% SLVT), TNS -45.6 ns, hold -94.6 ps; overflow 373; not detailed-routed | runs/2026-12-22-top-eighth-pass.rst |
+| Clock and hold, top, global route estimate (eighth pass) | as above | setup -253.5 ps before and -172.5 ps after the SLVT swaps (10.5% SLVT), TNS -45.6 ns, hold -94.6 ps; overflow 373 | runs/2026-12-22-top-eighth-pass.rst |
+| Clock and hold, top, routed (eighth pass, flow extraction) | as above | before the ECO setup -315.5 ps, TNS -156.1 ns, hold -130.5 ps; after the top's ECO setup -357.4 ps (packer outputs), TNS -112.4 ns, walker -155.9 ps, hold -94.9 ps | runs/2026-12-23-top-eighth-route.rst, flow of commit 2fa8ceb |
+| Clock and hold, top, global route estimate (BUFx12f repeaters) | as above | setup -159.5 ps after the SLVT swaps (12.7% SLVT), TNS -34.1 ns, packer outputs -25.6 ps on 13 endpoints, hold -103.7 ps; overflow 325; not detailed-routed | runs/2026-12-23-top-eighth-route.rst, commit c0c9602 |
 | Hold, top, routed | all corners | -67.6 ps at FF (second pass, flow extraction) and -61.6 ps on 384 endpoints (first pass sign-off), with no hold repair on the routed top | runs/2026-12-21-top-second-route.rst, runs/2026-12-21-top-signoff.rst |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run (before the broadcast copies 15, and 16 in two runs) | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.0067 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
@@ -153,7 +167,8 @@ pass by the flow as of commit c4ff8ec
 (runs/2026-12-21-top-second-route.rst). The third to sixth
 passes are named in their records; the sixth pass was built by the flow of
 commit 8716b4e, the seventh by the flow of commit b785603, the eighth by the
-flow of this commit. All are built on the signed-off
+flow of commit 0e59c39 to its global route and routed and repaired by the
+flow of commit 2fa8ceb. All are built on the signed-off
 lane's views. Run records are in runs/, with the table of runs in runs/runs.rst.
 
 ## Building and testing
