@@ -244,6 +244,15 @@ the extracted figure by 230 ps, most of it coupling between the M6 wires,
 so the change is judged only once routed. It was not detailed-routed in
 this session.
 
+Layout picture
+--------------
+
+runs/route_top_eighth_pass.png is the routed top after its ECO and final
+stage (10_final.def drawn by flow/image.py, 800 pixels wide). The lanes
+show as their supply grid, and the fill hides the top's own cells, so the
+repeaters and the clock tree cannot be told apart in it; a picture that
+shows them is still open.
+
 Verdict
 -------
 
