@@ -207,9 +207,10 @@ $(TOP)/reports/groute_congestion.png: $(TOP)/8_groute.odb $(TOP)/5_place.def flo
 	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" \
 	  -rd report=$(TOP)/reports/groute_congestion.rpt -rd image=$@ -rd width=800)
 
-# the routed top, for the run records
-$(TOP)/reports/route.png: $(TOP)/10_final.def flow/image.py
-	$(call run,$(TOP),image_route,$(KLAYOUT) -rd def_file=$(TOP)/10_final.def \
+# the routed top, for the run records: lanes, the top's cells, repeaters and
+# the clock tree
+$(TOP)/reports/route.png: $(TOP)/10_final.def flow/route_image.py
+	$(call run,$(TOP),image_route,klayout -b -r flow/route_image.py -rd def_file=$(TOP)/10_final.def \
 	  -rd lefs="$(IMAGE_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef $(LANE_VIEW_DIR)/rast_lane.lef" -rd image=$@ -rd width=800)
 
 $(TOP)/stamps/stitch.hash: $(TOP)/5_place.odb FORCE

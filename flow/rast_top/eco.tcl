@@ -154,6 +154,59 @@ puts $channel "long nets kept: [dict size $long_nets], cells on them kept: [dict
 source flow/rast_top/groute_layers.tcl
 global_route -start_incremental
 
+# The scan flops are out of the resizer's reach (the platform's dont_use
+# list holds SDF*), so a register never grows: on the global route of the
+# BUFx12f pass the walker's worst path starts at an SDFHx1 whose output
+# drives 22.1 fF in 173.5 ps with a 285 ps slew at SS. Every scan flop that
+# launches a path under the setup margin takes the x4 size of its threshold,
+# which gave the best output slack of the three larger sizes on each flop
+# tried; a flop whose output slack is worse after the swap goes back. A
+# trial of every size a flop ran for hours on the top, since each swap
+# updates the whole timing graph. The wider cells move their neighbours at
+# the legalization below, and the nets of both are routed again.
+proc flop_output_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+  }
+  return $worst
+}
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])x[1-3]_(ASAP7_75t_\w+)$} $master -> kind suffix]
+      || [$inst isDoNotTouch]} {
+    continue
+  }
+  set slack [flop_output_slack $inst]
+  if {$slack < $eco_setup_margin} {
+    lappend flops [list $inst $master SDF${kind}x4_$suffix $slack]
+  }
+}
+foreach flop $flops {
+  lassign $flop inst master larger
+  replace_cell [$inst getName] $larger
+}
+set flops_sized 0
+foreach flop $flops {
+  lassign $flop inst master larger slack
+  if {[flop_output_slack $inst] < $slack} {
+    replace_cell [$inst getName] $master
+  } else {
+    incr flops_sized
+  }
+}
+puts $channel "scan flops sized up for setup: $flops_sized of [llength $flops]"
+
+# After replace_cell the timer kept stale slacks on the swapped flops' scan
+# enables, which dropped the 10-cycle exception from scan_en (a ghost of
+# -2,739 ps at u_walker.a1[8]/SE in a trial on the eighth pass), so the
+# arrivals are computed afresh.
+sta::arrivals_invalid
+
 # Setup by threshold swaps, sizing and pin swaps. There is no slew repair
 # here: the pins over the limit lie on the kept long nets, and repair_design
 # stopped with RSZ-3006 where it tried to buffer in front of a kept cell.
@@ -247,6 +300,29 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+# nets that the detailed route left with a violation are routed again
+set drc_nets 0
+set drc_report [open $reports/droute_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
+  set plain [string map {\\ {}} $name]
+  foreach candidate [list $name $plain ${name}_net ${plain}_net] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      break
+    }
+  }
+  if {$net eq "NULL"} {
+    error "net $name of droute_drc.rpt is not in the design"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set touched [$net getName] $net
+  incr drc_nets
+}
+close $drc_report
+puts $channel "nets with a routing violation routed again: $drc_nets"
 puts $channel "cells added: [expr {[llength [$block getInsts]] - [dict size $before]}]"
 puts $channel "nets routed again: [dict size $touched]"
 
