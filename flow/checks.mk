@@ -11,7 +11,7 @@ CHECK_LANE_DB ?= $(LANE)/$(CHECK_STAGE).odb
 CHECK_TOP_NETLIST ?= $(TOP)/$(CHECK_STAGE).v
 CHECK_LANE_NETLIST ?= $(LANE)/$(CHECK_STAGE).v
 
-.PHONY: check-shares check-xprop check-scan check-toggles power-ratios flat-timing
+.PHONY: check-shares check-xprop check-scan check-toggles lane-power power-ratios flat-timing
 
 check-shares:
 	LEVEL=rast_lane DB=$(CHECK_LANE_DB) $(call openroad,scripts/check_shares.tcl)
@@ -36,17 +36,28 @@ TOGGLE_TESTS ?= full idle partial
 check-toggles:
 	python3 scripts/lane_toggles.py --build $(BUILD)/toggles --tests $(TOGGLE_TESTS)
 
+# Each lane's power at TT in runs full, idle and partial, from its own ports in
+# the top's RTL bench replayed on the lane's final netlist; one JSON a run.
+# The full run's dumps take about 5 GB while they are read.
+LANE_POWER ?= $(BUILD)/lane_power
+LANE_POWER_NETLIST ?= $(LANE)/10_final.v
+LANE_POWER_SPEF ?= $(LANE)/10_final.spef
+lane-power:
+	python3 scripts/lane_power.py --build $(LANE_POWER) --netlist $(LANE_POWER_NETLIST) \
+	  --spef $(LANE_POWER_SPEF) --sdc constraints/rast_lane.func.sdc --jobs 3
+
 # Each workload's power comes from its own signoff run, signoff/NAME.toml for
 # run full and signoff/NAME.idle.toml and signoff/NAME.partial.toml for the
 # others. Sign-off counts every lane at the top with the lane's full-load
-# power, so the top's ratios take the lanes from the lane's own run of each
-# workload.
+# power, so the top's ratios take the lanes from lane-power's figures of the
+# same workload instead.
 POWER_LEVELS ?= rast_top rast_lane
 power-ratios:
 	@status=0; for level in $(POWER_LEVELS); do \
 	  echo "$$level"; \
 	  if [ $$level = rast_top ]; then \
 	    block="--block rast_lane 16 $(SIGNOFF_OUT)/rast_lane/report.json $(SIGNOFF_OUT)/rast_lane-idle/report.json $(SIGNOFF_OUT)/rast_lane-partial/report.json"; \
+	    block="$$block --per-copy $(LANE_POWER)/full.json $(LANE_POWER)/idle.json $(LANE_POWER)/partial.json"; \
 	  else block=; fi; \
 	  python3 scripts/power_ratios.py $(SIGNOFF_OUT)/$$level/report.json \
 	    $(SIGNOFF_OUT)/$$level-idle/report.json $(SIGNOFF_OUT)/$$level-partial/report.json $$block || status=1; \

@@ -32,8 +32,9 @@ def read_power(path):
 
 # Sign-off counts every copy of a hardened block with the power of the
 # block's own full-load run, whatever the top's workload. The block's share
-# is replaced by the block's run of the same workload, after checking from
-# the report's note that the full-load figure is the one counted.
+# is replaced by the block's run of the same workload, or by the sum of each
+# copy's own figure where those are given, after checking from the report's
+# note that the full-load figure is the one counted.
 def block_counted(path, block):
     checks = read_report(path).get("checks")
     notes = checks.get("power", {}).get("notes", []) if isinstance(checks, dict) else []
@@ -44,6 +45,38 @@ def block_counted(path, block):
     raise SystemExit(f"FAIL: {path} does not say what power each {block} counts with")
 
 
+# Per-copy figures come from lane-power, one JSON a workload with every
+# copy's own power.
+def read_copies(path, workload, copies):
+    try:
+        with open(path) as handle:
+            figures = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise SystemExit(f"FAIL: cannot read {path}: {error}")
+    if not isinstance(figures, dict) or not isinstance(figures.get("lanes"), list):
+        raise SystemExit(f"FAIL: {path} holds no list of lanes")
+    if figures.get("workload") != workload:
+        raise SystemExit(f"FAIL: {path} is of workload {figures.get('workload')!r}, expected {workload}")
+    method = figures.get("method")
+    if not isinstance(method, str) or not method:
+        raise SystemExit(f"FAIL: {path} does not say how its figures were obtained")
+    power = {}
+    for entry in figures["lanes"]:
+        lane = entry.get("lane") if isinstance(entry, dict) else None
+        value = entry.get("power_mw") if isinstance(entry, dict) else None
+        if isinstance(lane, bool) or not isinstance(lane, int) or not 0 <= lane < copies:
+            raise SystemExit(f"FAIL: {path} names lane {lane!r}, expected 0 to {copies - 1}")
+        if lane in power:
+            raise SystemExit(f"FAIL: {path} gives lane {lane} twice")
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value <= 0:
+            raise SystemExit(f"FAIL: {path} gives lane {lane} power_mw {value!r}")
+        power[lane] = float(value)
+    missing = sorted(set(range(copies)) - set(power))
+    if missing:
+        raise SystemExit(f"FAIL: {path} lacks lanes {', '.join(str(lane) for lane in missing)}")
+    return power, method
+
+
 def main():
     parser = argparse.ArgumentParser(description="idle and partial power against full load")
     parser.add_argument("full", help="report.json of the test=full power run")
@@ -51,7 +84,11 @@ def main():
     parser.add_argument("partial", help="report.json of the test=partial power run")
     parser.add_argument("--block", nargs=5, metavar=("NAME", "COPIES", "FULL", "IDLE", "PARTIAL"),
                         help="a hardened block's name, its copies and the report.json of its three runs")
+    parser.add_argument("--per-copy", nargs=3, metavar=("FULL", "IDLE", "PARTIAL"),
+                        help="lane-power's JSON of each workload, which counts every copy with its own power")
     args = parser.parse_args()
+    if args.per_copy and not args.block:
+        raise SystemExit("FAIL: --per-copy needs --block")
 
     power = {}
     for workload in ("full", "idle", "partial"):
@@ -59,6 +96,7 @@ def main():
         power[workload], name = read_power(path)
         print(f"{workload:8s} {power[workload]:10.3f} mW  ({name}, {path})")
 
+    methods = {}
     if args.block:
         block, copies, *paths = args.block
         if not copies.isdigit() or int(copies) < 1:
@@ -72,8 +110,21 @@ def main():
                 raise SystemExit(f"FAIL: {block} counted with {counted} mW, its full-load run gives {full_block:.3f} mW")
             if copies * counted >= power[workload]:
                 raise SystemExit(f"FAIL: {copies} copies of {counted} mW exceed the {workload} run's {power[workload]:.3f} mW")
-            power[workload] += copies * (block_power - counted)
-            print(f"{workload:8s} {power[workload]:10.3f} mW  with {copies} x {block} at {block_power:.3f} mW ({name}, {path})")
+            if not args.per_copy:
+                power[workload] += copies * (block_power - counted)
+                print(f"{workload:8s} {power[workload]:10.3f} mW  with {copies} x {block} at {block_power:.3f} mW ({name}, {path})")
+                continue
+            copy_path = args.per_copy[("full", "idle", "partial").index(workload)]
+            per_copy, method = read_copies(copy_path, workload, copies)
+            share = sum(per_copy.values())
+            power[workload] += share - copies * counted
+            print(f"{workload:8s} {power[workload]:10.3f} mW  with {copies} {block} copies at {share:.3f} mW in all, "
+                  f"{min(per_copy.values()):.3f} to {max(per_copy.values()):.3f} mW each ({copy_path}); "
+                  f"the {block}'s own run gives {block_power:.3f} mW ({name}, {path})")
+            methods.setdefault(method, []).append(workload)
+
+    for method, workloads in methods.items():
+        print(f"per-copy figures of {', '.join(workloads)}: {method}")
 
     failed = False
     for workload, limit in LIMITS.items():

@@ -216,7 +216,8 @@ The project's own checks beside `signoff` (flow/checks.mk):
 | flat-timing | scripts/flat_timing.tcl | both netlists flat with each lane's parasitics, both modes at SS and FF, skew over every register at most 100 ps |
 | check-shares | scripts/check_shares.tcl | SLVT share at most 35% and flops behind gates at least 90%, by level and in all |
 | check-toggles | scripts/lane_toggles.py | in runs `full`, `idle` and `partial`, no net of a lane, broadcast register, attribute stage, rate table, walker, prep or issue unit changes while it holds no valid data |
-| power-ratios | scripts/power_ratios.py | idle and partial power against full load, from three `signoff` power runs, with the lanes at the top counted from the lane's own run of each workload |
+| lane-power | scripts/lane_power.py | each lane's power at TT in runs `full`, `idle` and `partial`, from its own ports in the top's RTL bench replayed on the lane's final netlist, the replay's outputs matched to the RTL's every cycle |
+| power-ratios | scripts/power_ratios.py | idle and partial power against full load, from three `signoff` power runs, with the sixteen lanes at the top counted from lane-power's figures of the same workload |
 
 ## Repository
 
