@@ -62,7 +62,7 @@ for index in layout.layer_indexes():
             counts["clock wire"] += 1
 
 if not counts["lane"] or not counts["clock wire"] or not counts["logic"]:
-    raise SystemExit(f"route_image: no lanes, logic cells or clock wires found in {def_file}: {counts}")
+    raise RuntimeError(f"route_image: no lanes, logic cells or clock wires found in {def_file}: {counts}")
 print(" ".join(f"{kind}={count}" for kind, count in counts.items()))
 
 # the markers only, the lanes below the cells
