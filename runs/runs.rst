@@ -794,6 +794,26 @@ detailed routing.
      - --
      - 12.7% SLVT
      - 2026-12-23-top-eighth-route
+   * - eighth pass's final database, ``signoff run --only`` the layout, timing, power and supply checks (configuration of commit 2e0e005)
+     - top
+     - final
+     - -294.7 (outputs; registers -178.2)
+     - -44,240
+     - -94.9
+     - --
+     - 0 violations
+     - IR 2.10% VDD, 2.74% VSS; port skew 77.8 ps; 10.8% SLVT
+     - 2026-12-23-top-ninth-route
+   * - ninth pass (BUFx12f repeaters), detailed route (3,371 s, 8 threads), extracted by the ECO stage
+     - top
+     - detailed route
+     - -198.3
+     - -89,767
+     - -158.3
+     - --
+     - 1 violation
+     - --
+     - 2026-12-23-top-ninth-route
 
 Function runs
 -------------
@@ -841,6 +861,11 @@ Function runs
      - idle 4.2%, partial 17.4% of 320.2 mW, with the lanes from their
        own runs
      - 2026-12-21-top-signoff
+   * - power ratios with each lane's own activity (``make lane-power``,
+       ``make power-ratios``), eighth pass's final database
+     - full 346.2 mW at TT, idle 18.8 mW (5.4%), partial 62.3 mW (18.0%);
+       the sixteen lanes 296.4, 5.2 and 36.9 mW from their own replays
+     - 2026-12-23-top-ninth-route
    * - toggle check, RTL, runs ``full``, ``idle`` and ``partial``, every
        lane and the top's stages
      - ``idle`` and ``partial`` pass; ``full`` fails on the SRAM's

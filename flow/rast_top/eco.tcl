@@ -27,6 +27,7 @@ source flow/rast_top/report_classes.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set channel [open $reports/eco_status.txt w]
+fconfigure $channel -buffering line
 
 # A backslash is kept in a name only before a bracket, a dot or a slash: the
 # SPEF reader stops at any other escape, and the top's packer repeaters were
@@ -151,8 +152,10 @@ foreach net [$block getNets] {
 }
 puts $channel "long nets kept: [dict size $long_nets], cells on them kept: [dict size $kept_cells]"
 
+# The incremental route takes -allow_congestion from its start: without it the
+# ninth pass's ECO stopped in GRT-0232 after legalizing 28,419 cells.
 source flow/rast_top/groute_layers.tcl
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # The scan flops are out of the resizer's reach (the platform's dont_use
 # list holds SDF*), so a register never grows: on the global route of the
@@ -230,7 +233,10 @@ for {set pass 0} {$pass < $eco_delay_passes} {incr pass} {
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
   }
-  set pass_added 0
+  # Every endpoint's count is taken before the first insertion: a slack read
+  # after an insertion updates the whole graph, and on the ninth pass the
+  # first pass had not ended after 40 minutes that way.
+  set counts {}
   foreach end $ends {
     lassign $end pin slack
     set iterm [sta::sta_to_db_pin $pin]
@@ -244,6 +250,11 @@ for {set pass 0} {$pass < $eco_delay_passes} {incr pass} {
       set count [expr {int(ceil(($limit - $slack) / $eco_delay_hold_step))}]
       set count [expr {min($count, int(floor(($setup - $eco_setup_margin) / $eco_delay_setup_cost)))}]
     }
+    lappend counts $pin $count
+  }
+
+  set pass_added 0
+  foreach {pin count} $counts {
     # a refused insertion (a kept cell, for one) leaves the endpoint as it is
     # and is counted
     for {set i 0} {$i < $count} {incr i} {
