@@ -77,6 +77,12 @@ near the share. The worst point on VSS is now a packer repeater of lane 0
 in the channel at (370.3, 82.6) um, not a lane; the grid in the channels
 was not examined in this run. The pending row ``rast_top:ir`` stays, with these figures.
 
+``make check-shares`` on the same final databases: the top 10.8% SLVT
+(8,856 of 81,698 cells) and 97.4% of its flops behind clock gates, both
+levels together 1.7% and 99.7%. ``signoff run --only drc,lvs`` (8 jobs) on
+its GDS passed LVS in 1,270 s (metal and vias traced to the cells' pins,
+the lanes traced to their pins; ASAP7 has no LVS deck).
+
 By endpoint, the register setup misses are the walker's step (284), the
 attribute bus inputs into the south stage (54) and the attribute stage
 1 to 2 (13). The hold misses at FF are the broadcast copies' data inputs
@@ -211,12 +217,21 @@ now passes it to ``global_route -start_incremental``. The second run
 sized 401 scan flops, resized 2,659 cells (1,947 up, 701 threshold) and
 swapped pins on 166 to the same -174.5 ps, and its hold batch had not ended
 its first pass after 40 minutes, with 27 insertions refused at kept cells:
-each endpoint's setup slack was read after the insertions before it, and
-each such read updates the timing graph. It was stopped, and the stage now
-takes every endpoint's count before the first insertion.
+each endpoint's setup slack was read after the insertions before it. It
+was stopped, and the stage now takes every endpoint's count before the first
+insertion.
 
-A third run with both changes was started on the same routed database. Its
-figures are not part of this record.
+The third run, with both changes, reached the same point (401 flops, the
+same resizing and pin swaps, -174.5 ps on its own reading) after 72
+minutes. It was stopped 15 minutes into its hold batch, still in the
+first pass, with 13 insertions refused, about the rate of the second run
+(27 in 42 minutes). The time seems to go into the insertions themselves
+rather than the slack reads; that was not measured. On the eighth pass the
+same batch put 1,468 cells in front of 434 endpoints in its first pass, and
+this pass's hold total is twice that pass's. The ninth pass has no ECO'd,
+final or signed-off database. The hold batch
+needs a faster insertion (for example one ``insert_buffer`` for all the
+loads of a net, or delay cells placed by the tree stage before routing).
 
 Next
 ----
@@ -230,5 +245,6 @@ Next
   5 and 9, later than the issue register, and their input nets are kept as
   routed, so the ECO's delay cells are refused there. The skew or a delay
   cell at the copy's end of the kept net is the fix to try.
+* The hold batch's speed on the routed top (above).
 * The VSS drop at the packer repeaters in the channels (2.74%).
 * Port-register skew (77.8 ps against 50 ps).

@@ -814,6 +814,16 @@ detailed routing.
      - 1 violation
      - --
      - 2026-12-23-top-ninth-route
+   * - ninth pass, top ECO stage with scan-flop sizing, three runs, all stopped (GRT-0232 in the first; the hold batch's first pass unfinished after 42 and 15 minutes in the others)
+     - top
+     - ECO, before the route
+     - -174.5 (own reading after sizing)
+     - --
+     - --
+     - --
+     - --
+     - 401 scan flops x4, 2,659 resized
+     - 2026-12-23-top-ninth-route
 
 Function runs
 -------------

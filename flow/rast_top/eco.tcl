@@ -233,9 +233,7 @@ for {set pass 0} {$pass < $eco_delay_passes} {incr pass} {
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
   }
-  # Every endpoint's count is taken before the first insertion: a slack read
-  # after an insertion updates the whole graph, and on the ninth pass the
-  # first pass had not ended after 40 minutes that way.
+  # every endpoint's count from one timing state, before the first insertion
   set counts {}
   foreach end $ends {
     lassign $end pin slack

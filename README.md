@@ -51,7 +51,7 @@ extraction of the routed layout, which is not a sign-off figure.
 | Power, lane | idle 15%, partial 40% of full | 18.6 mW at TT on run `full`, idle 1.7%, partial 11.5% | lane sign-off |
 | Power, top | idle 15%, partial 40% of full | 346.2 mW at TT on run `full` with each lane's own activity (top's cells 43.8 mW), idle 18.8 mW (5.4%), partial 62.3 mW (18.0%) | eighth pass `signoff --only power` per workload and `make power-ratios`, runs/2026-12-23-top-ninth-route.rst |
 | IR drop | lane 0.5%, top 2.5% | lane 0.30%; top 2.10% on VDD and 2.74% on VSS, failing on VSS at a packer repeater (eighth pass; first pass 7.30% and 7.59%) | lane sign-off; eighth pass `signoff --only power,ir`, runs/2026-12-23-top-ninth-route.rst |
-| DRC, LVS | no error beyond a stock block's | lane pass; top pass on the first routed pass only (not run since); the detailed router left 0 violations on the first, second and eighth passes and 1 on the ninth before its ECO | lane sign-off, runs/2026-12-21-top-signoff.rst, runs/2026-12-23-top-ninth-route.rst |
+| DRC, LVS | no error beyond a stock block's | lane pass; top pass on the first routed pass, LVS pass on the eighth; the detailed router left 0 violations on the first, second and eighth passes and 1 on the ninth before its ECO | lane sign-off, runs/2026-12-21-top-signoff.rst, runs/2026-12-23-top-ninth-route.rst |
 
 ## Status
 
@@ -76,9 +76,11 @@ Open (signoff/pending):
 - `rast_top:ir`: the drop on VSS at the packer repeaters (2.74% against
   2.5%).
 - `check-toggles`: the SRAM's address moves in cycles without a read.
-- A clean `make signoff` from an empty build/ has not run: it takes longer
-  than the machine's sessions allow (about four hours to the top's final
-  database, two to three hours of sign-off).
+- A clean `make signoff` from an empty build/ has not been run to its end.
+  On a 15-core machine it takes about nine hours: under an hour for the
+  lane, about four hours for the top to its final database (two of them in
+  the ECO stage), two to three hours for the top's sign-off run and about
+  an hour for the power runs and the project's checks.
 
 RTL freeze was declared at commit f9d28cb. One RTL change has been made
 since, for review row R20: a copy of the issue register for each half of
@@ -117,7 +119,8 @@ a link to a cache folder.
   lane and on the floorplan of the top
 
 From a clean clone with an empty HOME, `.ci/run` took 696 s at commit
-2e0e005 on 15 cores, against an aim of 20 minutes.
+2e0e005 on 15 cores, and about 19 minutes at commit ddf33f5 beside a
+layout run, against an aim of 20 minutes.
 
 The project's own checks beside `signoff` (flow/checks.mk):
 
