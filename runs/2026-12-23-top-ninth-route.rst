@@ -81,7 +81,20 @@ was not examined in this run. The pending row ``rast_top:ir`` stays, with these 
 (8,856 of 81,698 cells) and 97.4% of its flops behind clock gates, both
 levels together 1.7% and 99.7%. ``signoff run --only drc,lvs`` (8 jobs) on
 its GDS passed LVS in 1,270 s (metal and vias traced to the cells' pins,
-the lanes traced to their pins; ASAP7 has no LVS deck).
+the lanes traced to their pins; ASAP7 has no LVS deck) and failed DRC on
+the deck's 716 windows in 4,681 s:
+
+.. code-block:: text
+
+   fail rule/M7.W.2: 221 of 'Max. horizontal width of M7 : 640nm' at (162.65, 444.41) in rast_top, (111.05, 447.59) in rast_top, (368.28, 616.02) in rast_top and 218 more; stock blocks have none
+
+The cause is in the grid: the straps over the lanes are M7 2.0 um wide
+every 10.8 um (flow/rast_top/grid.tcl, grid ``lanes``), against the
+platform's largest M7 width of 0.64 um. The first routed pass, before that
+grid, passed DRC. The fix is to carry the same metal in straps no wider
+than 0.64 um (for example three 0.544 um straps in each 10.8 um pitch) and
+to solve the drop again; it is a grid change, so the top is rebuilt from
+its grid stage. The pending row ``rast_top:drc`` holds it.
 
 By endpoint, the register setup misses are the walker's step (284), the
 attribute bus inputs into the south stage (54) and the attribute stage
@@ -245,6 +258,7 @@ Next
   5 and 9, later than the issue register, and their input nets are kept as
   routed, so the ECO's delay cells are refused there. The skew or a delay
   cell at the copy's end of the kept net is the fix to try.
+* The M7 straps over the lanes, within the 0.64 um width (above).
 * The hold batch's speed on the routed top (above).
 * The VSS drop at the packer repeaters in the channels (2.74%).
 * Port-register skew (77.8 ps against 50 ps).

@@ -51,7 +51,7 @@ extraction of the routed layout, which is not a sign-off figure.
 | Power, lane | idle 15%, partial 40% of full | 18.6 mW at TT on run `full`, idle 1.7%, partial 11.5% | lane sign-off |
 | Power, top | idle 15%, partial 40% of full | 346.2 mW at TT on run `full` with each lane's own activity (top's cells 43.8 mW), idle 18.8 mW (5.4%), partial 62.3 mW (18.0%) | eighth pass `signoff --only power` per workload and `make power-ratios`, runs/2026-12-23-top-ninth-route.rst |
 | IR drop | lane 0.5%, top 2.5% | lane 0.30%; top 2.10% on VDD and 2.74% on VSS, failing on VSS at a packer repeater (eighth pass; first pass 7.30% and 7.59%) | lane sign-off; eighth pass `signoff --only power,ir`, runs/2026-12-23-top-ninth-route.rst |
-| DRC, LVS | no error beyond a stock block's | lane pass; top pass on the first routed pass, LVS pass on the eighth; the detailed router left 0 violations on the first, second and eighth passes and 1 on the ninth before its ECO | lane sign-off, runs/2026-12-21-top-signoff.rst, runs/2026-12-23-top-ninth-route.rst |
+| DRC, LVS | no error beyond a stock block's | lane pass; top pass on the first routed pass; on the eighth pass LVS passes and DRC fails on 221 M7 straps over the lanes wider than the 0.64 um limit (grid); the detailed router left 0 violations on the first, second and eighth passes and 1 on the ninth before its ECO | lane sign-off, runs/2026-12-21-top-signoff.rst, runs/2026-12-23-top-ninth-route.rst |
 
 ## Status
 
@@ -75,6 +75,8 @@ Open (signoff/pending):
 - `rast_top:clocks`: skew at the top's port registers.
 - `rast_top:ir`: the drop on VSS at the packer repeaters (2.74% against
   2.5%).
+- `rast_top:drc`: the grid's 2.0 um M7 straps over the lanes break the
+  0.64 um width rule (221 violations on the eighth pass).
 - `check-toggles`: the SRAM's address moves in cycles without a read.
 - A clean `make signoff` from an empty build/ has not been run to its end.
   On a 15-core machine it takes about nine hours: under an hour for the
