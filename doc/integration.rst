@@ -53,13 +53,12 @@ from the second routed pass*).
 ``rst_n`` is synchronous and active low, and must be held low for at least
 four cycles. It is registered once in the top, again beside each lane and
 once more inside each lane, so the lanes leave reset two cycles after the
-top. While the top or a lane is in reset, ``setup_ready`` is low and no lane
-asserts ``pack_valid``. ``setup_ready`` falls at the second rising edge with
-``rst_n`` low and ``pack_valid`` at the fourth, and both stay low through the
-second edge after ``rst_n`` rises. The attribute bus is the exception, since
-its valid registers are cleared by ``rst_n`` itself. ``engine_id`` is a
-static strap that may change only while ``rst_n`` is low. The rate table is
-not cleared by reset.
+top. The attribute bus is the exception, since its valid registers are
+cleared by ``rst_n`` itself. The edges at which ``setup_ready`` and
+``pack_valid`` fall, the earliest rise of ``setup_ready`` and what reset
+keeps (the rate table) are given in the Lemnos-RAST interface specification,
+section Reset. ``engine_id`` is a static strap that may change only while
+``rst_n`` is low.
 
 Ports and budgets
 -----------------

@@ -151,13 +151,15 @@ of 1/256 pixel, with the top-left corner of pixel (x, y) at (256x, 256y).
 The screen is 4096 x 2048 pixels. Edge i has the value
 E_i(X, Y) = A_i X + B_i Y + C_i, with the top-left bias already applied, so a
 sample is inside edge i when E_i is at least zero. Setup keeps every edge
-value at the points of the tiles that the box touches within 48 bits. The
-block computes edge values modulo 2^48 as signed 48-bit numbers.
+value within 48 bits at every point of the closed tiles that the box touches,
+their right and bottom edges included. The block computes edge values modulo
+2^48 as signed 48-bit numbers.
 
 The depth plane is Z(x, y) = Z0 + DZX x + DZY y at the pixel corner (x, y)
 in whole pixels, computed modulo 2^48 as a signed 48-bit number. Setup keeps
-the magnitude of Z below 2^47 at every pixel corner of the tiles that the
-box touches, so no corner value wraps.
+the magnitude of Z below 2^47 at every pixel corner of the closed tiles that
+the box touches, their right and bottom edges included, so no corner value
+wraps.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -275,8 +277,8 @@ rate t of the tile, after each is read as 1x1 if unsupported:
    * - max
      - width code max(d[3:2], t[3:2]), height code max(d[1:0], t[1:0])
 
-The result of min and max is always supported. The rate table is not
-cleared by reset, and a word that is read before it is written is
+The result of min and max is always supported. A rate-table word that is
+read before it is written is undefined. After a scan shift the rate table is
 undefined.
 
 Tile issue
@@ -404,7 +406,8 @@ Order and hazards
   tile reads a mix of old and new words.
 - The results of each lane are those of the tiles in issue order. The
   relative order of results on different lanes is free.
-- Reset does not clear the rate table.
+- The outcome of a reset for the rate table and for a table write is given
+  in section Reset.
 
 Acceptance and latency
 ----------------------
@@ -428,6 +431,9 @@ cycles before the packet transfers, and a tile issued in between still
 counts. Seven cycles of work are hidden by the new triangle's own input,
 preparation and walk. Configuration packets wait under the same rule.
 
+``setup_valid`` may fall, and ``setup_data`` change, in any cycle before the
+transfer.
+
 With every ``pack_ready`` high, the first result beat of every triangle that
 has a tile is offered on ``pack_valid`` at most 16 cycles after the cycle in
 which the triangle was accepted.
@@ -444,6 +450,11 @@ Reset
 register and once more inside each lane, and must be held low for at least
 four cycles. Work in flight is discarded.
 
+Counting the rising edges that sample ``rst_n``, ``setup_ready`` is low after
+the first that samples it low and ``pack_valid`` after the third.
+``setup_ready`` rises no earlier than the fourth edge that samples ``rst_n``
+high.
+
 - While the top or any lane is in reset, ``setup_ready`` is low.
 - While a lane is in reset it asserts neither ``pack_valid`` nor a credit.
 - The issue unit holds its credit counters at their reset value and ignores
@@ -453,7 +464,8 @@ four cycles. Work in flight is discarded.
   up. The attribute data gates are the exception, since their registers have
   no reset.
 - Configuration returns to its reset values. The rate table keeps its
-  contents.
+  contents. A table write that has transferred is performed, even when a
+  reset follows at once.
 - The attribute stages' valid registers are cleared by ``rst_n`` itself, so
   the bus is in reset exactly while ``rst_n`` is low. An attribute transfer
   in a cycle with ``rst_n`` low is dropped, and so is one made in the last

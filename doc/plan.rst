@@ -164,8 +164,12 @@ Throughput
 A tile takes 64 / ``SAMPLE_TESTS`` cycles of edge tests in a lane, two at
 ``SAMPLE_TESTS`` = 32, so issue sends one tile every two cycles, plus one
 bubble cycle before a tile whose combined rate differs from the tile before
-it. The locked throughput goal is the ratio of sustained cycles to
-2 tiles + rate changes, at most 1.02 on large triangles at 1x1.
+it. The locked throughput goal divides the cycles from the first acceptance
+to the last result beat by 2 tiles + rate changes, and the ratio must be at
+most 1.02. The goal holds at every rate, since a cycle is counted for each
+rate change. It covers triangles of at least 50 tiles that fill about half of
+their box, offered back to back. With a rate change at nearly every tile the
+ratio measured on the RTL testbench is 1.003.
 
 The acceptance rule costs two issue cycles at each triangle boundary. With no
 rate changes the next triangle is accepted with three 1x1 tiles queued rather
@@ -176,14 +180,19 @@ while a tile was issued in the cycle before, with a limit of 8, takes one of
 the two cycles back. On run ``full`` that is 2 cycles, so it is not done
 (review R25).
 
-A large triangle fills about half of its box. The walker therefore tests
-eight owned tiles of the current row a cycle, jumps to the first that passes
-the corner test, steps one tile a cycle along the span, and leaves the row at
-the first failing tile after the span or at the box's last owned column. It
+A triangle fills at most half of its box. The walker therefore tests eight
+owned tiles of the current row a cycle, jumps to the first that passes the
+corner test, steps one tile a cycle along the span, and leaves the row at the
+first failing tile after the span or at the box's last owned column. It
 steps twice as fast as issue consumes, so a queue of at least four tiles
-between the walker and issue absorbs the row changes and span searches. On a
-row of 64 owned tiles whose span starts at the far end the search costs eight
-cycles, which the queue covers when the row before held four tiles or more.
+between the walker and issue absorbs the row changes and span searches. A
+row whose span starts far from the box's first owned column costs up to
+eight search cycles (64 owned tiles with the span at the far end), which the
+queue hides only after a row of four tiles or more. Thinner triangles are
+therefore not held to the goal. Measured on the RTL testbench from the first
+to the last result beat, random triangles of any fill with at least 50 tiles
+each reached 1.031, and thin slivers in boxes of the whole screen width
+reached 1.048.
 
 At 1x1 every tile gives two result beats in two cycles, so each lane's output
 port runs at one beat a cycle. With an always-ready packer the credits must
@@ -225,8 +234,9 @@ are behind a gate.
 
 ``rst_n`` is registered once in the top, again in each lane's broadcast
 strip, and once more in each lane. Reset is at least four cycles long. The
-attribute stages' valid registers are cleared by ``rst_n`` itself. The rate
-table is not cleared.
+attribute stages' valid registers are cleared by ``rst_n`` itself. What
+reset keeps, the rate table included, is given in the Lemnos-RAST interface
+specification, section Reset.
 
 The top's clock tree feeds the sixteen lane clock pins at matched delay and
 clocks its own registers at the lanes' insertion delay, so that skew over the

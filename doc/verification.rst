@@ -69,11 +69,11 @@ Checks in every run
        result. A counted latency above 16 fails the run. Every run prints
        ``FIGURE latency_cycles`` with the worst counted latency (0 if none).
    * - Reset
-     - During each reset, ``setup_ready`` is low from the second rising edge
-       with ``rst_n`` low, and ``pack_valid`` from the fourth, through the
-       second edge after ``rst_n`` rises. The extra edges follow from the
-       reset register in the top, the one beside each lane and the lane's
-       own. ``setup_ready`` must rise within 32 cycles after reset.
+     - ``setup_ready`` and ``pack_valid`` must be low after the edges given
+       in the interface specification, section Reset, so each is sampled
+       low from the next edge on. Both must also be sampled low at the first
+       two edges that sample ``rst_n`` high, and ``setup_ready`` must rise
+       within 32 cycles after reset.
    * - Attribute bus
      - ``attr_out_valid`` equals ``attr_in_valid`` of two cycles earlier,
        except that a transfer made while ``rst_n`` is low, or still in the
@@ -224,9 +224,8 @@ tested where it stands, with its sign-off bench taking lane 0 of these runs.
      - ``reset``, and every run with packets after its initial reset
      - A setup packet is offered in the first cycle with ``rst_n`` high and
        must wait for ``setup_ready``. In ``reset`` an attribute transfer is
-       made in that cycle and must pass. ``pack_ready`` is high throughout
-       and ``pack_valid`` must stay low through the second edge after
-       ``rst_n`` rises.
+       made in that cycle and must pass. ``pack_ready`` is high throughout,
+       and ``pack_valid`` is held to the reset check of every run.
    * - lane
      - reset in mid-traffic
      - ``reset``
@@ -304,4 +303,6 @@ index. In the ``reset`` run, segment A's beats taken before the reset are
 checked beat by beat, which needs them to fall within the stored 256. The
 bench fails the run when they do not. ``attr_out_data`` is not checked while
 ``attr_out_valid`` is low. No run tests a lane's broadcast port in the first
-cycle after the lane's reset ends (section Reset).
+cycle after the lane's reset ends (section Reset). The reset check samples
+``setup_ready`` low only up to the second edge that samples ``rst_n`` high,
+so it would pass a rise earlier than the interface specification allows.

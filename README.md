@@ -36,7 +36,7 @@ extraction of the routed layout, which is not a sign-off figure.
 | Clock, top, outputs (400 ps budget) | 1.0 GHz | -294.7 ps on 634 of 5,426 (packer outputs behind BUFx4 repeaters); ninth pass (BUFx12f) before its ECO -189.5 ps on 888 (flow extraction) | as above |
 | Hold, top | every corner | -94.9 ps at FF on 109 endpoints, 80 of them the broadcast copies' data inputs | as above |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run | bench, `make check` |
-| Sustained rate, cycles / (2 tiles + rate changes) | at most 1.02 | 1.0067 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
+| Sustained rate, cycles / (2 tiles + rate changes) at any rate, triangles of at least 50 tiles that fill about half of their box | at most 1.02 | 1.0067 at 1x1 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
 | Outline | top 348,600 um2, lane 14,578 um2, 1.5:1 | top 482.112 x 723.060 um (348,596 um2, 1.4998), lane 92.448 x 157.680 um (14,577 um2) | sign-off placement check of each level |
 | Lane utilization | 58% | 57.0% placed, 62.2% of the core routed with the tree and repair | lane sign-off |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
