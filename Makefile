@@ -272,7 +272,7 @@ signoff-power: signoff-lane
 
 signoff: CHECK_STAGE = 10_final
 signoff: signoff-lane signoff-top signoff-power
-	$(MAKE) CHECK_STAGE=10_final lane-power power-ratios flat-timing check-shares check-xprop check-toggles
+	$(MAKE) CHECK_STAGE=10_final lane-power power-ratios flat-timing check-shares check-xprop check-scan check-toggles
 
 # Hand-off views are written from the final databases. The top gets its GDS,
 # LEF, netlist, parasitics, Liberty at each corner and constraints of each

@@ -561,6 +561,23 @@ def run_depth():
             fine_triangles(case, fine, samples4, tx, ty, per_lane=3)
             tx, ty = owned_tile(fine, case.engine)
             sliver_triangles(case, fine, samples4, tx, ty, 12)
+
+    # the top of the depth range: the maximum's rounding up carries the
+    # greatest corner past 2^47 - 1, and both bounds clamp to 0xFFFF
+    near = random.Random(8228)
+    full = 1 << 47
+    for rate in (rm.RATE_1X1, rm.RATE_4X2, rm.RATE_4X4):
+        case.config(samples4=0, rate=rate, combiner=rm.COMB_KEEP)
+        for distance in (1, 255, 256):
+            tx, ty = owned_tile(near, case.engine)
+            case.triangle(screen, plane=(full - distance, 0, 0), box=(16 * tx, 16 * tx + 15, 16 * ty, 16 * ty + 15))
+        # sloped planes whose greatest tile corner lies 1 to 255 below 2^47
+        for dzx, dzy, distance in ((1000, 0, 142), (0, 777, 1), (-3000, 5000, 200), (40000, 30000, 255)):
+            tx, ty = owned_tile(near, case.engine)
+            left, top = 16 * tx, 16 * ty
+            greatest = max(dzx * x + dzy * y for x in (left, left + 16) for y in (top, top + 16))
+            case.triangle(screen, plane=(full - distance - greatest, dzx, dzy),
+                          box=(left, left + 15, top, top + 15))
     return case
 
 

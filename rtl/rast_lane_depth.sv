@@ -94,13 +94,16 @@ module rast_lane_depth
     end
   endfunction
 
-  // high part after a carry of -1, 0 and +1
+  // high part after a carry of -1, 0 and +1, judged with one more bit: the
+  // greatest corner's rounding up can carry 2^47 - 1 up to 2^47, which is
+  // large, not negative. The least corner is rounded down from a value of at
+  // least -(2^47 - 1), so its carry of -1 never passes -2^47.
   always_comb begin
     logic [10:0] high;
     high = tile_depth[47:37];
     negative_start[0] = high[10] ^ !(|high[9:0]);
     negative_start[1] = high[10];
-    negative_start[2] = high[10] ^ (&high[9:0]);
+    negative_start[2] = high[10] && !(&high[9:0]);
     zero_start[0] = (high == 11'd1);
     zero_start[1] = (high == 11'd0);
     zero_start[2] = (&high);

@@ -49,5 +49,5 @@ text = ["end else if (skid_leave) begin"]
 reason = "no input makes the skid hold a packet. setup_ready is registered from a cycle in which the skid, the decoded triangle, the prep and the walker were all empty, and nothing enters them until the accepted packet leaves the skid, so skid_leave is high in the packet's first cycle there"
 
 [[retimed]]
-registers = ["u_issue.g_triangle*.entry_beat_n*"]
-reason = "a triangle beat's fields end at bit 225, so synthesis replaced the three triangle slots' registers of bits 226 to 228, whose next state is constant, by constants; what they feed (the issue register's bits 226 to 228, and bit 229 of the broadcast copies and the broadcast registers) is compared over random runs"
+registers = ["u_issue.g_triangle*.entry_beat_n[0]", "u_issue.g_triangle*.entry_beat_n[226]", "u_issue.g_triangle*.entry_beat_n[227]", "u_issue.g_triangle*.entry_beat_n[228]", "u_issue.g_triangle*.entry_beat_n[229]"]
+reason = "a triangle beat has its kind bit at 0, held at 1, and no field above bit 225, so bits 226 to 229 are held at 0. The two triangle slots' registers of these five bits have a constant next state, and synthesis replaced them by constants. What they feed (the same bits of the issue register, which tile beats also drive) is compared over random runs"
