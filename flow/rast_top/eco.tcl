@@ -229,7 +229,9 @@ set added 0
 for {set pass 0} {$pass < $eco_delay_passes} {incr pass} {
   set ends {}
   set limit [expr {$hold_mode eq "repair" ? 0 : $hold_margin_ps}]
-  foreach end [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta $limit] \
+  # -slack_max is in the user's unit (ps), as the timer's reports are
+  set start [clock seconds]
+  foreach end [find_timing_paths -path_delay min -slack_max $limit \
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
   }
@@ -251,6 +253,9 @@ for {set pass 0} {$pass < $eco_delay_passes} {incr pass} {
     lappend counts $pin $count
   }
 
+  puts $channel "hold pass $pass: endpoints and counts in [expr {[clock seconds] - $start}] s"
+
+  set start [clock seconds]
   set pass_added 0
   foreach {pin count} $counts {
     # a refused insertion (a kept cell, for one) leaves the endpoint as it is
@@ -264,9 +269,12 @@ for {set pass 0} {$pass < $eco_delay_passes} {incr pass} {
         break
       }
       incr pass_added
+      if {$pass_added % 200 == 0} {
+        puts $channel "hold pass $pass: $pass_added delay cells after [expr {[clock seconds] - $start}] s"
+      }
     }
   }
-  puts $channel "hold pass $pass: [llength $ends] endpoints under $limit ps, $pass_added delay cells"
+  puts $channel "hold pass $pass: [llength $ends] endpoints under $limit ps, $pass_added delay cells in [expr {[clock seconds] - $start}] s"
   if {!$pass_added} {
     break
   }
