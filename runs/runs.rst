@@ -824,6 +824,16 @@ detailed routing.
      - --
      - 401 scan flops x4, 2,659 resized
      - 2026-12-23-top-ninth-route
+   * - lane with the depth maximum's sign after its carry judged with one more bit, rebuilt from an empty build folder and signed off (``signoff run``, 1,528 s)
+     - lane
+     - final
+     - +10.2
+     - 0
+     - +2.6
+     - --
+     - 0 violations
+     - 8,795 (cells), SIGNOFF PASS
+     - 2026-12-23-depth-range-lane
 
 Function runs
 -------------

@@ -3,18 +3,18 @@ rast_lane,bench_latency_cycles,16
 rast_lane,bench_sustained_cycles,8766
 rast_lane,bench_sustained_rate_changes,0
 rast_lane,bench_sustained_tiles,4354
-rast_lane,cell_area_um2,8730.3
+rast_lane,cell_area_um2,8795.17
 rast_lane,core_area_um2,14139.1
 rast_lane,die_area_um2,14577.2
 rast_lane,excepted_endpoints,0
 rast_lane,exceptions,2
-rast_lane,hold_slack_ns,0.003768
+rast_lane,hold_slack_ns,0.002631
 rast_lane,period_ns,1
-rast_lane,power_mw,18.6209
-rast_lane,setup_slack_ns,0.013588
-rast_lane,synth_cells,58525
+rast_lane,power_mw,18.6963
+rast_lane,setup_slack_ns,0.010221
+rast_lane,synth_cells,58692
 rast_lane,timed_endpoints,30576
-rast_lane,wire_length_um,335718
+rast_lane,wire_length_um,342146
 rast_top,bench_latency_cycles,16
 rast_top,bench_sustained_cycles,8766
 rast_top,bench_sustained_rate_changes,0

@@ -31,26 +31,26 @@ extraction of the routed layout, which is not a sign-off figure.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, lane | 1.0 GHz | setup +13.6 ps, hold +3.8 ps (scan_shift at FF), SIGNOFF PASS | lane sign-off, runs/2026-12-21-lane-rebuild.rst; signed off again on the flow of ad487e5 (runs/2026-12-22-top-eighth-pass.rst) |
+| Clock, lane | 1.0 GHz | setup +10.2 ps, hold +2.6 ps (scan_shift at FF), SIGNOFF PASS | lane sign-off, runs/2026-12-23-depth-range-lane.rst |
 | Clock, top, registers | 1.0 GHz | -178.2 ps on 357 of 26,217 endpoints (walker step 284, attribute bus inputs and stages 67); ninth pass routed, before its ECO, -198.3 ps (flow extraction) | eighth pass final, `signoff --only` with the configuration of 2e0e005; runs/2026-12-23-top-ninth-route.rst |
 | Clock, top, outputs (400 ps budget) | 1.0 GHz | -294.7 ps on 634 of 5,426 (packer outputs behind BUFx4 repeaters); ninth pass (BUFx12f) before its ECO -189.5 ps on 888 (flow extraction) | as above |
 | Hold, top | every corner | -94.9 ps at FF on 109 endpoints, 80 of them the broadcast copies' data inputs | as above |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) at any rate, triangles of at least 50 tiles that fill about half of their box | at most 1.02 | 1.0067 at 1x1 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
 | Outline | top 348,600 um2, lane 14,578 um2, 1.5:1 | top 482.112 x 723.060 um (348,596 um2, 1.4998), lane 92.448 x 157.680 um (14,577 um2) | sign-off placement check of each level |
-| Lane utilization | 58% | 57.0% placed, 62.2% of the core routed with the tree and repair | lane sign-off |
+| Lane utilization | 58% | 57.7% placed, 62.6% of the core routed with the tree and repair | lane flow reports, runs/2026-12-23-depth-range-lane.rst |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
-| SLVT share | at most 35% | lane 1.0%, top 10.8% (eighth pass, final), both levels 1.7% | scripts/check_shares.tcl, runs/2026-12-23-top-ninth-route.rst |
+| SLVT share | at most 35% | lane 0.8%, top 10.8% (eighth pass, final), both levels 1.7% | scripts/check_shares.tcl, runs/2026-12-23-top-ninth-route.rst |
 | Flops behind clock gates | at least 90% | lane 99.9%, top 97.4%, both levels 99.7% | scripts/check_shares.tcl, as above |
-| Clock pin slew | 60 ps at TT | lane 44.0 ps; top within the limit on every pin (eighth pass) | lane sign-off; eighth pass `signoff --only clocks` |
+| Clock pin slew | 60 ps at TT | lane 51.3 ps; top within the limit on every pin (eighth pass) | lane sign-off; eighth pass `signoff --only clocks` |
 | Port-register skew, top | at most 50 ps | 77.8 ps at SS (eighth pass; first pass 135.7 ps) | eighth pass `signoff --only clocks` |
-| Skew, lane | at most 100 ps over both levels | 53.9 ps, port skew 25.5 ps | lane sign-off |
+| Skew, lane | port skew at most 50 ps | 48.1 ps at SS | lane sign-off |
 | Skew, flat over both levels | at most 100 ps | 283.2 ps at SS (first pass); not run since | `make flat-timing`, runs/2026-12-21-top-signoff.rst |
-| Cells | lane 66,000, top 42,000 (sign-off bars) | lane 55,975 logic cells, top 36,998 (38,645 synthesized) | lane sign-off, runs/2026-12-21-top-signoff.rst |
+| Cells | lane 66,000, top 42,000 (sign-off bars) | lane 56,149 logic cells, top 36,998 (38,645 synthesized) | lane sign-off, runs/2026-12-21-top-signoff.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make check` |
 | Power, lane | idle 15%, partial 40% of full | 18.6 mW at TT on run `full`, idle 1.7%, partial 11.5% | lane sign-off |
 | Power, top | idle 15%, partial 40% of full | 346.2 mW at TT on run `full` with each lane's own activity (top's cells 43.8 mW), idle 18.8 mW (5.4%), partial 62.3 mW (18.0%) | eighth pass `signoff --only power` per workload and `make power-ratios`, runs/2026-12-23-top-ninth-route.rst |
-| IR drop | lane 0.5%, top 2.5% | lane 0.30%; top 2.10% on VDD and 2.74% on VSS, failing on VSS at a packer repeater (eighth pass; first pass 7.30% and 7.59%) | lane sign-off; eighth pass `signoff --only power,ir`, runs/2026-12-23-top-ninth-route.rst |
+| IR drop | lane 0.5%, top 2.5% | lane 0.24% on VDD and 0.26% on VSS; top 2.10% on VDD and 2.74% on VSS, failing on VSS at a packer repeater (eighth pass; first pass 7.30% and 7.59%) | lane sign-off; eighth pass `signoff --only power,ir`, runs/2026-12-23-top-ninth-route.rst |
 | DRC, LVS | no error beyond a stock block's | lane pass; top pass on the first routed pass; on the eighth pass LVS passes and DRC fails on 221 M7 straps over the lanes wider than the 0.64 um limit (grid); the detailed router left 0 violations on the first, second and eighth passes and 1 on the ninth before its ECO | lane sign-off, runs/2026-12-21-top-signoff.rst, runs/2026-12-23-top-ninth-route.rst |
 
 ## Status
@@ -124,7 +124,8 @@ From a clean clone with an empty HOME, `.ci/run` took 696 s at commit
 2e0e005 on 15 cores, and about 19 minutes at commit ddf33f5 beside a
 layout run, against an aim of 20 minutes.
 
-The project's own checks beside `signoff` (flow/checks.mk):
+The project's own checks beside `signoff` (flow/checks.mk), all of which
+`make signoff` runs on the final databases after the sign-off runs:
 
 | Target | Script | What it holds |
 | --- | --- | --- |
