@@ -113,4 +113,7 @@ incremental route), final 45 s. ``signoff run signoff/rast_lane.toml -j 4
 
 The project's scripts on the lane's final database: check-scan (two chains
 of 3,734 and 3,735 flops, 11,233 shift cycles in Icarus), check-xprop and
-check-shares (SLVT 0.8%, 99.9% of flops gated) pass.
+check-shares (SLVT 0.8%, 99.9% of flops gated) pass. The lane's power runs
+of the other workloads (``signoff --only power``) give 0.324 mW idle and
+2.181 mW partial, and ``make POWER_LEVELS=rast_lane power-ratios`` passes
+with 1.7% and 11.7% (before 1.7% and 11.5%).

@@ -21,7 +21,9 @@ SRAM and the top's logic on the west side, the packer, scan and attribute
 repeaters in blue, and the clock tree's cells and wires in red.
 
 **The lane is signed off. The top is not signed off.** Its misses stand in
-signoff/pending with their best figures.
+signoff/pending with their best figures. The top's figures below come from
+its eighth pass, which was built on the lane before the depth-stage change,
+and the top has not been judged by sign-off on the lane of this commit.
 
 ## Targets
 
@@ -48,7 +50,7 @@ extraction of the routed layout, which is not a sign-off figure.
 | Skew, flat over both levels | at most 100 ps | 283.2 ps at SS (first pass); not run since | `make flat-timing`, runs/2026-12-21-top-signoff.rst |
 | Cells | lane 66,000, top 42,000 (sign-off bars) | lane 56,149 logic cells, top 36,998 (38,645 synthesized) | lane sign-off, runs/2026-12-21-top-signoff.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make check` |
-| Power, lane | idle 15%, partial 40% of full | 18.6 mW at TT on run `full`, idle 1.7%, partial 11.5% | lane sign-off |
+| Power, lane | idle 15%, partial 40% of full | 18.70 mW at TT on run `full`, idle 0.32 mW (1.7%), partial 2.18 mW (11.7%) | lane sign-off and `signoff --only power` per workload, `make power-ratios`, runs/2026-12-23-depth-range-lane.rst |
 | Power, top | idle 15%, partial 40% of full | 346.2 mW at TT on run `full` with each lane's own activity (top's cells 43.8 mW), idle 18.8 mW (5.4%), partial 62.3 mW (18.0%) | eighth pass `signoff --only power` per workload and `make power-ratios`, runs/2026-12-23-top-ninth-route.rst |
 | IR drop | lane 0.5%, top 2.5% | lane 0.24% on VDD and 0.26% on VSS; top 2.10% on VDD and 2.74% on VSS, failing on VSS at a packer repeater (eighth pass; first pass 7.30% and 7.59%) | lane sign-off; eighth pass `signoff --only power,ir`, runs/2026-12-23-top-ninth-route.rst |
 | DRC, LVS | no error beyond a stock block's | lane pass; top pass on the first routed pass; on the eighth pass LVS passes and DRC fails on 221 M7 straps over the lanes wider than the 0.64 um limit (grid); the detailed router left 0 violations on the first, second and eighth passes and 1 on the ninth before its ECO | lane sign-off, runs/2026-12-21-top-signoff.rst, runs/2026-12-23-top-ninth-route.rst |
@@ -61,7 +63,7 @@ Closed:
   reference model: twelve runs, 100% line and branch coverage, mutants
   caught at both levels (`make check`).
 - The lane: SIGNOFF PASS with 27 checks on the layout that the flow of this
-  commit builds (runs/2026-12-21-lane-rebuild.rst, figures in
+  commit builds (runs/2026-12-23-depth-range-lane.rst, figures in
   runs/signoff.csv).
 - Per-lane power at the top: each lane counts with its own activity in the
   top's run of each workload (`make lane-power`).
@@ -84,11 +86,13 @@ Open (signoff/pending):
   the ECO stage), two to three hours for the top's sign-off run and about
   an hour for the power runs and the project's checks.
 
-RTL freeze was declared at commit f9d28cb. One RTL change has been made
-since, for review row R20: a copy of the issue register for each half of
+RTL freeze was declared at commit f9d28cb. Two RTL changes have been made
+since. For review row R20, a copy of the issue register for each half of
 the lane array and an issue work limit of 7
 (runs/2026-12-21-broadcast-copy.rst), reviewed in rows R25 to R32 of
-doc/design_review.rst. The history of the top's passes is in runs/runs.rst.
+doc/design_review.rst. In the lane's depth stage, the maximum's sign after
+the ceiling's carry is judged with one more bit, so that a corner within
+255 of 2^47 clamps to 0xFFFF instead of 0 (runs/2026-12-23-depth-range-lane.rst). The history of the top's passes is in runs/runs.rst.
 
 ## Building and testing
 
