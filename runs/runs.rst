@@ -834,6 +834,26 @@ detailed routing.
      - 0 violations
      - 8,795 (cells), SIGNOFF PASS
      - 2026-12-23-depth-range-lane
+   * - tenth run, the ninth pass's flow on the lane with the depth fix, global route after swaps
+     - top
+     - global route
+     - -106.6
+     - -21,228
+     - -110.5
+     - 480 after 10 rounds
+     - --
+     - 6.0% SLVT
+     - 2026-12-23-top-tenth-route
+   * - tenth run, detailed route (3,245 s, 8 threads), judged before its ECO by ``signoff run --only rtl,slack,clocks,electrical`` on 9_route.odb
+     - top
+     - detailed route
+     - -199.8 (registers; outputs -30.8)
+     - -35,120
+     - -62.5
+     - --
+     - 1 violation
+     - port skew 82.6 ps; 716 slew pins; rtl not run (net and cell share a name before the final stage)
+     - 2026-12-23-top-tenth-route
 
 Function runs
 -------------

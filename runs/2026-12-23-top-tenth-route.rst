@@ -1,0 +1,79 @@
+Top, tenth run: the flow of the ninth pass on the lane with the depth fix
+========================================================================
+
+The top was built by ``make top`` from an empty build folder on the views of
+the lane of runs/2026-12-23-depth-range-lane.rst, with the flow of the
+ninth pass (runs/2026-12-23-top-ninth-route.rst) unchanged up to its ECO
+stage. The ECO stage differs from the ninth pass's only in its hold batch,
+whose endpoint search now takes the 5 ps margin in ps and which reports
+the time of its search and insertions. No other closure work went into
+this run.
+
+Stage times on 15 cores, with the lane's sign-off and power runs beside it
+for the first hour: synthesis 31 s, grid 309 s, placement 277 s, stitch
+50 s, tree 1,462 s, global route 1,536 s, detailed route 3,245 s (8
+threads, 1 violation left, 2,843,079 um of wire).
+
+Global route
+------------
+
+After ten overflow rounds the global route left an overflow of 480 (331 on
+M6, 128 on M4), against 325 on the ninth pass. The threshold swaps took
+the estimate from -187.8 ps to -106.6 ps (TNS -21.2 ns, 6.0% SLVT), against
+-159.5 ps on the ninth pass; hold read -110.5 ps. The walker's step is the
+only class with more than two endpoints under zero (284, -106.6 ps).
+
+Routed database, before the ECO
+-------------------------------
+
+The routed database (9_route.odb) was judged by ``signoff run --only
+rtl,slack,clocks,electrical -j 4`` with a scratch configuration that
+differs from signoff/rast_top.toml only in files.odb (and has no GDS).
+Sign-off extracts its own parasitics. These are figures of a layout
+without its ECO, repair and fill, so they are not the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - setup, registers, SS
+     - -199.8 ps on 324 of 26,217 endpoints (35.1 ns in all): walker
+       about 290 (-158.7 ps), attribute stage 19 (-95.1 ps), lane
+       ``pack_ready`` inputs 7 (-199.8 ps, 400 ps of input budget and
+       376 ps of repeaters from the port to lane 0), issue 6
+   * - setup, outputs, SS
+     - -30.8 ps on 3 of 5,426 (``pack_valid[0]``)
+   * - hold, FF
+     - -62.5 ps on 342 endpoints at FF: 246 scan inputs (SI) of the
+       broadcast copies' data registers, 76 data inputs of the issue queue,
+       8 of the input skid; at SS -87.2 ps on 191, 178 of them the copies'
+       scan inputs
+   * - slew
+     - 716 pins over 320 ps at SS, worst 621 ps at a repeater's input
+   * - port-register skew
+     - 82.6 ps at SS and 59.4 ps at TT (limit 50 ps)
+   * - rtl
+     - not run: Yosys stops on the routed netlist, where the tree's net
+       and cell ``clk_attr_1_feed_0`` share a name. The final stage renames
+       such nets, so the check needs the final database.
+
+The flow's own extraction at the start of the ECO stage read -265.1 ps
+(a lane credit to the issue unit), packer outputs -203.2 ps on 842
+endpoints and hold -164.4 ps. As on the eighth pass, its output figures
+disagree with sign-off's, whose output budget differs from the flow SDC's.
+
+ECO
+---
+
+The ECO stage kept 1,175 long nets and the 2,919 cells on them, and sized
+355 of 355 scan flops up before its setup repair. Its state at the time of
+this record is in the runs table.
+
+What was not run
+----------------
+
+The top has no final database from this run yet, so no full sign-off, no
+DRC or LVS, no equivalence or rtl check on its final netlist, no flat
+timing, power, check-scan, check-xprop or check-toggles at the top was run
+on it.

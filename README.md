@@ -23,7 +23,10 @@ repeaters in blue, and the clock tree's cells and wires in red.
 **The lane is signed off. The top is not signed off.** Its misses stand in
 signoff/pending with their best figures. The top's figures below come from
 its eighth pass, which was built on the lane before the depth-stage change,
-and the top has not been judged by sign-off on the lane of this commit.
+and from the tenth run, the same flow on the lane of this commit, judged by
+sign-off's timing checks on its routed database before its ECO
+(runs/2026-12-23-top-tenth-route.rst). The tenth run has no final database,
+so the top has not had a full sign-off run on the lane of this commit.
 
 ## Targets
 
@@ -34,9 +37,9 @@ extraction of the routed layout, which is not a sign-off figure.
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, lane | 1.0 GHz | setup +10.2 ps, hold +2.6 ps (scan_shift at FF), SIGNOFF PASS | lane sign-off, runs/2026-12-23-depth-range-lane.rst |
-| Clock, top, registers | 1.0 GHz | -178.2 ps on 357 of 26,217 endpoints (walker step 284, attribute bus inputs and stages 67); ninth pass routed, before its ECO, -198.3 ps (flow extraction) | eighth pass final, `signoff --only` with the configuration of 2e0e005; runs/2026-12-23-top-ninth-route.rst |
-| Clock, top, outputs (400 ps budget) | 1.0 GHz | -294.7 ps on 634 of 5,426 (packer outputs behind BUFx4 repeaters); ninth pass (BUFx12f) before its ECO -189.5 ps on 888 (flow extraction) | as above |
-| Hold, top | every corner | -94.9 ps at FF on 109 endpoints, 80 of them the broadcast copies' data inputs | as above |
+| Clock, top, registers | 1.0 GHz | -178.2 ps on 357 of 26,217 endpoints (walker step 284, attribute bus inputs and stages 67); tenth run, on the lane of this commit, routed before its ECO: -199.8 ps on 324 (walker about 290, lane `pack_ready` inputs 7) | eighth pass final, `signoff --only` with the configuration of 2e0e005, runs/2026-12-23-top-ninth-route.rst; tenth run, `signoff --only` on its routed database, runs/2026-12-23-top-tenth-route.rst |
+| Clock, top, outputs (400 ps budget) | 1.0 GHz | -294.7 ps on 634 of 5,426 (packer outputs behind BUFx4 repeaters); tenth run (BUFx12f) routed before its ECO: -30.8 ps on 3 | as above |
+| Hold, top | every corner | -94.9 ps at FF on 109 endpoints, 80 of them the broadcast copies' data inputs; tenth run routed before its ECO: -62.5 ps at FF on 342, -87.2 ps at SS on 191, most at the copies' scan inputs | as above |
 | Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run | bench, `make check` |
 | Sustained rate, cycles / (2 tiles + rate changes) at any rate, triangles of at least 50 tiles that fill about half of their box | at most 1.02 | 1.0067 at 1x1 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
 | Outline | top 348,600 um2, lane 14,578 um2, 1.5:1 | top 482.112 x 723.060 um (348,596 um2, 1.4998), lane 92.448 x 157.680 um (14,577 um2) | sign-off placement check of each level |
@@ -45,7 +48,7 @@ extraction of the routed layout, which is not a sign-off figure.
 | SLVT share | at most 35% | lane 0.8%, top 10.8% (eighth pass, final), both levels 1.7% | scripts/check_shares.tcl, runs/2026-12-23-top-ninth-route.rst |
 | Flops behind clock gates | at least 90% | lane 99.9%, top 97.4%, both levels 99.7% | scripts/check_shares.tcl, as above |
 | Clock pin slew | 60 ps at TT | lane 51.3 ps; top within the limit on every pin (eighth pass) | lane sign-off; eighth pass `signoff --only clocks` |
-| Port-register skew, top | at most 50 ps | 77.8 ps at SS (eighth pass; first pass 135.7 ps) | eighth pass `signoff --only clocks` |
+| Port-register skew, top | at most 50 ps | 77.8 ps at SS (eighth pass; first pass 135.7 ps); 82.6 ps on the tenth run routed | eighth pass `signoff --only clocks`; runs/2026-12-23-top-tenth-route.rst |
 | Skew, lane | port skew at most 50 ps | 48.1 ps at SS | lane sign-off |
 | Skew, flat over both levels | at most 100 ps | 283.2 ps at SS (first pass); not run since | `make flat-timing`, runs/2026-12-21-top-signoff.rst |
 | Cells | lane 66,000, top 42,000 (sign-off bars) | lane 56,149 logic cells, top 36,998 (38,645 synthesized) | lane sign-off, runs/2026-12-21-top-signoff.rst |
