@@ -26,6 +26,12 @@ only class with more than two endpoints under zero (284, -106.6 ps).
 Routed database, before the ECO
 -------------------------------
 
+runs/route_top_tenth_run.png is the routed database before the ECO, drawn
+by flow/route_image.py from a DEF of 9_route.odb: the lanes in outline,
+the SRAM and the top's logic on the west side, repeaters in blue, clock
+cells and wires in red (the clock gates of the broadcast copies and stages
+among them).
+
 The routed database (9_route.odb) was judged by ``signoff run --only
 rtl,slack,clocks,electrical -j 4`` with a scratch configuration that
 differs from signoff/rast_top.toml only in files.odb (and has no GDS).
@@ -67,8 +73,31 @@ ECO
 ---
 
 The ECO stage kept 1,175 long nets and the 2,919 cells on them, and sized
-355 of 355 scan flops up before its setup repair. Its state at the time of
-this record is in the runs table.
+355 of 355 scan flops up before its setup repair. repair_timing found 1,423
+endpoints under the 20 ps margin at -265.1 ps and ended at -247.4 ps
+(4,491 cells resized, 91 pin swaps, 844 endpoints left), in about ten
+minutes.
+
+The hold batch's first pass found 252 endpoints under 5 ps in 1 s and put
+in 355 delay cells in 525 s (60 refused, RSZ-3017, at scan inputs of the
+broadcast registers on kept nets), about 1.5 s a cell. On the lane's
+global-route database the same insert_buffer took 6 to 12 ms a cell.
+Stack samples of the top's process (gdb, three samples) were all in the
+same place::
+
+    grt::FastRouteCore::run()
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    est::EstimateParasitics::updateParasitics()
+    est::IncrementalParasiticsGuard::~IncrementalParasiticsGuard()
+    rsz::insert_buffer_before_load_cmd(...)
+
+Each insertion closes a parasitics guard, which asks the open incremental
+global route to route the dirty nets at once, and on the top's congested
+route (an overflow of 480) every such call runs the maze router. This is
+why the ninth pass's batch did not finish its first pass. Keeping the
+parasitics of the insertions off the global router (for example inserting
+before the incremental route is opened, or with placement parasitics for
+the batch) is the next change to try; it was not tried here.
 
 What was not run
 ----------------
