@@ -60,9 +60,12 @@ without its ECO, repair and fill, so they are not the top's sign-off.
    * - port-register skew
      - 82.6 ps at SS and 59.4 ps at TT (limit 50 ps)
    * - rtl
-     - not run: Yosys stops on the routed netlist, where the tree's net
-       and cell ``clk_attr_1_feed_0`` share a name. The final stage renames
-       such nets, so the check needs the final database.
+     - pass, 7 of 41,952 compare points on random runs, the same list as
+       on the scan netlist (runs/2026-12-23-depth-range-lane.rst). Yosys
+       stops on the routed netlist as written, where the tree's net and
+       cell ``clk_attr_1_feed_0`` share a name, so the check ran on a copy
+       whose 2,928 such nets took the suffix that the final stage gives
+       them (``_net``).
 
 The flow's own extraction at the start of the ECO stage read -265.1 ps
 (a lane credit to the issue unit), packer outputs -203.2 ps on 842

@@ -852,7 +852,7 @@ detailed routing.
      - -62.5
      - --
      - 1 violation
-     - port skew 82.6 ps; 716 slew pins; rtl not run (net and cell share a name before the final stage)
+     - port skew 82.6 ps; 716 slew pins; rtl passes on a copy with the final stage's net names (7 points on random runs)
      - 2026-12-23-top-tenth-route
 
 Function runs
