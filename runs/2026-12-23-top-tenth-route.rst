@@ -72,8 +72,8 @@ The flow's own extraction at the start of the ECO stage read -265.1 ps
 endpoints and hold -164.4 ps. As on the eighth pass, its output figures
 disagree with sign-off's, whose output budget differs from the flow SDC's.
 
-ECO
----
+ECO and final
+-------------
 
 The ECO stage kept 1,175 long nets and the 2,919 cells on them, and sized
 355 of 355 scan flops up before its setup repair. repair_timing found 1,423
@@ -102,10 +102,26 @@ parasitics of the insertions off the global router (for example inserting
 before the incremental route is opened, or with placement parasitics for
 the batch) is the next change to try; it was not tried here.
 
+The second pass put in 18 cells for 82 endpoints in 24 s and the third
+none, 373 delay cells in all. 7,433 nets were routed again; the detailed
+route read 51,210 violations after its first iteration and left 1. The
+stage took 5,481 s, the final stage 187 s and the GDS 44 s. The flow's
+extraction read -312.6 ps and hold -95.0 ps after the ECO, and -234.5 ps
+and hold -42.3 ps at the final stage.
+
+Final database
+--------------
+
+``signoff run signoff/rast_top.toml --only
+rtl,slack,clocks,electrical,placement,routing -j 6`` on the final database
+of this commit's flow: placement passes, and rtl passes with the same 7 of
+41,952 compare points on random runs as on the scan and routed netlists
+(points.txt identical). Every other compare point is proved.
+
 What was not run
 ----------------
 
-The top has no final database from this run yet, so no full sign-off, no
-DRC or LVS, no equivalence or rtl check on its final netlist, no flat
-timing, power, check-scan, check-xprop or check-toggles at the top was run
-on it.
+No full sign-off run, no DRC, LVS, equivalence, power or drop check, and
+none of the project's scripts at the top (flat timing, check-scan,
+check-xprop, check-shares, check-toggles, power ratios) was run on the
+tenth run's final database.

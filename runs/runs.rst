@@ -854,6 +854,16 @@ detailed routing.
      - 1 violation
      - port skew 82.6 ps; 716 slew pins; rtl passes on a copy with the final stage's net names (7 points on random runs)
      - 2026-12-23-top-tenth-route
+   * - tenth run, top ECO stage (5,481 s: setup repair, 373 hold delay cells at about 1.5 s each, 7,433 nets routed again) and final stage, flow extraction
+     - top
+     - final
+     - -234.5
+     - -13,769
+     - -42.3
+     - --
+     - 1 violation
+     - rtl and placement pass by ``signoff --only`` on the final database
+     - 2026-12-23-top-tenth-route
 
 Function runs
 -------------

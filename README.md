@@ -25,8 +25,9 @@ signoff/pending with their best figures. The top's figures below come from
 its eighth pass, which was built on the lane before the depth-stage change,
 and from the tenth run, the same flow on the lane of this commit, judged by
 sign-off's timing checks on its routed database before its ECO
-(runs/2026-12-23-top-tenth-route.rst). The tenth run has no final database,
-so the top has not had a full sign-off run on the lane of this commit.
+(runs/2026-12-23-top-tenth-route.rst). The tenth run reached its final
+database and GDS, on which sign-off's rtl and placement checks pass, but
+the top has not had a full sign-off run on the lane of this commit.
 
 ## Targets
 
