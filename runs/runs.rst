@@ -864,6 +864,16 @@ detailed routing.
      - 1 violation
      - rtl and placement pass by ``signoff --only`` on the final database
      - 2026-12-23-top-tenth-route
+   * - tenth run, final database and GDS, full ``signoff run`` (7,569 s, 8 jobs): SIGNOFF FAIL, 23 checks pass, routing fails, slack, clocks, electrical, ir and drc open
+     - top
+     - sign-off
+     - -234.5 (registers; outputs -219.5)
+     - -4,088
+     - -60.2
+     - --
+     - 1 M2 spacing violation (routing); 227 M7.W.2 (drc)
+     - 1,078 slew pins, port skew 86.5 ps, drop 2.83% and 3.38%; LVS passes
+     - 2026-12-24-top-tenth-signoff
 
 Function runs
 -------------
@@ -916,6 +926,15 @@ Function runs
      - full 346.2 mW at TT, idle 18.8 mW (5.4%), partial 62.3 mW (18.0%);
        the sixteen lanes 296.4, 5.2 and 36.9 mW from their own replays
      - 2026-12-23-top-ninth-route
+   * - project checks on the tenth run's final databases (check-scan,
+       check-xprop, check-shares, lane-power, power-ratios, flat-timing,
+       check-toggles)
+     - check-scan pass (top 32 chains, 12,556 cycles in 1,067 s),
+       check-xprop pass, check-shares pass (SLVT top 8.0%, both 1.3%),
+       power full 356.2 mW, idle 5.3%, partial 17.7%; flat timing fails
+       (SS setup -229.4 ps, FF hold -60.2 ps, skew 304.3 ps); toggles fail
+       on the SRAM address in ``full`` as before
+     - 2026-12-24-top-tenth-signoff
    * - toggle check, RTL, runs ``full``, ``idle`` and ``partial``, every
        lane and the top's stages
      - ``idle`` and ``partial`` pass; ``full`` fails on the SRAM's

@@ -12,52 +12,55 @@ through in two register stages. The block is built for ASAP7 at 1.0 GHz as a
 top (`rast_top`, 482.112 x 723.060 um) with one SRAM and sixteen copies of a
 hardened lane (`rast_lane`, 92.448 x 157.680 um).
 
-<img src="runs/route_top_eighth_pass.png" alt="routed top" width="320">
+<img src="runs/route_top_tenth_final.png" alt="routed top" width="320">
 
-The routed top of the eighth pass, final database (flow of commit 0e59c39
-to its global route, routed and repaired by that of 2fa8ceb;
-runs/2026-12-23-top-eighth-route.rst): the sixteen lanes in outline, the
-SRAM and the top's logic on the west side, the packer, scan and attribute
-repeaters in blue, and the clock tree's cells and wires in red.
+The routed top of the tenth run, final database (flow and RTL of commit
+eac8606; runs/2026-12-24-top-tenth-signoff.rst): the sixteen lanes in
+outline, the SRAM and the top's logic on the west side, the packer, scan
+and attribute repeaters in blue, and the clock tree's cells and wires in
+red.
 
-**The lane is signed off. The top is not signed off.** Its misses stand in
-signoff/pending with their best figures. The top's figures below come from
-its eighth pass, which was built on the lane before the depth-stage change,
-and from the tenth run, the same flow on the lane of this commit, judged by
-sign-off's timing checks on its routed database before its ECO
-(runs/2026-12-23-top-tenth-route.rst). The tenth run reached its final
-database and GDS, on which sign-off's rtl and placement checks pass, but
-the top has not had a full sign-off run on the lane of this commit.
+**The lane is signed off. The top is not signed off.** Its full sign-off
+run on the tenth run's final database reads SIGNOFF FAIL: 23 checks pass,
+routing fails on one M2 spacing violation that the ECO's detailed route
+left, and slack, clocks, electrical, ir and drc are open. Every miss stands
+in signoff/pending with its figures. The top's figures below come from
+that run and from the project's checks on the same databases
+(runs/2026-12-24-top-tenth-signoff.rst); the lane's from its sign-off
+(runs/2026-12-23-depth-range-lane.rst). Both levels are built by the flow
+and RTL of commit eac8606.
 
 ## Targets
 
 Timing is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF.
-"Sign-off" names a `signoff run`; "flow extraction" names the flow's own
-extraction of the routed layout, which is not a sign-off figure.
+"Sign-off" names a full `signoff run`. Every figure is of the layouts that
+the flow and RTL of commit eac8606 build: the lane of
+runs/2026-12-23-depth-range-lane.rst and the tenth run of the top on its
+views.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Clock, lane | 1.0 GHz | setup +10.2 ps, hold +2.6 ps (scan_shift at FF), SIGNOFF PASS | lane sign-off, runs/2026-12-23-depth-range-lane.rst |
-| Clock, top, registers | 1.0 GHz | -178.2 ps on 357 of 26,217 endpoints (walker step 284, attribute bus inputs and stages 67); tenth run, on the lane of this commit, routed before its ECO: -199.8 ps on 324 (walker about 290, lane `pack_ready` inputs 7) | eighth pass final, `signoff --only` with the configuration of 2e0e005, runs/2026-12-23-top-ninth-route.rst; tenth run, `signoff --only` on its routed database, runs/2026-12-23-top-tenth-route.rst |
-| Clock, top, outputs (400 ps budget) | 1.0 GHz | -294.7 ps on 634 of 5,426 (packer outputs behind BUFx4 repeaters); tenth run (BUFx12f) routed before its ECO: -30.8 ps on 3 | as above |
-| Hold, top | every corner | -94.9 ps at FF on 109 endpoints, 80 of them the broadcast copies' data inputs; tenth run routed before its ECO: -62.5 ps at FF on 342, -87.2 ps at SS on 191, most at the copies' scan inputs | as above |
-| Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run | bench, `make check` |
+| Clock, top, registers | 1.0 GHz | -234.5 ps on 205 of 26,217 endpoints: lane `bcast_credit` outputs into the issue unit 5 (-234.5 ps), lane `pack_ready` inputs 9 (-118.6), attribute stages' `out_valid` from `rst_n` 2 (-115.7), attribute bus inputs 68 (-101.3), walker step 121 (-41.7) | top sign-off, runs/2026-12-24-top-tenth-signoff.rst |
+| Clock, top, outputs (400 ps budget) | 1.0 GHz | -219.5 ps on 219 of 5,426 (`pack_data` and `pack_valid` of lanes 4, 0, 12, 8 and 1 most) | top sign-off, runs/2026-12-24-top-tenth-signoff.rst |
+| Hold, top | every corner | -60.2 ps at FF on 40 endpoints (35 at the broadcast registers, 33 of them scan inputs), -42.3 ps at SS on 1 | top sign-off, runs/2026-12-24-top-tenth-signoff.rst |
+| Latency, acceptance to first result | at most 16 cycles | 16 cycles in every run | bench, `make check`; both sign-off runs |
 | Sustained rate, cycles / (2 tiles + rate changes) at any rate, triangles of at least 50 tiles that fill about half of their box | at most 1.02 | 1.0067 at 1x1 (8,766 cycles, 4,354 tiles), engine 3: 1.0062 | bench runs `full` and `walk` |
-| Outline | top 348,600 um2, lane 14,578 um2, 1.5:1 | top 482.112 x 723.060 um (348,596 um2, 1.4998), lane 92.448 x 157.680 um (14,577 um2) | sign-off placement check of each level |
+| Outline | top 348,600 um2, lane 14,578 um2, 1.5:1 | top 482.112 x 723.060 um (348,596 um2, 1.4998), lane 92.448 x 157.680 um (14,577 um2) | placement check of both sign-off runs |
 | Lane utilization | 58% | 57.7% placed, 62.6% of the core routed with the tree and repair | lane flow reports, runs/2026-12-23-depth-range-lane.rst |
 | Channels | at most 12 um | 10.8 um widest | top floorplan |
-| SLVT share | at most 35% | lane 0.8%, top 10.8% (eighth pass, final), both levels 1.7% | scripts/check_shares.tcl, runs/2026-12-23-top-ninth-route.rst |
-| Flops behind clock gates | at least 90% | lane 99.9%, top 97.4%, both levels 99.7% | scripts/check_shares.tcl, as above |
-| Clock pin slew | 60 ps at TT | lane 51.3 ps; top within the limit on every pin (eighth pass) | lane sign-off; eighth pass `signoff --only clocks` |
-| Port-register skew, top | at most 50 ps | 77.8 ps at SS (eighth pass; first pass 135.7 ps); 82.6 ps on the tenth run routed | eighth pass `signoff --only clocks`; runs/2026-12-23-top-tenth-route.rst |
-| Skew, lane | port skew at most 50 ps | 48.1 ps at SS | lane sign-off |
-| Skew, flat over both levels | at most 100 ps | 283.2 ps at SS (first pass); not run since | `make flat-timing`, runs/2026-12-21-top-signoff.rst |
-| Cells | lane 66,000, top 42,000 (sign-off bars) | lane 56,149 logic cells, top 36,998 (38,645 synthesized) | lane sign-off, runs/2026-12-21-top-signoff.rst |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `make check` |
-| Power, lane | idle 15%, partial 40% of full | 18.70 mW at TT on run `full`, idle 0.32 mW (1.7%), partial 2.18 mW (11.7%) | lane sign-off and `signoff --only power` per workload, `make power-ratios`, runs/2026-12-23-depth-range-lane.rst |
-| Power, top | idle 15%, partial 40% of full | 346.2 mW at TT on run `full` with each lane's own activity (top's cells 43.8 mW), idle 18.8 mW (5.4%), partial 62.3 mW (18.0%) | eighth pass `signoff --only power` per workload and `make power-ratios`, runs/2026-12-23-top-ninth-route.rst |
-| IR drop | lane 0.5%, top 2.5% | lane 0.24% on VDD and 0.26% on VSS; top 2.10% on VDD and 2.74% on VSS, failing on VSS at a packer repeater (eighth pass; first pass 7.30% and 7.59%) | lane sign-off; eighth pass `signoff --only power,ir`, runs/2026-12-23-top-ninth-route.rst |
-| DRC, LVS | no error beyond a stock block's | lane pass; top pass on the first routed pass; on the eighth pass LVS passes and DRC fails on 221 M7 straps over the lanes wider than the 0.64 um limit (grid); the detailed router left 0 violations on the first, second and eighth passes and 1 on the ninth before its ECO | lane sign-off, runs/2026-12-21-top-signoff.rst, runs/2026-12-23-top-ninth-route.rst |
+| SLVT share | at most 35% | lane 0.8%, top 8.0%, both levels 1.3% | `make check-shares` on both final databases, runs/2026-12-24-top-tenth-signoff.rst |
+| Flops behind clock gates | at least 90% | lane 99.9%, top 97.4%, both levels 99.7% | as above |
+| Clock pin slew | 60 ps at TT | lane 51.3 ps; top 61.0 ps at `u_issue.queue_read[1]`, 1 of 10,812 pins over | both sign-off runs |
+| Port-register skew, top | at most 50 ps | 86.5 ps at SS on 19 of 1,044 port registers, 70.0 ps at TT, 64.5 ps at FF | top sign-off, runs/2026-12-24-top-tenth-signoff.rst |
+| Skew, lane | port skew at most 50 ps | 48.1 ps at SS | lane sign-off, runs/2026-12-23-depth-range-lane.rst |
+| Skew, flat over both levels | at most 100 ps | 304.3 ps at SS, 276.7 ps at FF | `make flat-timing` on both final databases, runs/2026-12-24-top-tenth-signoff.rst |
+| Cells | lane 66,000, top 42,000 (sign-off bars) | lane 56,149 logic cells, top 37,491 (39,172 synthesized) | both sign-off runs |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`; both sign-off runs |
+| Power, lane | idle 15%, partial 40% of full | 18.70 mW at TT on run `full`, idle 0.32 mW (1.7%), partial 2.18 mW (11.7%) | lane sign-off and `signoff --only power` per workload, `make power-ratios` |
+| Power, top | idle 15%, partial 40% of full | 356.2 mW at TT on run `full` with each lane's own activity (lanes 297.5 mW, top's cells 52.8 mW), idle 19.0 mW (5.3%), partial 63.0 mW (17.7%) | top sign-off and `signoff --only power` per workload, `make lane-power power-ratios`, runs/2026-12-24-top-tenth-signoff.rst |
+| IR drop | lane 0.5%, top 2.5% | lane 0.24% on VDD and 0.26% on VSS; top 2.83% on VDD and 3.38% on VSS, worst at packer repeaters of lanes 0 and 2 in the channel at x = 370.6 um | both sign-off runs |
+| DRC, LVS, routing | no error beyond a stock block's | lane pass; top LVS pass, DRC 227 violations of M7.W.2 at the grid's 2.0 um M7 straps over the lanes (limit 0.64 um), routing 1 M2 spacing violation at lane 8 left by the ECO's detailed route | both sign-off runs |
 
 ## Status
 
@@ -66,29 +69,39 @@ Closed:
 - RTL of both levels, at full size, and the testbench against the bit-exact
   reference model: twelve runs, 100% line and branch coverage, mutants
   caught at both levels (`make check`).
-- The lane: SIGNOFF PASS with 27 checks on the layout that the flow of this
-  commit builds (runs/2026-12-23-depth-range-lane.rst, figures in
+- The lane: SIGNOFF PASS with 27 checks on the layout that the flow of
+  commit eac8606 builds (runs/2026-12-23-depth-range-lane.rst, figures in
   runs/signoff.csv).
 - Per-lane power at the top: each lane counts with its own activity in the
   top's run of each workload (`make lane-power`).
 
 Open (signoff/pending):
 
-- `rast_top:slack`: setup on the walker's step and the packer outputs, hold
-  at the broadcast copies.
+- `rast_top:slack`: setup on the lanes' credit and `pack_ready` paths, the
+  attribute bus inputs, the walker's step and the packer outputs; hold at
+  the broadcast registers' scan inputs.
 - `rast_top:electrical`: pins over the slew limit on the long nets that the
   ECO keeps as routed.
-- `rast_top:clocks`: skew at the top's port registers.
-- `rast_top:ir`: the drop on VSS at the packer repeaters (2.74% against
-  2.5%).
+- `rast_top:clocks`: skew at the top's port registers, one clock pin 1.0 ps
+  over its slew limit, and the flat skew over both levels.
+- `rast_top:ir`: the drop at the packer repeaters (2.83% on VDD and 3.38%
+  on VSS against 2.5%).
 - `rast_top:drc`: the grid's 2.0 um M7 straps over the lanes break the
-  0.64 um width rule (221 violations on the eighth pass).
+  0.64 um width rule (227 violations).
+- `rast_top:routing`: one M2 spacing violation at lane 8 that the ECO's
+  detailed route left.
 - `check-toggles`: the SRAM's address moves in cycles without a read.
-- A clean `make signoff` from an empty build/ has not been run to its end.
-  On a 15-core machine it takes about nine hours: under an hour for the
-  lane, about four hours for the top to its final database (two of them in
-  the ECO stage), two to three hours for the top's sign-off run and about
-  an hour for the power runs and the project's checks.
+- `make signoff` has not been run as one command from an empty build/. Its
+  parts have: both levels were built from an empty build folder by `make
+  lane` and `make top`, and the sign-off runs and every project check of
+  `make signoff` then ran on those final databases. On a 15-core machine
+  that takes about nine hours: under an hour for the lane and 25 minutes
+  for its sign-off, about four hours for the top to its final database
+  (one and a half in the ECO stage), two hours for the top's sign-off run
+  and about an hour for the power runs and the project's checks.
+
+No ECO patch or metal change exists outside the flow: each level's ECO is
+a stage of the flow, run by `make`.
 
 RTL freeze was declared at commit f9d28cb. Two RTL changes have been made
 since. For review row R20, a copy of the issue register for each half of
