@@ -142,8 +142,8 @@ a link to a cache folder.
   lane and on the floorplan of the top
 
 From a clean clone with an empty HOME, `.ci/run` took 696 s at commit
-2e0e005 on 15 cores, and about 19 minutes at commit ddf33f5 beside a
-layout run, against an aim of 20 minutes.
+2e0e005 on 15 cores, and 934 s at commit f5e9dd1 beside a flat timing run,
+against an aim of 20 minutes.
 
 The project's own checks beside `signoff` (flow/checks.mk), all of which
 `make signoff` runs on the final databases after the sign-off runs:
