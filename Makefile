@@ -187,7 +187,7 @@ $(TOP)/3_floorplan.odb: $(TOP)/stamps/floorplan.hash
 	$(call run,$(TOP),floorplan,LEVEL=rast_top $(call openroad,flow/rast_top/floorplan.tcl))
 
 $(TOP)/stamps/grid.hash: $(TOP)/3_floorplan.odb FORCE
-	@flow/stamp.sh $@ flow/rast_top/grid.tcl $(OUTLINE) $(PLATFORM) $<
+	@flow/stamp.sh $@ flow/rast_top/grid.tcl flow/settings/floorplan.tcl $(OUTLINE) $(PLATFORM) $<
 $(TOP)/4_grid.odb: $(TOP)/stamps/grid.hash
 	$(call run,$(TOP),grid,LEVEL=rast_top $(call openroad,flow/rast_top/grid.tcl))
 

@@ -130,6 +130,16 @@ foreach {tap pattern} $own_taps {
 # The lane clock pins get an H-tree of buffers in the channels, symmetric
 # about the array's centre, and a buffer beside each pin. The tree builder
 # had driven the pins over long wires, with 520 ps of slew at a pin.
+# Each quarter drives a column buffer for each of its two columns, and each
+# column buffer the leaves and broadcast taps of its two lanes. With the
+# quarter driving its four leaves and four broadcast taps itself, about
+# 130 um away each, the tenth run's routed quarter net of lanes 2, 3, 6 and
+# 7 reached 471 ps of slew at the leaves of lanes 2 and 3 at SS (flow's
+# extraction), whose clock pins came 549 ps after the port against 428 to
+# 489 ps at the other lanes; that spread went into the lanes' credit
+# outputs to the issue unit (-234.5 ps), into the flat skew over both
+# levels and into lane 3's packer outputs. The placed estimate had shown
+# the lanes within 6 ps of their broadcast registers.
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
   set pin [[$iterm getMTerm] getBBox]
@@ -178,13 +188,21 @@ foreach side {0 1} {
     clock_buffer clk_lane_quarter_${side}_$tier $trunk_buffer \
       [list [lindex $x_halves $side] [lindex $y_halves $tier]] \
       [$block findNet clk_lane_half_$side] $quarter_loads
+    # a column buffer for each of the quarter's two columns, at the channel
+    # crossing between its two rows
+    foreach column [lrange $columns [expr {2 * $side}] [expr {2 * $side + 1}]] {
+      clock_buffer clk_lane_column_[lsearch $columns $column]_$tier $trunk_buffer \
+        [list [expr {$column - $leaf_gap}] [lindex $y_halves $tier]] \
+        [$block findNet clk_lane_quarter_${side}_$tier] {}
+    }
     foreach iterm $quarter_loads {
       lassign [pin_location $iterm] x y
+      set column_net clk_lane_column_[lsearch $columns $x]_$tier
       set name clk_lane_leaf_[lsearch $columns $x]_[lsearch $rows $y]
       clock_buffer $name $cts_root_buffer [list [expr {$x - $leaf_gap}] $y] \
-        [$block findNet clk_lane_quarter_${side}_$tier] [list $iterm]
+        [$block findNet $column_net] [list $iterm]
       regexp {^g_lane\[(\d+)\]} [string map {\\ {}} [[$iterm getInst] getName]] -> lane_index
-      dict set lane_branch $lane_index [list clk_lane_quarter_${side}_$tier [expr {$x - $leaf_gap}] $y]
+      dict set lane_branch $lane_index [list $column_net [expr {$x - $leaf_gap}] $y]
     }
   }
 }
@@ -711,8 +729,48 @@ dict for {gate_name members} $gated {
   incr leaf_groups
 }
 
-# chains on ungated leaves
+# Chains on ungated leaves, one for each group of a leaf's early sinks
+# within leaf_chain_span of each other (the tree builder's cluster
+# diameter), at the group's centre. A chain shared by every early sink of
+# its leaf stood at the first one: on the tenth run one drove
+# engine_id_q[0] at the west edge and u_issue.queue_read[1] 99 um away, and
+# that clock pin's slew reached 61.0 ps at TT against 60 (sign-off).
+proc split_by_span {members span} {
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach member $members {
+    lassign [[[lindex $member 0] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $member]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $members] < 2 || $width + $height <= $span} {
+    return [list $members]
+  }
+  set keyed [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first {}
+  set second {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend first [lindex $item 2]
+  }
+  foreach item [lrange $keyed $half end] {
+    lappend second [lindex $item 2]
+  }
+  return [concat [split_by_span $first $span] [split_by_span $second $span]]
+}
+set leaf_chain_span [dict get $cts_cluster_diameter $level]
+set early_groups {}
 dict for {net_name members} $early {
+  foreach group [split_by_span $members $leaf_chain_span] {
+    lappend early_groups $net_name $group
+  }
+}
+foreach {net_name members} $early_groups {
   set sum 0.0
   set loads {}
   set pins {}
@@ -726,7 +784,7 @@ dict for {net_name members} $early {
   if {$count < 1} {
     continue
   }
-  set location [[[lindex $loads 0] getInst] getLocation]
+  set location [sink_centre $loads]
   set net [$block findNet $net_name]
   set names {}
   for {set i 0} {$i < $count} {incr i} {
@@ -740,6 +798,63 @@ dict for {net_name members} $early {
   incr leaf_groups
 }
 puts "leaf delays: $gate_delays of $leaf_delays in front of clock gates"
+legalize
+
+# The attribute stages' ungated registers (out_valid) are brought to the
+# mean of their stage's gated registers at SS. Each is the one ungated
+# register on its stage's tap, behind three tree buffers, against a gate
+# and its tree for the rest of the stage. The leaf chains, which go by the
+# mean over both corners, left it without a chain on the tenth run: after
+# its tree stage it came 64 ps before its stage's registers at SS (placed
+# estimate), and on its final database sign-off read u_attr_south/out_valid
+# as the earliest port register, 86.5 ps before the mean (limit 50), with
+# the north stage's out_valid next. A BUFx4 adds about 27 ps at SS.
+set stage_step 27.0
+proc stage_arrivals_ss {tap} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set gated {}
+  set ungated {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[own_tap_of [string map {\\ {}} [$inst getName]]] ne $tap
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set time [sta::time_sta_ui [dict get $corners ss]]
+    if {[clock_gate_above $iterm] ne "NULL"} {
+      lappend gated $time
+    } else {
+      dict set ungated $pin $time
+    }
+  }
+  return [list $gated $ungated]
+}
+set stage_delays 0
+foreach tap {attr_1 attr_2} {
+  lassign [stage_arrivals_ss $tap] gated ungated
+  if {![llength $gated]} {
+    error "no gated registers on the tap of $tap"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$gated] / double([llength $gated])}]
+  dict for {pin time} $ungated {
+    set count [expr {round(($mean - $time) / $stage_step)}]
+    puts [format "%s: %s %.1f ps before its stage's gated registers at SS, %d delay buffers" \
+      $tap [sta::get_full_name $pin] [expr {$mean - $time}] [expr {max(0, $count)}]]
+    set iterm [sta::sta_to_db_pin $pin]
+    set location [[$iterm getInst] getLocation]
+    set loads [list $iterm]
+    for {set i 0} {$i < $count} {incr i} {
+      set name clk_stage_delay_${stage_delays}
+      clock_buffer $name $delay_buffer $location [[lindex $loads 0] getNet] $loads
+      set loads [list [[$block findInst $name] findITerm A]]
+      incr stage_delays
+    }
+  }
+}
+puts "stage delays: $stage_delays buffers in front of the attribute stages' ungated registers"
 legalize
 set spread_before [expr {$target - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
 set arrivals [register_arrivals]

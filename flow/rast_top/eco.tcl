@@ -317,28 +317,46 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+# the nets that a detailed route's violation report names, by the names
+# that they have now
+proc drc_report_nets {file} {
+  set block [ord::get_db_block]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set plain [string map {\\ {}} $name]
+    foreach candidate [list $name $plain ${name}_net ${plain}_net] {
+      set net [$block findNet $candidate]
+      if {$net ne "NULL"} {
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      error "net $name of $file is not in the design"
+    }
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+proc drc_report_count {file} {
+  set channel [open $file]
+  set count [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
 # nets that the detailed route left with a violation are routed again
 set drc_nets 0
-set drc_report [open $reports/droute_drc.rpt]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
-  set plain [string map {\\ {}} $name]
-  foreach candidate [list $name $plain ${name}_net ${plain}_net] {
-    set net [$block findNet $candidate]
-    if {$net ne "NULL"} {
-      break
-    }
-  }
-  if {$net eq "NULL"} {
-    error "net $name of droute_drc.rpt is not in the design"
-  }
+dict for {name net} [drc_report_nets $reports/droute_drc.rpt] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  dict set touched [$net getName] $net
+  dict set touched $name $net
   incr drc_nets
 }
-close $drc_report
 puts $channel "nets with a routing violation routed again: $drc_nets"
 puts $channel "cells added: [expr {[llength [$block getInsts]] - [dict size $before]}]"
 puts $channel "nets routed again: [dict size $touched]"
@@ -376,6 +394,30 @@ if {[dict size $touched]} {
       puts $channel "routed again after DRT-1231: [$net getName]"
     }
   }
+
+  # The nets of violations that this route leaves lose their wires and are
+  # routed again, up to eco_drc_rounds times; a violation that names no net
+  # stays and is reported. On the tenth run the route left one M2 spacing
+  # violation between the wire to a broadcast register's data input and
+  # lane 8's obstruction, which sign-off's routing check failed.
+  set eco_drc_rounds 3
+  for {set round 1} {$round <= $eco_drc_rounds} {incr round} {
+    set count [drc_report_count $reports/eco_drc.rpt]
+    set nets [drc_report_nets $reports/eco_drc.rpt]
+    puts $channel "routing violations after the ECO's route, round $round: $count, on [dict size $nets] nets"
+    if {!$count || ![dict size $nets]} {
+      break
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    file copy -force $reports/eco_drc.rpt $reports/eco_drc_round_$round.rpt
+    detailed_route -droute_end_iter $droute_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+  puts $channel "routing violations left: [drc_report_count $reports/eco_drc.rpt]"
 }
 close $channel
 

@@ -1,6 +1,7 @@
 source flow/platform.tcl
 read_db $level_dir/3_floorplan.odb
 source $::env(OUTLINE)
+source flow/settings/floorplan.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -17,6 +18,19 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# A pair of M5 straps in each vertical channel over the column of packer
+# repeaters at its west rows (flow/rast_top/repeaters.tcl), at the lane
+# pitch. The pitch-5.4 straps fall where the lane pitch puts them, and in
+# the channel east of the third column the nearest one to the repeaters
+# stood 4.2 um east of them (one at 369.4 um ends outside the rows): on the
+# tenth run's final database, with BUFx12f repeaters, the worst drop of the
+# top was 2.83% on VDD and 3.38% on VSS at those repeaters (sign-off ir),
+# fed along the M1 and M2 rails.
+lassign $macro_halo halo_x halo_y
+set channel_pitch [expr {$lane_width + $channel_x}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set channel_strap_offset [expr {fmod($region_width + $channel_x + $lane_width + $halo_x + 0.3 - $core_x0, $channel_pitch)}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $channel_pitch -offset $channel_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
@@ -30,11 +44,13 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The lanes draw most of the current and take it from their M5 pins, so
-# over them M6 is dense and M7 wide. With the top's sparse straps the drop
-# was 7.3% at every lane.
+# over them M6 is dense and M7 dense too. With the top's sparse straps the
+# drop was 7.3% at every lane. M7 is no wider than the deck's 0.64 um
+# (M7.W.2): straps of 2.0 um every 10.8 um gave 227 violations on the tenth
+# run's GDS, so four 0.544 um pairs take their place, a little more metal.
 define_pdn_grid -name lanes -macro -cells rast_lane -voltage_domains CORE
 add_pdn_stripe -grid lanes -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid lanes -layer M7 -width 2.0 -spacing 0.4 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid lanes -layers {M5 M6}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid lanes -layers {M7 M8}
