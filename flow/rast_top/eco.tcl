@@ -127,8 +127,12 @@ foreach inst [$block getInsts] {
 # grew to 83.7 fF (560 ps) and a buffer that repair_design put on a copy's
 # output drove 129.8 fF (1,186 ps at the next stage), and the two classes
 # went from -148.7 ps to -720.8 and -719.4 ps. Every net whose pins span
-# more than eco_long_net_um, and every cell on one, is left untouched.
-set eco_long_net_um 120.0
+# more than eco_long_net_um, and every cell on one, is left untouched. The
+# packer's repeater hops span 100 to 111 um: at a bound of 120 um the ECO of
+# the eleventh run sized and moved their repeaters, the incremental route
+# took one hop from 3.8 to 7.7 kOhm, and the packer outputs went from -177.5
+# to -364.0 ps at SS; the bound is 80 um.
+set eco_long_net_um 80.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set long_nets {}
 set kept_cells {}
@@ -214,6 +218,28 @@ sta::arrivals_invalid
 # here: the pins over the limit lie on the kept long nets, and repair_design
 # stopped with RSZ-3006 where it tried to buffer in front of a kept cell.
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_top_setup_moves
+
+# The kept cells take a threshold swap only, which keeps their footprint,
+# pins and wires: every kept cell of L or R threshold whose output slack is
+# under the setup margin takes the SL cell of the same size.
+set kept_swapped 0
+foreach name [dict keys $kept_cells] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]
+      || [[$inst getMaster] isSequential]
+      || [llength [get_lib_cells -quiet */${stem}SL]] == 0} {
+    continue
+  }
+  if {[flop_output_slack $inst] < $eco_setup_margin} {
+    $inst setDoNotTouch 0
+    replace_cell $name ${stem}SL
+    $inst setDoNotTouch 1
+    incr kept_swapped
+  }
+}
+puts $channel "kept cells swapped to SL for setup: $kept_swapped"
+sta::arrivals_invalid
 
 # Hold by the resizer, or on the top by delay cells put in front of every
 # missing endpoint at once, as many as its slack needs and its setup slack
@@ -361,6 +387,31 @@ puts $channel "nets with a routing violation routed again: $drc_nets"
 puts $channel "cells added: [expr {[llength [$block getInsts]] - [dict size $before]}]"
 puts $channel "nets routed again: [dict size $touched]"
 
+# The last M3 tracks beside a lane's west and east edges put a VIA23 whose
+# M2 pad comes within 13 nm of the lane's full-area M2 obstruction: the
+# tenth run's route left one such violation at lane 8, and the eleventh
+# run's ECO left two, at lanes 8 and 9, through three more routes of their
+# nets. Strips of eco_lane_edge_um on M2 and M3 outside both edges of every
+# lane keep the router off those tracks for this route, and are taken away
+# after it; no cell stands in the lanes' halo, so no pin lies under them.
+set eco_lane_edge_um 0.09
+set edge [expr {round($eco_lane_edge_um * $dbu)}]
+set edge_strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match g_lane* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M2 M3} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    lappend edge_strips [odb::dbObstruction_create $block $tech_layer \
+      [expr {[$box xMin] - $edge}] [$box yMin] [$box xMin] [$box yMax]]
+    lappend edge_strips [odb::dbObstruction_create $block $tech_layer \
+      [$box xMax] [$box yMin] [expr {[$box xMax] + $edge}] [$box yMax]]
+  }
+}
+puts $channel "lane edge strips for the ECO's route: [llength $edge_strips]"
+
 if {[dict size $touched]} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
@@ -400,7 +451,9 @@ if {[dict size $touched]} {
   # stays and is reported. On the tenth run the route left one M2 spacing
   # violation between the wire to a broadcast register's data input and
   # lane 8's obstruction, which sign-off's routing check failed.
-  set eco_drc_rounds 3
+  # each round is a detailed route of the whole die, 37 minutes on the
+  # eleventh run, whose three rounds left the same two violations
+  set eco_drc_rounds 1
   for {set round 1} {$round <= $eco_drc_rounds} {incr round} {
     set count [drc_report_count $reports/eco_drc.rpt]
     set nets [drc_report_nets $reports/eco_drc.rpt]
@@ -418,6 +471,9 @@ if {[dict size $touched]} {
     detailed_route -droute_end_iter $droute_end_iter -output_drc $reports/eco_drc.rpt -verbose 1
   }
   puts $channel "routing violations left: [drc_report_count $reports/eco_drc.rpt]"
+}
+foreach strip $edge_strips {
+  odb::dbObstruction_destroy $strip
 }
 close $channel
 
