@@ -127,12 +127,13 @@ foreach inst [$block getInsts] {
 # grew to 83.7 fF (560 ps) and a buffer that repair_design put on a copy's
 # output drove 129.8 fF (1,186 ps at the next stage), and the two classes
 # went from -148.7 ps to -720.8 and -719.4 ps. Every net whose pins span
-# more than eco_long_net_um, and every cell on one, is left untouched. The
-# packer's repeater hops span 100 to 111 um: at a bound of 120 um the ECO of
-# the eleventh run sized and moved their repeaters, the incremental route
-# took one hop from 3.8 to 7.7 kOhm, and the packer outputs went from -177.5
-# to -364.0 ps at SS; the bound is 80 um.
-set eco_long_net_um 80.0
+# more than eco_long_net_um, and every cell on one, is left untouched, and
+# so is every net of a channel repeater (rpt_*): their hops span 100 to 111
+# um, and the ECO of the eleventh run sized and moved packer repeaters, the
+# incremental route took one hop from 3.8 to 7.7 kOhm, and the packer
+# outputs went from -177.5 to -364.0 ps at SS. A bound of 80 um instead kept
+# 12,749 nets and 22,550 cells, the walker's among them.
+set eco_long_net_um 120.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set long_nets {}
 set kept_cells {}
@@ -141,7 +142,14 @@ foreach net [$block getNets] {
     continue
   }
   set box [$net getTermBBox]
-  if {([$box dx] + [$box dy]) / double($dbu) <= $eco_long_net_um} {
+  set repeater 0
+  foreach iterm [$net getITerms] {
+    if {[string match rpt_* [[$iterm getInst] getName]]} {
+      set repeater 1
+      break
+    }
+  }
+  if {!$repeater && ([$box dx] + [$box dy]) / double($dbu) <= $eco_long_net_um} {
     continue
   }
   dict set long_nets [$net getName] 1
