@@ -874,6 +874,56 @@ detailed routing.
      - 1 M2 spacing violation (routing); 227 M7.W.2 (drc)
      - 1,078 slew pins, port skew 86.5 ps, drop 2.83% and 3.38%; LVS passes
      - 2026-12-24-top-tenth-signoff
+   * - eleventh run (flow of 4c47811: column buffers in the lane H-tree, split leaf chains, stage delays, M5 straps over the channels' repeaters, 0.544 um M7 straps), global route after swaps
+     - top
+     - global route
+     - -149.1
+     - -33,299
+     - -2.5
+     - 237 after its rounds
+     - --
+     - tree stage -30.6 ps, hold +5.0 ps
+     - 2026-12-24-top-eleventh-run
+   * - eleventh run, detailed route (3,313 s), judged before its ECO by ``signoff run --only slack,clocks,electrical`` on 9_route.odb
+     - top
+     - detailed route
+     - -224.1 (registers; outputs -132.0)
+     - --
+     - -41.5
+     - --
+     - 1 violation
+     - port skew 54.3 ps; clock pin slew within its limit; 910 slew pins
+     - 2026-12-24-top-eleventh-run
+   * - eleventh run, first ECO (13,659 s: 1,226 hold delay cells, 8,008 nets routed again, three reroute rounds) and final stage, flow extraction
+     - top
+     - final
+     - -311.0
+     - -29,980
+     - -36.8
+     - --
+     - 2 violations
+     - packer repeaters resized and moved, their hops routed again at twice the resistance
+     - 2026-12-24-top-eleventh-eco-signoff
+   * - eleventh run, ECO again on the same routed database (flow of fab8941, 5,480 s: channel repeaters' nets kept, 3,593 kept cells to SL, 1,319 hold delay cells, 6,487 nets routed again) and final stage, flow extraction
+     - top
+     - final
+     - -220.7
+     - -10,221
+     - -37.1
+     - --
+     - 0 violations
+     - 247,682 (cells, 71% utilization)
+     - 2026-12-24-top-eleventh-eco-signoff
+   * - eleventh run, final database and GDS after the ECO again, full ``signoff run`` (6,448 s, 8 jobs): SIGNOFF FAIL, 23 checks pass, routing, ir and drc fail only on their pending rows, slack, clocks and electrical open
+     - top
+     - sign-off
+     - -138.8 (registers; outputs -220.8)
+     - -10,221
+     - -98.7
+     - --
+     - 0 routing violations; 0 DRC violations
+     - 834 slew pins, port skew 63.0 ps, drop 2.08% and 2.29%, clock pin slew 45.2 ps; LVS passes
+     - 2026-12-24-top-eleventh-eco-signoff
 
 Function runs
 -------------
@@ -935,6 +985,13 @@ Function runs
        (SS setup -229.4 ps, FF hold -60.2 ps, skew 304.3 ps); toggles fail
        on the SRAM address in ``full`` as before
      - 2026-12-24-top-tenth-signoff
+   * - project checks on the eleventh run's final databases (check-scan,
+       check-xprop, check-shares, power-ratios, flat-timing)
+     - check-scan pass (top 32 chains, 12,556 cycles in 1,060 s),
+       check-xprop pass, check-shares pass (SLVT top 9.8%, both 1.4%),
+       power full 355.8 mW, idle 5.4%, partial 17.7%; flat timing fails
+       (SS setup -195.6 ps, FF hold -98.7 ps, skew 238.7 ps)
+     - 2026-12-24-top-eleventh-eco-signoff
    * - toggle check, RTL, runs ``full``, ``idle`` and ``partial``, every
        lane and the top's stages
      - ``idle`` and ``partial`` pass; ``full`` fails on the SRAM's

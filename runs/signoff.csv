@@ -19,17 +19,17 @@ rast_top,bench_latency_cycles,16
 rast_top,bench_sustained_cycles,8766
 rast_top,bench_sustained_rate_changes,0
 rast_top,bench_sustained_tiles,4354
-rast_top,cell_area_um2,13008.7
+rast_top,cell_area_um2,12880.2
 rast_top,core_area_um2,347295
 rast_top,die_area_um2,348596
 rast_top,excepted_endpoints,0
 rast_top,exceptions,2
-rast_top,hold_slack_ns,-0.060213
+rast_top,hold_slack_ns,-0.098693
 rast_top,outline_aspect,1.49978
 rast_top,period_ns,1
-rast_top,power_mw,357.879
-rast_top,setup_slack_ns,-0.234537
+rast_top,power_mw,357.517
+rast_top,setup_slack_ns,-0.220748
 rast_top,synth_cells,39172
 rast_top,tile_rate_ratio,1.00666
 rast_top,timed_endpoints,63286
-rast_top,wire_length_um,2.85564e+06
+rast_top,wire_length_um,2.86889e+06
